@@ -1,0 +1,79 @@
+# LAYOUT STAGES
+# The router runs each stage script from flow/ on the previous stage's database.
+
+LEVEL ?= kudu_sgw_base
+BUILD ?= build/$(LEVEL)
+LAYOUT_DIR ?= $(BUILD)
+LAYOUT_NETLIST ?= $(BUILD)/synth/kudu_sgw.v
+LAYOUT_SDC ?= constraints/func.sdc
+LAYOUT_THREADS := 4
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+
+LAYPNR ?= laypnr
+OPENROAD ?= openroad
+
+FLOW_SETTINGS = flow/settings.tcl flow/load.tcl
+LAYOUT_ENV = FLOW_DIR=$(CURDIR)/flow PLATFORM_DIR=$(PLATFORM_DIR) NETLIST=$(abspath $(LAYOUT_NETLIST)) \
+	SDC_FILE=$(abspath $(LAYOUT_SDC)) RESULTS_DIR=$(abspath $(LAYOUT_DIR))
+RUN_STAGE = $(LAYOUT_ENV) $(LAYPNR) -threads $(LAYOUT_THREADS) -no_splash -exit
+
+.PHONY: floorplan scan pdn place place-report check-floorplan check-floorplan-bad ci-floorplan layout-picture
+
+floorplan: $(LAYOUT_DIR)/2_floorplan.odb
+scan: $(LAYOUT_DIR)/3_scan.odb
+pdn: $(LAYOUT_DIR)/4_pdn.odb
+place: $(LAYOUT_DIR)/5_place.odb
+place-report: $(LAYOUT_DIR)/5_place_timing.rpt
+$(LAYOUT_DIR)/2_floorplan.def: $(LAYOUT_DIR)/2_floorplan.odb
+$(LAYOUT_DIR)/4_pdn.def: $(LAYOUT_DIR)/4_pdn.odb
+$(LAYOUT_DIR)/5_place.def: $(LAYOUT_DIR)/5_place.odb
+
+$(LAYOUT_DIR)/2_floorplan.odb: flow/2_floorplan.tcl $(FLOW_SETTINGS) $(LAYOUT_NETLIST)
+	@mkdir -p $(LAYOUT_DIR)
+	$(RUN_STAGE) -log $(LAYOUT_DIR)/2_floorplan.log flow/2_floorplan.tcl > /dev/null
+
+$(LAYOUT_DIR)/3_scan.odb: flow/3_scan.tcl $(FLOW_SETTINGS) $(LAYOUT_DIR)/2_floorplan.odb
+	$(RUN_STAGE) -log $(LAYOUT_DIR)/3_scan.log flow/3_scan.tcl > /dev/null
+
+$(LAYOUT_DIR)/4_pdn.odb: flow/4_pdn.tcl flow/parasitics.tcl $(FLOW_SETTINGS) $(LAYOUT_DIR)/3_scan.odb
+	$(RUN_STAGE) -log $(LAYOUT_DIR)/4_pdn.log flow/4_pdn.tcl > /dev/null
+
+$(LAYOUT_DIR)/5_place.odb: flow/5_place.tcl flow/parasitics.tcl $(FLOW_SETTINGS) $(LAYOUT_SDC) $(LAYOUT_DIR)/4_pdn.odb
+	$(RUN_STAGE) -log $(LAYOUT_DIR)/5_place.log flow/5_place.tcl > /dev/null
+	@grep "^place:" $(LAYOUT_DIR)/5_place.log
+
+$(LAYOUT_DIR)/5_place_timing.rpt: flow/5_report.tcl $(LAYOUT_DIR)/5_place.odb
+	$(RUN_STAGE) -log $(LAYOUT_DIR)/5_report.log flow/5_report.tcl > /dev/null
+	@grep -E "^(tns|wns|worst slack)" $@
+
+# FLOORPLAN CHECK
+CHECK_ENV = FLOW_DIR=$(CURDIR)/flow PLATFORM_DIR=$(PLATFORM_DIR)
+CHECK_SCAN_CHAINS ?= 0
+
+check-floorplan: $(LAYOUT_DIR)/5_place.odb
+	$(CHECK_ENV) CHECK_SETTINGS=flow/settings.tcl CHECK_DEF=$(LAYOUT_DIR)/5_place.def \
+	  CHECK_SCAN_CHAINS=$(CHECK_SCAN_CHAINS) $(OPENROAD) -no_splash -exit scripts/check_floorplan.tcl \
+	  > $(LAYOUT_DIR)/check_floorplan.log 2>&1; status=$$?; \
+	  grep -E "^(PASS|FAIL|SKIP)|failed|rror" $(LAYOUT_DIR)/check_floorplan.log; exit $$status
+
+# The spoiled layout must fail exactly the checks listed beside it.
+BAD_CASE = tests/cases/floorplan_bad
+check-floorplan-bad: $(LAYOUT_DIR)/5_place.odb
+	$(CHECK_ENV) GOOD_DEF=$(LAYOUT_DIR)/5_place.def BAD_DEF=$(LAYOUT_DIR)/floorplan_bad.def \
+	  $(OPENROAD) -no_splash -exit $(BAD_CASE)/spoil.tcl > $(LAYOUT_DIR)/floorplan_bad_spoil.log 2>&1
+	! $(CHECK_ENV) CHECK_SETTINGS=$(BAD_CASE)/settings.tcl CHECK_DEF=$(LAYOUT_DIR)/floorplan_bad.def \
+	  CHECK_SCAN_CHAINS=0 $(OPENROAD) -no_splash -exit scripts/check_floorplan.tcl > $(LAYOUT_DIR)/floorplan_bad.log 2>&1
+	grep "^FAIL" $(LAYOUT_DIR)/floorplan_bad.log | awk '{print $$2}' | sort > $(LAYOUT_DIR)/floorplan_bad.failed
+	sort $(BAD_CASE)/expected_failures | diff - $(LAYOUT_DIR)/floorplan_bad.failed
+	@echo "check-floorplan-bad: the spoiled layout failed as expected"
+
+# PICTURE
+layout-picture: $(LAYOUT_DIR)/5_place.png
+$(LAYOUT_DIR)/5_place.png: scripts/layout_picture.tcl $(LAYOUT_DIR)/5_place.odb
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$(LAYOUT_DIR)/5_place.def \
+	  PICTURE_PNG=$(abspath $@) PICTURE_RESOLUTION=0.2 \
+	  $(OPENROAD) -no_splash -exit scripts/layout_picture.tcl > $(LAYOUT_DIR)/picture.log 2>&1
+	@test -s $@
+
+ci-floorplan: check-floorplan check-floorplan-bad
