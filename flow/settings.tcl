@@ -1,0 +1,93 @@
+# PLATFORM
+set platform_dir $::env(PLATFORM_DIR)
+set lib_dir $platform_dir/lib/NLDM
+set site asap7sc7p5t
+set vt_flavors {R L SL}
+set tap_master TAPCELL_ASAP7_75t_R
+# Repair keeps off SLVT, whose share of cells synthesis already spends, and off
+# flops without a scan twin.
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFASR* DFFL* *_SL}
+set thread_count 4
+
+# FLOORPLAN: OUTLINE
+# The core is sized from the cell area at the target utilization, measured over
+# the core less macros and halos, then widened to hold the macro row.
+set core_utilization 0.50
+set utilization_tolerance 0.05          ;# allowed at the floorplan check
+set core_aspect 4.0
+set core_margin 1.08                    ;# die to core, all sides
+set core_width_frozen 0                 ;# nonzero once the outline is frozen
+set core_height_frozen 0
+set band_height 14.0                    ;# pin register band above and below the macro row
+
+# FLOORPLAN: MACRO ROW
+set macro_halo 2.0
+set tag_master fakeram_256x64
+set buffer_master fakeram7_64x256
+set register_corner_width 8.0           ;# west of T0
+set tag_channel 6.0                     ;# between the pins of a facing pair
+set tag_back_gap [expr {2 * $macro_halo}]
+set buffer_channel 12.0                 ;# read mux and write register of the buffer pair
+set cluster_min_width 20.0              ;# west and east logic clusters
+set tag_orientations {MY R0 MY R0 MY R0 MY R0}
+set buffer_orientations {R180 MX}
+
+# FLOORPLAN: PINS
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+set pin_track_offset 0.012               ;# M4 and M5 tracks alike
+set pin_track_pitch 0.048
+set pin_width 0.024
+set pin_length 0.240
+set pin_max_pitch 2.0
+# Each entry names a region of the edge and the port prefixes placed there in
+# order, west to east on the long edges and north to south on the west edge.
+# The long edges are split at the buffer pair, the west edge at clk_core.
+set pin_plan(north) {
+  {west lnk_snp lnk_req lnk_gnt}
+  {middle lnk_dat}
+  {east lnk_rsp}
+}
+set pin_plan(south) {
+  {west l2_req l2_gnt}
+  {middle l2_dat}
+  {east l2_snp l2_rsp}
+}
+set pin_plan(west) {
+  {north reg_ clk_reg rst_reg_n}
+  {centre clk_core}
+  {south rst_core_n scan_en test_mode scan_in scan_out}
+}
+set pin_edges {north lnk_ south l2_ west {reg_ clk_ rst_ scan_ test_mode}}
+
+# FLOORPLAN: TAPS
+set tap_distance 25
+
+# SCAN
+set scan_swap_pattern {^DFFHQNx([123])_ASAP7_75t_(R|L|SL)$}
+set scan_twin_format SDFHx%s_ASAP7_75t_%s
+set scan_enable_port scan_en
+set scan_chain_count 16
+
+# POWER GRID
+set rail_width 0.018
+set rail_pitch 0.54
+set strap_m5 {0.12 10.8 0.300}          ;# width pitch offset
+set strap_m6 {0.288 10.8 0.513}
+set strap_m7 {0.544 21.6 2.0}
+set strap_m8 {1.6 21.6 4.0}
+set strap_m9 {1.6 21.6 8.0}
+set macro_strap_m5 {0.12 2.7 1.0}
+# V6 and V7 cuts want 45 nm of space and V8 57, which pdngen's default arrays miss.
+set cut_pitch_v6 0.078
+set cut_pitch_v7 0.078
+set cut_pitch_v8 0.114
+set power_pin_layer M9
+
+# ROUTING LAYERS
+set signal_layer_min M2
+set signal_layer_max M7
+set clock_layer_min M4
+
+# PLACEMENT
+set place_density 0.62

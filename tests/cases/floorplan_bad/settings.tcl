@@ -1,0 +1,4 @@
+source $::env(FLOW_DIR)/settings.tcl
+
+# Signals allowed onto the power layers
+set signal_layer_max M8
