@@ -28,6 +28,7 @@ package kudu_pkg;
   localparam int BUF_W           = 6;
   localparam int UPG_IDX_W       = 6;       // enough for 48 entries
   localparam int UPG_ID_W        = UPG_IDX_W + 1;
+  localparam int CHECK_TAG_W     = 8;       // tag bits in the line conflict checks
 
   // CHANNEL WIDTHS
   localparam int WIDE_W   = 96;

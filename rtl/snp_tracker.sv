@@ -1,0 +1,544 @@
+// Snoop tracker: host snoops and back-invalidations waiting on the L2.
+module snp_tracker
+  import kudu_pkg::*;
+(
+  input  logic                               clk,
+  input  logic                               reset,
+  input  logic                               scan_en,
+  input  logic [GW_W-1:0]                    gateway_id,
+
+  // HEAD SNOOP
+  input  logic [LINE_W-1:0]                  head_line,
+  input  logic [BANK_W-1:0]                  head_bank,
+  input  logic                               head_invalid,
+  input  logic                               head_leave,
+  output logic                               head_hit,
+  output logic                               host_free,
+  output logic [3:0]                         host_index,
+
+  // UPGRADE CHECKS
+  input  logic [LINE_W-1:0]                  alloc_line,
+  output logic                               alloc_hit,
+  input  logic [BANK_W-1:0]                  check_bank,
+  input  logic [SET_W-1:0]                   check_set,
+  output logic                               check_hit,
+
+  // INTERNAL ENTRIES, one per bank
+  output logic [NUM_BANKS-1:0]               int_free,
+
+  // BANK RESULTS
+  input  logic [NUM_BANKS-1:0]               res_snoop_l2,
+  input  logic [NUM_BANKS-1:0]               res_upgrade,
+  input  logic [NUM_BANKS-1:0][UPG_IDX_W-1:0] res_index,
+  input  logic [NUM_BANKS-1:0]               res_dirty,
+  input  logic [NUM_BANKS-1:0]               res_victim,
+  input  logic [NUM_BANKS-1:0][TAG_W-1:0]    res_tag,
+  input  logic [NUM_BANKS-1:0][SET_W-1:0]    res_set,
+
+  // DIRTY BUFFER LINES
+  input  logic                               alloc_valid,
+  input  logic [BUF_W-1:0]                   alloc_id,
+  output logic                               alloc_take,
+  output logic                               free_valid,
+  output logic [BUF_W-1:0]                   free_id,
+
+  // L2 SNOOPS AND RESPONSES
+  output logic                               l2snp_valid,
+  output logic [WIDE_W-1:0]                  l2snp_data,
+  input  logic                               l2snp_ready,
+  input  logic                               l2rsp_valid,
+  input  logic [NARROW_W-1:0]                l2rsp_data,
+
+  // RESPONSE SLOTS
+  output logic                               done_valid,
+  output logic [3:0]                         done_index,
+  output logic [1:0]                         done_code,
+  output logic [BUF_W-1:0]                   done_buf,
+  input  logic [HOST_TRACKERS-1:0]           slot_sent,
+
+  // WRITEBACKS
+  output logic                               wb_valid,
+  output logic [WIDE_W-1:0]                  wb_data,
+  input  logic                               wb_take,
+
+  output logic                               event_backinv,
+  output logic                               err_protocol,
+  output logic [BUF_W-1:0]                   err_protocol_info
+);
+
+  localparam int N = TRACKERS;
+  localparam int H = HOST_TRACKERS;
+
+  localparam logic [2:0] T_FREE     = 3'd0;
+  localparam logic [2:0] T_LOOKUP   = 3'd1;  // host snoop in the tags
+  localparam logic [2:0] T_NEED_BUF = 3'd2;
+  localparam logic [2:0] T_SEND     = 3'd3;
+  localparam logic [2:0] T_WAIT     = 3'd4;  // l2_snp sent
+  localparam logic [2:0] T_DONE     = 3'd5;  // host response in its slot
+  localparam logic [2:0] T_WB       = 3'd6;  // writeback to send
+
+  logic [N-1:0][2:0]          entry_phase;
+  logic [N-1:0][TAG_W-1:0]    entry_tag;
+  logic [N-1:0][SET_W-1:0]    entry_set;
+  logic [N-1:0][BANK_W-1:0]   entry_bank;     // with tag and set, names the line
+  logic [N-1:0]               entry_invalid;
+  logic [N-1:0]               entry_dirty;   // holds or needs a buffer line
+  logic [N-1:0][BUF_W-1:0]    entry_buf;
+  logic [N-1:0]               entry_named;   // a message naming its buffer line is pending
+  logic [N-1:0]               entry_lined;   // line field is live
+
+  logic [N-1:0][2:0]          phase_next;
+  logic [N-1:0]               dirty_next;
+  logic [N-1:0]               named_next;
+  logic [N-1:0]               lined_next;
+
+  logic [N-1:0] is_free;
+  logic [N-1:0] is_need_buf;
+  logic [N-1:0] is_send;
+  logic [N-1:0] is_wait;
+  logic [INT_TRACKERS-1:0] is_wb;
+
+  always_comb begin
+    for (int k = 0; k < INT_TRACKERS; k++) begin
+      is_wb[k] = entry_phase[H + k] == T_WB;
+    end
+    for (int i = 0; i < N; i++) begin
+      is_free[i] = entry_phase[i] == T_FREE;
+      is_need_buf[i] = entry_phase[i] == T_NEED_BUF;
+      is_send[i] = entry_phase[i] == T_SEND;
+      is_wait[i] = entry_phase[i] == T_WAIT;
+    end
+  end
+
+  // LINE CHECKS
+  // Lines are compared by bank, set and the low CHECK_TAG_W tag bits, as in
+  // the upgrade table.
+  logic [N-1:0]      head_match;
+  logic [N-1:0]      alloc_match;
+  logic [N-1:0]      set_match;
+  logic [BANK_W-1:0] alloc_bank;
+
+  assign alloc_bank = bank_hash(alloc_line);
+
+  always_comb begin
+    for (int i = 0; i < N; i++) begin
+      head_match[i] = entry_lined[i] & (entry_tag[i][CHECK_TAG_W-1:0] == head_line[15 +: CHECK_TAG_W]) & (entry_set[i] == line_set(head_line)) & (entry_bank[i] == head_bank);
+      alloc_match[i] = entry_lined[i] & (entry_tag[i][CHECK_TAG_W-1:0] == alloc_line[15 +: CHECK_TAG_W]) & (entry_set[i] == line_set(alloc_line)) & (entry_bank[i] == alloc_bank);
+      set_match[i] = entry_lined[i] & (entry_bank[i] == check_bank) & (entry_set[i] == check_set);
+    end
+  end
+
+  assign head_hit = |head_match;
+  assign alloc_hit = |alloc_match;
+  assign check_hit = |set_match;
+
+  // FREE ENTRIES
+  // Internal entry k serves the upgrade lookups of bank k, which has one
+  // lookup in flight at most.
+  logic [H-1:0] host_onehot;
+
+  first_one #(
+    .WIDTH (H)
+  ) u_host_select (
+    .request (is_free[H-1:0]),
+    .grant   (host_onehot)
+  );
+
+  always_comb begin
+    host_index = '0;
+    for (int i = 0; i < H; i++) begin
+      host_index = host_index | ({4{host_onehot[i]}} & 4'(i));
+    end
+  end
+
+  assign host_free = |is_free[H-1:0];
+  assign int_free = is_free[N-1:H];
+
+  // BANK RESULT DECODE
+  // Host snoops are named by their slot, victims by their bank.
+  logic [N-1:0] to_l2;
+  logic [N-1:0] new_victim;
+  logic [N-1:0] result_dirty;
+
+  always_comb begin
+    to_l2 = '0;
+    new_victim = '0;
+    result_dirty = '0;
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      for (int i = 0; i < H; i++) begin
+        if (res_snoop_l2[b] & (res_index[b] == UPG_IDX_W'(i))) begin
+          to_l2[i] = 1'b1;
+          result_dirty[i] = result_dirty[i] | res_dirty[b];
+        end
+      end
+      new_victim[H + b] = res_upgrade[b] & res_victim[b];
+      result_dirty[H + b] = res_dirty[b];
+    end
+  end
+
+  // BUFFER LINE RESERVATION
+  // A line named by a response or writeback still waiting to leave is not
+  // taken again, so the host never sees two messages pending for one line.
+  logic [N-1:0] buf_grant;
+  logic         buf_any;
+  logic         buf_blocked;
+  logic [N-1:0] buf_named_match;
+
+  always_comb begin
+    for (int i = 0; i < N; i++) begin
+      buf_named_match[i] = entry_named[i] & (entry_buf[i] == alloc_id);
+    end
+  end
+
+  assign buf_blocked = |buf_named_match;
+  assign alloc_take = buf_any & alloc_valid & ~buf_blocked;
+
+  rr_select #(
+    .WIDTH (N)
+  ) u_buf_select (
+    .clk     (clk),
+    .reset   (reset),
+    .scan_en (scan_en),
+    .request (is_need_buf),
+    .advance (alloc_take),
+    .grant   (buf_grant),
+    .any     (buf_any)
+  );
+
+  // L2 SNOOP SELECT
+  logic [N-1:0]         send_grant;
+  logic                 send_take;
+  logic [TAG_W-1:0]     send_tag;
+  logic [SET_W-1:0]     send_set;
+  logic [BANK_W-1:0]    send_bank;
+  logic [TRK_W-1:0]     send_index;
+  logic                 send_invalid;
+  logic                 send_dirty;
+  logic [BUF_W-1:0]     send_buf;
+  logic                 send_internal;
+
+  rr_select #(
+    .WIDTH (N)
+  ) u_send_select (
+    .clk     (clk),
+    .reset   (reset),
+    .scan_en (scan_en),
+    .request (is_send),
+    .advance (send_take),
+    .grant   (send_grant),
+    .any     (l2snp_valid)
+  );
+
+  assign send_take = l2snp_valid & l2snp_ready;
+
+  always_comb begin
+    send_tag = '0;
+    send_set = '0;
+    send_bank = '0;
+    send_index = '0;
+    send_invalid = 1'b0;
+    send_dirty = 1'b0;
+    send_buf = '0;
+    send_internal = 1'b0;
+    for (int i = 0; i < N; i++) begin
+      send_tag = send_tag | ({TAG_W{send_grant[i]}} & entry_tag[i]);
+      send_set = send_set | ({SET_W{send_grant[i]}} & entry_set[i]);
+      send_bank = send_bank | ({BANK_W{send_grant[i]}} & entry_bank[i]);
+      send_index = send_index | ({TRK_W{send_grant[i]}} & TRK_W'(i));
+      send_invalid = send_invalid | (send_grant[i] & entry_invalid[i]);
+      send_dirty = send_dirty | (send_grant[i] & entry_dirty[i]);
+      send_buf = send_buf | ({BUF_W{send_grant[i]}} & entry_buf[i]);
+    end
+    send_internal = |send_grant[N-1:H];
+  end
+
+  // Lines are rebuilt from bank and tag, with this gateway's ID.
+  always_comb begin
+    l2snp_data = '0;
+    l2snp_data[LINE_W-1:0] = {send_tag, send_set, send_bank ^ tag_fold(send_tag), gateway_id};
+    l2snp_data[L2SNP_TRK_LO +: TRK_W] = send_index;
+    if (send_internal) begin
+      l2snp_data[L2SNP_OP_LO +: 2] = L2SNP_BACKINV;
+    end else if (send_invalid) begin
+      l2snp_data[L2SNP_OP_LO +: 2] = L2SNP_INVALID;
+    end else begin
+      l2snp_data[L2SNP_OP_LO +: 2] = L2SNP_SHARED;
+    end
+    l2snp_data[L2SNP_BUF_LO +: BUF_W] = send_dirty ? send_buf : '0;
+    l2snp_data[L2SNP_DATA_OK] = send_dirty;
+  end
+
+  assign event_backinv = send_take & send_internal;
+
+  // L2 RESPONSES
+  // A dirty answer needs a reserved line. Without one, and for result code 3,
+  // the answer is logged as a protocol error and taken as clean.
+  logic [TRK_W-1:0]  rsp_index;
+  logic [1:0]        rsp_result;
+  logic [N-1:0]      rsp_hit;
+  logic              rsp_ok;
+  logic              rsp_has_buf;
+  logic              rsp_invalid;
+  logic [BUF_W-1:0]  rsp_buf;
+  logic              rsp_dirty;
+  logic              rsp_held;
+  logic              rsp_internal;
+
+  assign rsp_index = l2rsp_data[TRK_W-1:0];
+  assign rsp_result = l2rsp_data[L2RSP_RES_LO +: 2];
+
+  always_comb begin
+    for (int i = 0; i < N; i++) begin
+      rsp_hit[i] = l2rsp_valid & (rsp_index == TRK_W'(i)) & is_wait[i];
+    end
+  end
+
+  always_comb begin
+    rsp_has_buf = 1'b0;
+    rsp_invalid = 1'b0;
+    rsp_buf = '0;
+    for (int i = 0; i < N; i++) begin
+      rsp_has_buf = rsp_has_buf | (rsp_hit[i] & entry_dirty[i]);
+      rsp_invalid = rsp_invalid | (rsp_hit[i] & entry_invalid[i]);
+      rsp_buf = rsp_buf | ({BUF_W{rsp_hit[i]}} & entry_buf[i]);
+    end
+  end
+
+  assign rsp_ok = |rsp_hit;
+  assign rsp_internal = |rsp_hit[N-1:H];
+  assign rsp_dirty = (rsp_result == L2RES_DIRTY) & rsp_has_buf;
+  assign rsp_held = (rsp_result == L2RES_CLEAN) | (rsp_result == L2RES_DIRTY);
+
+  assign err_protocol = l2rsp_valid & (~rsp_ok | (rsp_result == 2'd3) | ((rsp_result == L2RES_DIRTY) & ~rsp_has_buf));
+  assign err_protocol_info = BUF_W'(rsp_index);
+
+  assign free_valid = rsp_ok & rsp_has_buf & ~rsp_dirty;
+  assign free_id = rsp_buf;
+
+  assign done_valid = rsp_ok & ~rsp_internal;
+  assign done_index = rsp_index[3:0];
+  assign done_buf = rsp_dirty ? rsp_buf : '0;
+
+  always_comb begin
+    if (rsp_invalid | ~rsp_held) begin
+      done_code = rsp_dirty ? RES_I_DATA : RES_I;
+    end else begin
+      done_code = rsp_dirty ? RES_S_DATA : RES_S;
+    end
+  end
+
+  // WRITEBACK SELECT
+  logic [N-1:0]       wb_grant;
+  logic [TAG_W-1:0]   wb_tag;
+  logic [SET_W-1:0]   wb_set;
+  logic [BUF_W-1:0]   wb_buf;
+
+  assign wb_grant[H-1:0] = '0;
+
+  rr_select #(
+    .WIDTH (INT_TRACKERS)
+  ) u_wb_select (
+    .clk     (clk),
+    .reset   (reset),
+    .scan_en (scan_en),
+    .request (is_wb),
+    .advance (wb_take),
+    .grant   (wb_grant[N-1:H]),
+    .any     (wb_valid)
+  );
+
+  always_comb begin
+    wb_tag = '0;
+    wb_set = '0;
+    wb_buf = '0;
+    for (int k = 0; k < INT_TRACKERS; k++) begin
+      wb_tag = wb_tag | ({TAG_W{wb_grant[H + k]}} & entry_tag[H + k]);
+      wb_set = wb_set | ({SET_W{wb_grant[H + k]}} & entry_set[H + k]);
+      wb_buf = wb_buf | ({BUF_W{wb_grant[H + k]}} & entry_buf[H + k]);
+    end
+  end
+
+  // Internal entry k belongs to bank k.
+  logic [BANK_W-1:0] wb_bank;
+
+  always_comb begin
+    wb_bank = '0;
+    for (int k = 0; k < INT_TRACKERS; k++) begin
+      wb_bank = wb_bank | ({BANK_W{wb_grant[H + k]}} & BANK_W'(k));
+    end
+  end
+
+  always_comb begin
+    wb_data = '0;
+    wb_data[LINE_W-1:0] = {wb_tag, wb_set, wb_bank ^ tag_fold(wb_tag), gateway_id};
+    wb_data[LREQ_OP_LO +: 3] = LREQ_WRITEBACK;
+    wb_data[LREQ_BUF_LO +: BUF_W] = wb_buf;
+  end
+
+  // ENTRY NEXT STATE
+  logic [N-1:0] host_alloc;
+  logic [N-1:0] host_released;
+
+  always_comb begin
+    host_alloc = '0;
+    host_released = '0;
+    for (int i = 0; i < H; i++) begin
+      host_alloc[i] = head_leave & host_onehot[i];
+      host_released[i] = slot_sent[i];
+    end
+  end
+
+  always_comb begin
+    for (int i = 0; i < N; i++) begin
+      phase_next[i] = entry_phase[i];
+      dirty_next[i] = entry_dirty[i];
+      named_next[i] = entry_named[i];
+      lined_next[i] = entry_lined[i];
+      case (entry_phase[i])
+        T_FREE: begin
+          if (host_alloc[i]) begin
+            phase_next[i] = T_LOOKUP;
+            lined_next[i] = 1'b1;
+            dirty_next[i] = 1'b0;
+          end
+          if (new_victim[i]) begin
+            phase_next[i] = result_dirty[i] ? T_NEED_BUF : T_SEND;
+            lined_next[i] = 1'b1;
+            dirty_next[i] = result_dirty[i];
+          end
+        end
+        T_LOOKUP: begin
+          if (host_released[i]) begin
+            phase_next[i] = T_FREE;
+            lined_next[i] = 1'b0;
+          end else if (to_l2[i]) begin
+            phase_next[i] = result_dirty[i] ? T_NEED_BUF : T_SEND;
+            dirty_next[i] = result_dirty[i];
+          end
+        end
+        T_NEED_BUF: begin
+          if (alloc_take & buf_grant[i]) begin
+            phase_next[i] = T_SEND;
+          end
+        end
+        T_SEND: begin
+          if (send_take & send_grant[i]) begin
+            phase_next[i] = T_WAIT;
+          end
+        end
+        T_WAIT: begin
+          if (rsp_hit[i]) begin
+            if (i < H) begin
+              phase_next[i] = T_DONE;
+              named_next[i] = rsp_dirty;
+            end else if (rsp_dirty) begin
+              phase_next[i] = T_WB;
+              named_next[i] = 1'b1;
+            end else begin
+              phase_next[i] = T_FREE;
+              lined_next[i] = 1'b0;
+            end
+          end
+        end
+        T_DONE: begin
+          if (host_released[i]) begin
+            phase_next[i] = T_FREE;
+            named_next[i] = 1'b0;
+            lined_next[i] = 1'b0;
+          end
+        end
+        T_WB: begin
+          if (wb_take & wb_grant[i]) begin
+            phase_next[i] = T_FREE;
+            named_next[i] = 1'b0;
+            lined_next[i] = 1'b0;
+          end
+        end
+        default: begin
+          phase_next[i] = T_FREE;
+        end
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      entry_phase <= '0;
+      entry_dirty <= '0;
+      entry_named <= '0;
+      entry_lined <= '0;
+    end else begin
+      entry_phase <= phase_next;
+      entry_dirty <= dirty_next;
+      entry_named <= named_next;
+      entry_lined <= lined_next;
+    end
+  end
+
+  // ENTRY FIELDS
+  for (genvar i = 0; i < N; i++) begin : g_entry
+    logic               line_load;
+    logic               line_clk;
+    logic               buf_clk;
+    logic [TAG_W-1:0]   tag_q;
+    logic [SET_W-1:0]   set_q;
+    logic [BANK_W-1:0]  bank_q;
+    logic [BUF_W-1:0]   buf_q;
+
+    if (i < H) begin : g_host
+      logic invalid_q;                      // host snoop op
+
+      assign line_load = host_alloc[i];
+
+      always_ff @(posedge line_clk) begin
+        tag_q <= line_tag(head_line);
+        set_q <= line_set(head_line);
+        bank_q <= head_bank;
+        invalid_q <= head_invalid;
+      end
+
+      assign entry_invalid[i] = invalid_q;
+    end else begin : g_internal
+      assign line_load = new_victim[i];
+
+      always_ff @(posedge line_clk) begin
+        tag_q <= res_tag[i - H];
+        set_q <= res_set[i - H];
+        bank_q <= BANK_W'(i - H);
+      end
+
+      assign entry_invalid[i] = 1'b1;
+    end
+
+    clock_gate u_line_gate (
+      .clk     (clk),
+      .enable  (line_load),
+      .reset   (reset),
+      .scan_en (scan_en),
+      .gclk    (line_clk)
+    );
+
+    assign entry_tag[i] = tag_q;
+    assign entry_set[i] = set_q;
+    assign entry_bank[i] = bank_q;
+
+    clock_gate u_buf_gate (
+      .clk     (clk),
+      .enable  (alloc_take & buf_grant[i]),
+      .reset   (reset),
+      .scan_en (scan_en),
+      .gclk    (buf_clk)
+    );
+
+    always_ff @(posedge buf_clk) begin
+      buf_q <= alloc_id;
+    end
+
+    assign entry_buf[i] = buf_q;
+  end
+
+  // INVARIANTS
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) head_leave |-> host_free);
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) ~|(new_victim & ~is_free));
+
+endmodule

@@ -1,0 +1,583 @@
+// One ownership-tag bank: arbiter, tag SRAM, decision logic and owed writes.
+module tag_bank
+  import kudu_pkg::*;
+(
+  input  logic                  clk,
+  input  logic                  reset,
+  input  logic                  scan_en,
+
+  // SNOOP LOOKUPS
+  input  logic                  snp_load,
+  input  logic [TAG_W-1:0]      snp_tag,
+  input  logic [SET_W-1:0]      snp_set,
+  input  logic [3:0]            snp_index,
+  input  logic                  snp_invalid,
+  output logic                  snp_room,
+
+  // UPGRADE LOOKUPS
+  input  logic                  upg_load,
+  input  logic [TAG_W-1:0]      upg_tag,
+  input  logic [SET_W-1:0]      upg_set,
+  input  logic [UPG_IDX_W-1:0]  upg_index,
+  input  logic [1:0]            upg_reserved,
+
+  // GRANT UPDATES
+  input  logic                  gupd_load,
+  input  logic [TAG_W-1:0]      gupd_tag,
+  input  logic [SET_W-1:0]      gupd_set,
+  input  logic                  gupd_way,
+  input  logic [1:0]            gupd_state,
+  input  logic [UPG_IDX_W-1:0]  gupd_index,
+  input  logic                  gupd_inject,
+  output logic                  gupd_room,
+
+  // FLUSH WALK
+  input  logic                  walk_valid,
+  input  logic [SET_W-1:0]      walk_set,
+  output logic                  walk_taken,
+
+  // CLEAR
+  output logic                  clear_done,
+
+  // DECISION REGISTER
+  output logic                  res_snoop_now,    // host snoop answered from the tags
+  output logic                  res_snoop_l2,     // host snoop goes to the L2
+  output logic                  res_upgrade,
+  output logic                  res_update,
+  output logic                  res_walk,
+  output logic [UPG_IDX_W-1:0]  res_index,
+  output logic [1:0]            res_code,         // response code of an answered snoop
+  output logic                  res_dirty,        // line was E or M
+  output logic                  res_retry,
+  output logic                  res_way,
+  output logic                  res_victim,
+  output logic [TAG_W-1:0]      res_tag,          // victim tag
+  output logic [SET_W-1:0]      res_set,
+  output logic                  err_parity
+);
+
+  localparam int ROW_W = 2 * ENTRY_W;
+  localparam logic [3:0] SKIP_LIMIT = 4'd8;
+
+  // SNOOP INPUT QUEUE, two deep
+  logic                 snp0_valid;
+  logic [TAG_W-1:0]     snp0_tag;
+  logic [SET_W-1:0]     snp0_set;
+  logic [3:0]           snp0_index;
+  logic                 snp0_invalid;
+  logic                 snp1_valid;
+  logic [TAG_W-1:0]     snp1_tag;
+  logic [SET_W-1:0]     snp1_set;
+  logic [3:0]           snp1_index;
+  logic                 snp1_invalid;
+
+  // UPGRADE AND UPDATE INPUTS
+  logic                 upg_valid;
+  logic [TAG_W-1:0]     upg_held_tag;
+  logic [SET_W-1:0]     upg_held_set;
+  logic [UPG_IDX_W-1:0] upg_held_index;
+  logic [1:0]           upg_held_reserved;
+  logic [3:0]           upg_skips;
+  logic                 gupd_valid;
+  logic [TAG_W-1:0]     gupd_held_tag;
+  logic [SET_W-1:0]     gupd_held_set;
+  logic                 gupd_held_way;
+  logic [1:0]           gupd_held_state;
+  logic [UPG_IDX_W-1:0] gupd_held_index;
+  logic                 gupd_held_inject;
+
+  // OWED WRITES, two deep, oldest in slot 0
+  logic                 owed0_valid;
+  logic [SET_W-1:0]     owed0_set;
+  logic [ROW_W-1:0]     owed0_row;
+  logic                 owed1_valid;
+  logic [SET_W-1:0]     owed1_set;
+  logic [ROW_W-1:0]     owed1_row;
+
+  // READ STAGE
+  logic                 read_valid;
+  logic                 read_snoop;
+  logic                 read_upgrade;
+  logic                 read_update;
+  logic                 read_walk;
+  logic [SET_W-1:0]     read_set;
+  logic [TAG_W-1:0]     read_tag;
+  logic [UPG_IDX_W-1:0] read_index;
+  logic                 read_invalid;
+  logic [1:0]           read_reserved;
+  logic                 read_way;
+  logic [1:0]           read_state;
+  logic                 read_inject;
+
+  // CLEAR SEQUENCER
+  logic [SET_W-1:0]     clear_set;
+  logic                 clearing;
+
+  // ARBITER
+  logic snp_ok;
+  logic upg_ok;
+  logic gupd_ok;
+  logic walk_ok;
+  logic owed_full;
+  logic upg_first;
+  logic grant_snp;
+  logic grant_upg;
+  logic grant_gupd;
+  logic grant_walk;
+  logic grant_owed;
+  logic lookup;
+
+  // SET INTERLOCK
+  // A lookup waits while its set has a read in the read stage or an owed
+  // write pending, so every lookup sees all earlier writes to its set.
+  logic snp_busy;
+  logic upg_busy;
+  logic gupd_busy;
+  logic walk_busy;
+
+  always_comb begin
+    snp_busy = (read_valid & (read_set == snp0_set))
+             | (owed0_valid & (owed0_set == snp0_set))
+             | (owed1_valid & (owed1_set == snp0_set));
+    upg_busy = (read_valid & (read_set == upg_held_set))
+             | (owed0_valid & (owed0_set == upg_held_set))
+             | (owed1_valid & (owed1_set == upg_held_set));
+    gupd_busy = (read_valid & (read_set == gupd_held_set))
+              | (owed0_valid & (owed0_set == gupd_held_set))
+              | (owed1_valid & (owed1_set == gupd_held_set));
+    walk_busy = (read_valid & (read_set == walk_set))
+              | (owed0_valid & (owed0_set == walk_set))
+              | (owed1_valid & (owed1_set == walk_set));
+  end
+
+  assign clearing = ~clear_done;
+  assign snp_ok = snp0_valid & ~snp_busy;
+  assign upg_ok = upg_valid & ~upg_busy;
+  assign gupd_ok = gupd_valid & ~gupd_busy;
+  assign walk_ok = kudu_rev::RANGE_FLUSH & walk_valid & ~walk_busy;
+  assign owed_full = owed1_valid;
+  assign upg_first = upg_ok & (upg_skips == SKIP_LIMIT);
+
+  assign grant_snp = ~clearing & ~owed_full & snp_ok & ~upg_first;
+  assign grant_gupd = ~clearing & ~owed_full & gupd_ok & ~snp_ok & ~upg_first;
+  assign grant_upg = ~clearing & ~owed_full & upg_ok & (upg_first | (~snp_ok & ~gupd_ok));
+  assign grant_walk = ~clearing & ~owed_full & walk_ok & ~snp_ok & ~gupd_ok & ~upg_ok;
+  assign lookup = grant_snp | grant_gupd | grant_upg | grant_walk;
+  assign grant_owed = ~clearing & owed0_valid & ~lookup;
+  assign walk_taken = grant_walk;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      upg_skips <= '0;
+    end else if (grant_upg) begin
+      upg_skips <= '0;
+    end else if (upg_ok & (upg_skips != SKIP_LIMIT)) begin
+      upg_skips <= upg_skips + 4'd1;
+    end
+  end
+
+  // TAG SRAM
+  logic              ram_ce;
+  logic              ram_we;
+  logic [SET_W-1:0]  ram_addr;
+  logic [ROW_W-1:0]  ram_wdata;
+  logic [ROW_W-1:0]  ram_rdata;
+
+  assign ram_ce = clearing | lookup | grant_owed;
+  assign ram_we = clearing | grant_owed;
+  assign ram_addr = ({SET_W{clearing}} & clear_set)
+                  | ({SET_W{grant_owed}} & owed0_set)
+                  | ({SET_W{grant_snp}} & snp0_set)
+                  | ({SET_W{grant_gupd}} & gupd_held_set)
+                  | ({SET_W{grant_upg}} & upg_held_set)
+                  | ({SET_W{grant_walk}} & walk_set);
+  assign ram_wdata = {ROW_W{grant_owed}} & owed0_row;
+
+  tag_ram u_ram (
+    .clk   (clk),
+    .ce    (ram_ce),
+    .we    (ram_we),
+    .addr  (ram_addr),
+    .wdata (ram_wdata),
+    .rdata (ram_rdata)
+  );
+
+  // CLEAR SEQUENCER
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      clear_set <= '0;
+      clear_done <= 1'b0;
+    end else if (clearing) begin
+      clear_set <= clear_set + 8'd1;
+      clear_done <= clear_set == 8'hFF;
+    end
+  end
+
+  // SNOOP INPUT QUEUE
+  logic snp0_load;
+  logic snp1_load;
+  logic snp0_clk;
+  logic snp1_clk;
+
+  assign snp0_load = (snp_load & ~snp0_valid) | (grant_snp & (snp1_valid | snp_load));
+  assign snp1_load = snp_load & snp0_valid & (~grant_snp | snp1_valid);
+  assign snp_room = ~snp1_valid;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      snp0_valid <= 1'b0;
+      snp1_valid <= 1'b0;
+    end else begin
+      snp0_valid <= (snp0_valid & ~grant_snp) | snp_load | snp1_valid;
+      snp1_valid <= (snp1_valid & ~grant_snp) | (snp_load & snp0_valid & (~grant_snp | snp1_valid));
+    end
+  end
+
+  clock_gate u_snp0_gate (
+    .clk     (clk),
+    .enable  (snp0_load),
+    .reset   (reset),
+    .scan_en (scan_en),
+    .gclk    (snp0_clk)
+  );
+
+  always_ff @(posedge snp0_clk) begin
+    if (grant_snp & snp1_valid) begin
+      snp0_tag <= snp1_tag;
+      snp0_set <= snp1_set;
+      snp0_index <= snp1_index;
+      snp0_invalid <= snp1_invalid;
+    end else begin
+      snp0_tag <= snp_tag;
+      snp0_set <= snp_set;
+      snp0_index <= snp_index;
+      snp0_invalid <= snp_invalid;
+    end
+  end
+
+  clock_gate u_snp1_gate (
+    .clk     (clk),
+    .enable  (snp1_load),
+    .reset   (reset),
+    .scan_en (scan_en),
+    .gclk    (snp1_clk)
+  );
+
+  always_ff @(posedge snp1_clk) begin
+    snp1_tag <= snp_tag;
+    snp1_set <= snp_set;
+    snp1_index <= snp_index;
+    snp1_invalid <= snp_invalid;
+  end
+
+  // UPGRADE INPUT
+  logic upg_clk;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      upg_valid <= 1'b0;
+    end else begin
+      upg_valid <= (upg_valid & ~grant_upg) | upg_load;
+    end
+  end
+
+  clock_gate u_upg_gate (
+    .clk     (clk),
+    .enable  (upg_load),
+    .reset   (reset),
+    .scan_en (scan_en),
+    .gclk    (upg_clk)
+  );
+
+  always_ff @(posedge upg_clk) begin
+    upg_held_tag <= upg_tag;
+    upg_held_set <= upg_set;
+    upg_held_index <= upg_index;
+    upg_held_reserved <= upg_reserved;
+  end
+
+  // GRANT UPDATE INPUT
+  logic gupd_clk;
+
+  assign gupd_room = ~gupd_valid;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      gupd_valid <= 1'b0;
+    end else begin
+      gupd_valid <= (gupd_valid & ~grant_gupd) | gupd_load;
+    end
+  end
+
+  clock_gate u_gupd_gate (
+    .clk     (clk),
+    .enable  (gupd_load),
+    .reset   (reset),
+    .scan_en (scan_en),
+    .gclk    (gupd_clk)
+  );
+
+  always_ff @(posedge gupd_clk) begin
+    gupd_held_tag <= gupd_tag;
+    gupd_held_set <= gupd_set;
+    gupd_held_way <= gupd_way;
+    gupd_held_state <= gupd_state;
+    gupd_held_index <= gupd_index;
+    gupd_held_inject <= gupd_inject;
+  end
+
+  // READ STAGE
+  logic read_clk;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      read_valid <= 1'b0;
+      read_snoop <= 1'b0;
+      read_upgrade <= 1'b0;
+      read_update <= 1'b0;
+      read_walk <= 1'b0;
+    end else begin
+      read_valid <= lookup;
+      read_snoop <= grant_snp;
+      read_upgrade <= grant_upg;
+      read_update <= grant_gupd;
+      read_walk <= grant_walk;
+    end
+  end
+
+  clock_gate u_read_gate (
+    .clk     (clk),
+    .enable  (lookup),
+    .reset   (reset),
+    .scan_en (scan_en),
+    .gclk    (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
+    read_set <= ram_addr;
+    read_tag <= ({TAG_W{grant_snp}} & snp0_tag)
+              | ({TAG_W{grant_upg}} & upg_held_tag)
+              | ({TAG_W{grant_gupd}} & gupd_held_tag);
+    read_index <= ({UPG_IDX_W{grant_snp}} & UPG_IDX_W'(snp0_index))
+                | ({UPG_IDX_W{grant_upg}} & upg_held_index)
+                | ({UPG_IDX_W{grant_gupd}} & gupd_held_index);
+    read_invalid <= snp0_invalid;
+    read_reserved <= upg_held_reserved;
+    read_way <= gupd_held_way;
+    read_state <= gupd_held_state;
+    read_inject <= gupd_held_inject;
+  end
+
+  // DECISION
+  // A way with bad parity counts as invalid and is written back as zero by
+  // the owed write of the same access.
+  logic [1:0][ENTRY_W-1:0] way_entry;
+  logic [1:0]              way_good;
+  logic [1:0]              way_valid;
+  logic [1:0]              way_hit;
+  logic [1:0][1:0]         way_state;
+  logic                    hit_any;
+  logic                    hit_way;
+  logic [1:0]              hit_state;
+  logic                    snoop_to_l2;
+  logic [1:0]              free_way;
+  logic                    victim_pointer;
+  logic                    pick_way;
+  logic                    pick_victim;
+  logic                    pick_retry;
+  logic                    write_way;
+  logic [ENTRY_W-1:0]      write_entry;
+  logic                    write_modify;
+  logic [1:0][ENTRY_W-1:0] new_row;
+  logic                    owed_push;
+  logic [ENTRY_W-2:0]      snoop_body;
+  logic [ENTRY_W-2:0]      update_body;
+
+  assign way_entry = ram_rdata;
+
+  always_comb begin
+    for (int w = 0; w < 2; w++) begin
+      way_good[w] = ~^way_entry[w];
+      way_state[w] = way_entry[w][30:29];
+      way_valid[w] = way_good[w] & (way_state[w] != ST_I);
+      way_hit[w] = way_valid[w] & (way_entry[w][TAG_W-1:0] == read_tag);
+    end
+  end
+
+  assign hit_any = |way_hit;
+  assign hit_way = way_hit[1];
+  assign hit_state = hit_way ? way_state[1] : way_state[0];
+
+  // Snoop: SnpShared on S is answered here, every other hit goes to the L2.
+  assign snoop_to_l2 = hit_any & (read_invalid | (hit_state != ST_S));
+
+  // Upgrade: the hit way, else a free way, else the victim pointer's way
+  // unless reserved, else the other way unless reserved, else retry.
+  assign free_way = ~way_valid & ~read_reserved;
+  assign pick_retry = ~hit_any & ~|free_way & read_reserved[victim_pointer] & read_reserved[~victim_pointer];
+
+  always_comb begin
+    if (hit_any) begin
+      pick_way = hit_way;
+    end else if (free_way[0]) begin
+      pick_way = 1'b0;
+    end else if (free_way[1]) begin
+      pick_way = 1'b1;
+    end else if (~read_reserved[victim_pointer]) begin
+      pick_way = victim_pointer;
+    end else begin
+      pick_way = ~victim_pointer;
+    end
+  end
+
+  assign pick_victim = ~hit_any & ~|free_way & ~pick_retry;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      victim_pointer <= 1'b0;
+    end else if (read_valid & read_upgrade & pick_victim) begin
+      victim_pointer <= ~pick_way;
+    end
+  end
+
+  // Row merge: the one way that changes, the other kept or zeroed.
+  assign snoop_body = read_invalid ? '0 : {ST_S, read_tag};
+  assign update_body = {read_state, read_tag};
+
+  always_comb begin
+    write_way = hit_way;
+    write_entry = {entry_parity(snoop_body), snoop_body};
+    write_modify = read_snoop & snoop_to_l2;
+    if (read_upgrade) begin
+      write_way = pick_way;
+      write_entry = '0;
+      write_modify = pick_victim;
+    end
+    if (read_update) begin
+      write_way = read_way;
+      write_entry = {entry_parity(update_body) ^ read_inject, update_body};
+      write_modify = 1'b1;
+    end
+    for (int w = 0; w < 2; w++) begin
+      new_row[w] = way_good[w] ? way_entry[w] : '0;
+      if (write_modify & (write_way == w[0])) begin
+        new_row[w] = write_entry;
+      end
+    end
+  end
+
+  assign owed_push = read_valid & (write_modify | ~&way_good);
+
+  // DECISION REGISTER
+  logic res_clk;
+  logic [TAG_W-1:0] victim_tag;
+  logic             victim_dirty;
+
+  assign victim_tag = pick_way ? way_entry[1][TAG_W-1:0] : way_entry[0][TAG_W-1:0];
+  assign victim_dirty = pick_way ? way_state[1][1] : way_state[0][1];
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      res_snoop_now <= 1'b0;
+      res_snoop_l2 <= 1'b0;
+      res_upgrade <= 1'b0;
+      res_update <= 1'b0;
+      res_walk <= 1'b0;
+      err_parity <= 1'b0;
+    end else begin
+      res_snoop_now <= read_valid & read_snoop & ~snoop_to_l2;
+      res_snoop_l2 <= read_valid & read_snoop & snoop_to_l2;
+      res_upgrade <= read_valid & read_upgrade;
+      res_update <= read_valid & read_update;
+      res_walk <= read_valid & read_walk;
+      err_parity <= read_valid & ~&way_good;
+    end
+  end
+
+  clock_gate u_res_gate (
+    .clk     (clk),
+    .enable  (read_valid),
+    .reset   (reset),
+    .scan_en (scan_en),
+    .gclk    (res_clk)
+  );
+
+  always_ff @(posedge res_clk) begin
+    res_index <= read_index;
+    res_code <= (hit_any & ~read_invalid & (hit_state == ST_S)) ? RES_S : RES_I;
+    res_dirty <= read_snoop ? hit_state[1] : victim_dirty;
+    res_retry <= pick_retry;
+    res_way <= pick_way;
+    res_victim <= pick_victim;
+    res_tag <= victim_tag;
+    res_set <= read_set;
+  end
+
+  // OWED WRITE QUEUE
+  logic owed0_load;
+  logic owed1_load;
+  logic owed0_clk;
+  logic owed1_clk;
+
+  assign owed0_load = (owed_push & ~owed0_valid) | (grant_owed & (owed1_valid | owed_push));
+  assign owed1_load = owed_push & owed0_valid & (~grant_owed | owed1_valid);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      owed0_valid <= 1'b0;
+      owed1_valid <= 1'b0;
+    end else begin
+      owed0_valid <= (owed0_valid & ~grant_owed) | owed_push | owed1_valid;
+      owed1_valid <= (owed1_valid & ~grant_owed) | (owed_push & owed0_valid & (~grant_owed | owed1_valid));
+    end
+  end
+
+  clock_gate u_owed0_gate (
+    .clk     (clk),
+    .enable  (owed0_load),
+    .reset   (reset),
+    .scan_en (scan_en),
+    .gclk    (owed0_clk)
+  );
+
+  always_ff @(posedge owed0_clk) begin
+    if (grant_owed & owed1_valid) begin
+      owed0_set <= owed1_set;
+      owed0_row <= owed1_row;
+    end else begin
+      owed0_set <= read_set;
+      owed0_row <= new_row;
+    end
+  end
+
+  clock_gate u_owed1_gate (
+    .clk     (clk),
+    .enable  (owed1_load),
+    .reset   (reset),
+    .scan_en (scan_en),
+    .gclk    (owed1_clk)
+  );
+
+  always_ff @(posedge owed1_clk) begin
+    owed1_set <= read_set;
+    owed1_row <= new_row;
+  end
+
+  // INVARIANTS
+  // A grant update only fills a reserved way: one that is free or already
+  // holds the same line.
+  assert property (@(posedge clk) disable iff (reset !== 1'b0)
+    (read_valid & read_update) |-> (~way_valid[read_way] | (way_entry[read_way][TAG_W-1:0] == read_tag)));
+  // An upgrade never finds its line in a way that another upgrade holds.
+  assert property (@(posedge clk) disable iff (reset !== 1'b0)
+    (read_valid & read_upgrade & hit_any) |-> ~read_reserved[hit_way]);
+  // A set never holds one line in both ways.
+  assert property (@(posedge clk) disable iff (reset !== 1'b0)
+    read_valid |-> ~(way_valid[0] & way_valid[1] & (way_entry[0][TAG_W-1:0] == way_entry[1][TAG_W-1:0])));
+  // The owed queue never overflows.
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) ~(owed_push & owed1_valid & ~grant_owed));
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) ~(snp_load & snp1_valid));
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) ~(upg_load & upg_valid));
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) ~(gupd_load & gupd_valid));
+
+endmodule
