@@ -1,0 +1,152 @@
+=========================
+Kudu-SGW design review
+=========================
+
+The block plan was reviewed before any design work by reviewers who had no
+part in it and were given only the requirements and the plan. Each looked for
+one kind of failure (ordinary operation, limits with errors and mode changes,
+or the budgets), worked concrete cases through the plan step by step,
+recomputed its budgets, and reported only faults shown by a failing case. The
+review found fourteen faults, eleven serious and three moderate. All are fixed
+in the plan, and each is covered by a model, a testbench run, a check in CI or
+a run record.
+
+The testbench runs are named by their ``+test`` argument (``make sim
+TEST=name``), and every one of them runs in four-state simulation, where the
+SRAM models power up unknown and the bench fails on an unknown valid, ready or
+acknowledge. ``make model`` checks the message and pipeline models and then
+their variants, each of which turns one rule off and must fail.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 33 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - Two upgrades to one set pick the same free way, and the second grant's
+       row write drops the first line, which the L2 then holds untracked. A
+       grant's write of a row read before the host round trip also undoes a
+       snoop's invalidation.
+     - serious
+     - Grant update is a read, merge and write in the bank under the set
+       interlock. The table records set and reserved way, victims skip
+       reserved ways, and an upgrade to a set with both ways reserved is
+       retried.
+     - ``make model``: pipeline model and its ``SET_INTERLOCK`` variant;
+       ``races``
+   * - DR-2
+     - A grant is marked and its entry freed while ``l2_gnt_ready`` is low. A
+       snoop to the line reaches the L2 first and is answered clean, and the
+       grant then arrives for a line the L2 has dropped.
+     - serious
+     - The entry lives until its tag write and its ``l2_gnt`` transfer, a
+       snoop to a granted line waits at the queue head, and the L2 applies an
+       accepted grant before any later snoop.
+     - ``make model``: message model with its ``SNOOP_WAITS_ON_GRANT`` and
+       ``DOWN_ORDERED`` variants, pipeline model with its
+       ``SNOOP_WAITS_ON_GRANT`` and ``GRANT_PIN_COUNTS`` variants; ``races``
+   * - DR-3
+     - L2 snoop responses shared ``l2_req`` with upgrades. With all sets full
+       and the table full, the responses that would free the internal
+       trackers sit behind an upgrade that cannot be taken.
+     - serious
+     - A separate ``l2_rsp`` channel, always ready while enabled. ``l2_req``
+       carries upgrades only.
+     - ``make model``: pipeline model, whose deadlock check runs with a
+       one-entry table and one internal entry; ``full_table``
+   * - DR-4
+     - A snoop stalled in one bank and a snoop to another bank finish
+       together. An OR merge of bank results sends one response under the
+       wrong ID and loses the other.
+     - serious
+     - Each bank result has its own holding register and is written into its
+       snoop's response slot by index. Response order is free.
+     - ``bank_stall``
+   * - DR-5
+     - The stated workload needed 1.25 tag writes and 1.25 ``l2_req``
+       messages a cycle on single buses.
+     - serious
+     - ``l2_rsp`` as in DR-3. Owed writes are done inside the bank through a
+       two-entry queue, and only grant updates use the update bus (about 0.55
+       accesses per bank per cycle).
+     - ``workload``
+   * - DR-6
+     - The tag SRAMs were never cleared. From all ones every way reads as a
+       valid M entry, and the first upgrade back-invalidates a phantom line
+       and waits forever.
+     - serious
+     - A clear sequencer zeroes all sets after every core reset, readies and
+       credits stay low until it is done, and the SRAM models power up
+       unknown.
+     - ``core_reset``; every run, from unknown SRAM contents. Netlist runs
+       from all ones and from random contents are not in place yet
+   * - DR-7
+     - After a core reset alone the gateway ID reads 0 while credits return,
+       and the next writeback goes to gateway 0's range.
+     - serious
+     - An enable bit that resets to 0, no readies or credits until software
+       writes the ID and sets it, and a sticky core-reset bit in the register
+       domain.
+     - ``core_reset``
+   * - DR-8
+     - A grant arriving during a core reset is taken by logic in reset, 16
+       credits are returned to a host that still holds some, and a stale grant
+       marks a reused entry.
+     - serious
+     - Readies are low in reset, clear and disable. A core reset also resets
+       the channel state in the link layer and the L2. Upgrade IDs carry a
+       generation bit, and stale grants and snoops without a credit are
+       dropped and logged.
+     - ``core_reset``, ``errors``
+   * - DR-9
+     - In a mid-traffic core reset a clock gate's enable sources are in reset,
+       the gate closes, and an upgrade entry keeps its valid bit.
+     - moderate
+     - The ``clock_gate`` wrapper ORs the synchronized reset into the enable.
+     - ``core_reset``, ``reg_reset``, both in four-state simulation
+   * - DR-10
+     - A ready input registered at the pin is seen one cycle late, so a beat
+       not taken is dropped or a beat taken is sent twice.
+     - moderate
+     - Every pin has a register except ready inputs, which drive their output
+       stage's load enables directly.
+     - ``random`` (seeds 1 and 2)
+   * - DR-11
+     - With 15 um bands and 2 um halos the buffer column needed 80.8 um of a
+       76 um core, and the clusters had 30 um of row where they needed 50.
+     - serious
+     - Utilization is measured over the core less macros and halos, giving
+       about 320 x 80 um, with the row and cluster widths in the plan.
+     - ``check-floorplan`` in CI (utilization, keep-outs, pin sides, macro
+       orientation), run records in ``runs/``
+   * - DR-12
+     - With the buffer SRAMs in R0 or MY the write bus passes the read span
+       and every bit jogs on M6 over the macros, 549 nets on 548 usable
+       tracks.
+     - serious
+     - B0 placed R180 and B1 MX, read pins toward the north edge and write
+       pins toward the south.
+     - ``check-floorplan`` in CI (macro orientation), the global-route
+       congestion report and picture in the run records in ``runs/``
+   * - DR-13
+     - A hand-built clock trunk left gated registers off the balanced tree
+       (84 ps of skew), and port registers behind gates broke the port skew
+       limit.
+     - serious
+     - The tree builder builds from the west pin with the clock wire's RC and
+       a non-default rule, gates are tree nodes, and the SRAM clock pins are
+       hung back early after the tree.
+     - ``make signoff`` clock checks, and skew at both corners in the
+       clock-tree run record in ``runs/``
+   * - DR-14
+     - The depth rule compared a synthesis count with a placed estimate. A
+       first synthesis 7,000 cells short would pick depth 48 and land the base
+       near 51,400 placed cells.
+     - moderate
+     - A trial placement gives the synthesized-to-placed factor before
+       ``UPG_DEPTH`` is set.
+     - ``runs/trial_depth.rst`` (depth 24)

@@ -1,0 +1,502 @@
+=====================
+Kudu-SGW block plan
+=====================
+
+Kudu-SGW is the snoop gateway between the GPU's coherent link and two L2
+slices. The host is home for every line that the L2 caches over the link. The
+gateway keeps an inclusive record of the host lines held by its two slices, so
+a host snoop to a line that the L2 does not hold is answered at the gateway and
+never reaches the L2. The chip has 16 gateways, which together cover 4 MB of
+host lines.
+
+The block is one flat level in ASAP7 at 800 MHz, taken from RTL to GDS. It is
+delivered in two revisions from one top module, ``kudu_sgw``:
+
+* the base revision (level ``kudu_sgw_base``), without range flush, and
+* the final revision (level ``kudu_sgw_final``), which adds range flush in the
+  same outline, with the same pins, macro placement and power grid.
+
+A revision package (``kudu_rev``, with ``RANGE_FLUSH`` 0 or 1) selects the
+revision. The base netlist must stay equivalent to the base RTL when the final
+logic is added. The ports, messages, registers and ordering rules are specified
+in the interface specification. This document covers the structure, timing and
+physical plan.
+
+Units
+=====
+
+The gateway has these units:
+
+* Snoop ingress (``snp_ingress``) holds host snoops in a 16-entry flop queue,
+  computes the bank hash and has a bypass for an empty queue.
+* Ownership tags (``tag_bank``, eight of them) each hold one 256 x 64 SRAM, an
+  arbiter, the compare logic and a two-entry queue of owed writes.
+* The upgrade table (``upg_table``) holds ``UPG_DEPTH`` in-flight device
+  upgrades in flops and compares them against every snoop.
+* The snoop tracker (``snp_tracker``) has 16 entries for host snoops, one for
+  each response slot, and 8 for internal invalidations, one for each bank, so
+  internal work never blocks a host snoop.
+* The response builder (``rsp_builder``) collects each bank's result into the
+  snoop's response slot and sends the oldest ready response.
+* Dirty forwarding (``dirty_buffer``) passes L2 snoop data to the link through
+  a 64-line buffer of two 64 x 256 SRAMs.
+* The channel ports (``lnk_port``, ``l2_port``) hold the pin registers, the
+  output skid buffers and the snoop credit counter.
+* The register port (``reg_port`` on ``clk_reg``, ``reg_file`` on
+  ``clk_core``) carries a request/acknowledge handshake across the clock
+  boundary.
+* Range flush (``flush_walker``) exists in the final revision only.
+
+SRAMs, clock gates and synchronizers sit behind the wrappers in ``rtl/cells/``
+(``tag_ram``, ``buf_ram``, ``clock_gate``, ``sync_2ff``). The SRAM simulation
+models are our own and power up unknown.
+
+Tags
+====
+
+A line address is 44 bits (PA[49:6]). Bits [3:0] select the gateway and are
+not stored, because the gateway ID register restores them when an address is
+rebuilt for a writeback. The bank is bits [6:4] XORed with a fold of the tag,
+so that strided addresses spread over the banks and bits [6:4] can be rebuilt
+from the bank and the tag. Bits [14:7] select one of 256 sets and bits [43:15]
+are the 29-bit tag.
+
+A 64-bit SRAM row holds the two ways of a set. Each 32-bit entry holds the tag,
+a 2-bit state (I, S, E, M) and an even parity bit, so an all-zero row is two
+invalid entries with good parity. Eight banks of 256 sets of two ways hold
+4,096 lines.
+
+The SRAM has no write mask. Every tag write is therefore a read, merge and write
+of the whole row inside the bank, under a set interlock, and the grant's update
+is done this way too (DR-1 in the design review).
+
+Tag pipeline
+============
+
+A snoop that misses the tags is answered within 8 core cycles, counted from the
+edge that samples ``lnk_snp_valid`` (e0) to the edge at which the host samples
+``lnk_rsp_valid``. We use seven edges and keep one spare.
+
+===== ========================================================== =========================
+Edge  Work done by the edge                                      Where
+===== ========================================================== =========================
+e0    ``lnk_snp`` pin register, credit check                     north band, west end
+e1    queue head register or bypass, bank hash done              west cluster
+e2    conflict check done, snoop leaves into the bank's input    along the strip
+e3    arbiter grant, SRAM samples the address                    bank
+e4    row read, parity, two-way compare, decision registered     bank
+e5    result in its response slot                                east cluster
+e6    ``lnk_rsp`` pin register                                   north band, east end
+===== ========================================================== =========================
+
+The bank's snoop input holds two snoops, so a snoop can leave the queue while
+the one before it waits in the arbiter. The host samples the response at e7, so
+the miss latency is 7 cycles against a bound of 8. The spare edge may be used once for a wire stage on the longest
+crossing (e2 or e5), and the run record must say so.
+
+Each bank serves four requesters in fixed priority: snoop lookup, grant
+update, upgrade lookup and, in the final revision, the flush walk. An upgrade
+that has been passed over 8 times takes the next slot. Owed writes go in a cycle
+without a lookup, or ahead of lookups when the owed queue is full. A lookup to a
+set with a read in flight or an owed write pending stalls in the arbiter. These
+are the only stalls and bypasses in the tag path. The snoop, upgrade and
+grant-update buses are separate, so three banks can start work in one cycle.
+
+Each bank keeps its result in its own holding register, which is written into
+the snoop's response slot by index. A merge of bank results by OR would mix two
+snoops that finish together (DR-4).
+
+Throughput
+==========
+
+The gateway sustains one snoop lookup and one upgrade per cycle to different
+banks, and forwards 12.8 GB/s of dirty data.
+
+At 800 MHz, 12.8 GB/s is 16 bytes a cycle, which is one 64-byte line every 4
+cycles. A line is two 256-bit beats, so ``l2_dat`` and ``lnk_dat`` each carry
+half a beat a cycle. Each buffer SRAM holds one beat of every line, so it sees
+one write and one read every 4 cycles, or half an access a cycle. Writes win a
+conflict, and a waiting read costs one cycle.
+
+The tag banks see these accesses per cycle at full load:
+
+================================= ==============
+Access                             Per cycle
+================================= ==============
+snoop lookup (read)                1
+upgrade lookup (read)              1
+grant update (read and write)      2
+owed write after a dirty snoop     0.25
+total over eight banks             4.25
+================================= ==============
+
+That is 0.53 accesses per bank per cycle, about 0.55 with the occasional victim
+write, which leaves room for the set stalls. DR-5 records how the first plan
+needed 1.25 tag writes a cycle on a shared bus.
+
+One upgrade a cycle also needs enough table entries for the time each upgrade
+is held. Without contention, ``l2_req`` to ``lnk_req`` takes 8 cycles and
+``lnk_gnt`` to ``l2_gnt`` 7, and the entry is freed 2 cycles after the
+``l2_gnt`` transfer. An entry is therefore held for about 17 cycles plus the
+host's grant round trip. With ``UPG_DEPTH`` at 24, one upgrade a cycle needs a
+round trip of at most 7 cycles, and a longer round trip lowers the rate to 24
+upgrades per entry lifetime (0.6 a cycle at a 23-cycle round trip). The
+``workload`` run uses a host with a short enough round trip.
+
+Upgrades that need a victim are limited by the back-invalidation as well. Each
+bank has one internal tracker entry and starts no upgrade lookup while it is
+busy, so a bank takes one upgrade per back-invalidation, which lasts from the
+lookup to the L2's answer and, for a dirty victim, to the WriteBack and its
+data. With every upgrade needing a victim and the upgrades spread over the
+eight banks, one a cycle needs that time to stay within 8 cycles.
+
+Credit loop
+===========
+
+The host sends a snoop only with a credit and holds 16 at most. A snoop sampled
+at e0 leaves the queue at e2 at the earliest. Its credit is counted as owed at
+e3 and returned by the ``lnk_snp_credit`` pin register at e4. The host samples
+the pulse at e5 and can send again at e6, so the loop inside the gateway is 6
+cycles. Sixteen credits cover that loop and up to 10 cycles of the link
+layer's own latency at one snoop a cycle. A snoop held at the queue head keeps
+its credit, so a stalled head fills the queue and stops the host.
+
+Upgrades
+========
+
+An upgrade from ``l2_req`` is allocated into the table in the cycle after its
+pin register. In that cycle its line is compared against every table entry,
+every tracker entry, the snoop leaving the queue head and a victim chosen in
+its set in the same cycle, and the entry is written with the result. A snoop
+holds its host tracker entry from the edge at which it leaves the queue, so
+the tracker compare also covers the snoops in the tag pipeline. Conversely the
+snoop at the queue head is compared against every table entry, every tracker
+entry and the upgrade being allocated. The compare, the retry decision and the
+table write share one cycle, because a snoop and an upgrade to one line in
+adjacent cycles must see each other. This is the path that cannot be
+pipelined (see Budgets).
+
+Lines are compared by bank, set and the low 8 bits of the tag (19 bits), not
+by the whole 40-bit line without its gateway bits. Lines that agree in those
+bits are treated as one line, so an alias can only add a wait or a Retry and
+never gives a wrong answer. Full compares would cost about 4,300 more cells.
+
+The table records the set and the way reserved for each upgrade, and victim
+choice skips reserved ways. An upgrade whose set has both ways reserved is
+retried. A bank has at most one upgrade lookup in flight. A lookup starts only
+when the bank's internal tracker entry is free and no tracker entry holds a
+line of the same set, so a victim is never a line that is still waiting on the
+L2. Upgrade IDs on the link carry a generation bit, so a grant for an entry
+that has been freed and reused is recognized as stale.
+
+Clocks and resets
+=================
+
+================= ========= ============================================
+Clock             Period    Use
+================= ========= ============================================
+``clk_core``      1.25 ns   everything except the register-port logic
+``clk_reg``       10 ns     register-port logic at the west end
+================= ========= ============================================
+
+The clocks are asynchronous. The only crossings are the register handshake
+(request level into the core, acknowledge level back) and the core reset status
+into ``clk_reg``, each through a two-flop synchronizer with address and data
+held stable while the request is high.
+
+``clk_core`` enters on the west edge at mid-height. The tree builder builds it
+from that pin, with the clock wire's RC set for M5 and a double-width,
+double-space rule on the root and trunk. Clock gates are nodes of the tree with
+their own buffers below (DR-13). The SRAM clock pins are taken off before the
+tree and hung back about 60 ps earlier than the register mean, which covers
+part of the macros' 50 ps hold requirement.
+
+Both resets are active low and asynchronous at the pin. Each is synchronized by
+two flops in its own domain and then used as a synchronous reset, because the
+ASAP7 scan flops have no asynchronous reset. The synchronized reset is
+asserted at the second edge after the pin falls, and the readies are low while
+it is asserted, so no port takes a transfer at the edge at which the core's
+registers clear. After a core reset a clear
+sequencer writes zero rows to all 256 sets of the eight banks in parallel, in
+256 cycles (DR-6). Every ready and credit stays low until the clear is done and
+software has written the gateway ID and set the enable bit (DR-7). The reset
+behaviour seen at the ports is specified in the interface specification.
+
+Test
+====
+
+The design has full scan in 16 chains and clock gating throughout:
+
+* Every register group wider than about 8 bits with a load enable is clocked
+  through the ``clock_gate`` wrapper (ICGx1), whose test enable is ``scan_en``.
+* The domain's synchronized reset is ORed into each gate's enable, so gated
+  registers see the reset (DR-9).
+* Plain flops are swapped for their scan twins after the floorplan, and the
+  chains are stitched by location after the first global placement.
+* Chains do not cross clock domains, so the ``clk_reg`` registers form one chain
+  of their own. No chain ends on the first stage of a synchronizer.
+* Scan shift runs both clocks at 100 MHz. With the 10,831 flops of the trial
+  synthesis at depth 24, each of the 15 core chains holds about 720 flops.
+
+Floorplan
+=========
+
+The block is a 4:1 strip between two neighbours. The link layer abuts the north
+long edge and the L2 fabric lies to the south, with the crossbar across the die.
+The register port, clocks and scan enter on the west short edge.
+
+Core size
+---------
+
+Utilization is the standard-cell area (tap cells included, fill and decap
+excluded) over the core area less the macros and their halos. We start at 50%
+so that the final revision, with about 8% more logic, lands near 54% in the
+same outline.
+
+The cell area is estimated from the planned size. About 9,800 scan flops at
+0.36 um2 (SDFHx1, 1.35 x 0.27 um) take 3,570 um2, and the other 38,000 cells of
+the base at an average of about 0.09 um2 take 3,440 um2, so the cells need about
+7,000 um2.
+
+==================================================== ============
+Item                                                 Area (um2)
+==================================================== ============
+standard cells at 50% (7,000 / 0.5)                  14,000
+tag SRAMs, 8 x 16.72 x 42.0 um (8 x 702)             5,618
+buffer SRAMs, 2 x 33.25 x 46.8 um (2 x 1,556)        3,112
+halos of 2 um, 8 x 251 + 2 x 336                     2,680
+core                                                 25,410
+==================================================== ============
+
+A 4:1 core of 25,410 um2 is 79.7 um high and 319 um long, and we take
+320 x 80 um (25,600 um2, about 296 rows of 0.27 um). That leaves 14,190 um2
+for cells, so the base starts at 49% and the final, at 52,000 against 48,000
+cells, at about 54%. The trial placement at depth 24 sized the core from its
+measured cell area at 50% and came out at 325.19 x 81.54 um, close to this
+estimate. The outline is frozen at RTL freeze.
+
+Macro row
+---------
+
+The ten SRAMs sit in one row at mid-height. The buffer SRAM with its halos is
+50.8 um high, which leaves 14.6 um bands above and below in the 80 um core. The
+tag SRAMs are 46 um high with halos, so their bands are 17 um. The bands hold
+the pin registers and skid buffers of each long edge. The macros block M1 to
+M4 only, so north-south buses cross them on M5 and M7 and east-west buses on M6.
+
+From west to east the row is laid out as follows (widths in um):
+
+===================================================== =======
+Segment                                               Width
+===================================================== =======
+register-port corner                                  10
+tag pair T0 T1 around a 6 um channel                  39.4
+gap between pairs (two halos)                         4
+tag pair T2 T3                                        39.4
+west cluster (ingress, upgrade table)                 30
+B0, 12 um data channel, B1                            78.5
+east cluster (tracker, response builder)              30
+tag pair T4 T5                                        39.4
+gap between pairs                                     4
+tag pair T6 T7                                        39.4
+end halo and margin                                   5
+total                                                 319.5
+===================================================== =======
+
+The SRAM pins are all on one short side, on M4. Tag SRAMs are placed in pairs
+with their pins facing a shared 6 um channel, so the west SRAM of each pair is
+mirrored (MY). The channel carries both pin escapes and the bank's compare
+logic next to the read pins.
+
+The buffer pair faces one data channel of about 12 um, which holds the shared
+write register and the read mux. In R0 the read pins lie at the bottom of the
+SRAM and the write pins above them. B0 is placed R180 and B1 MX, so both have
+their pins on the channel side, their read pins at the top (toward ``lnk_dat``
+on the north edge) and their write pins lower (toward ``l2_dat`` on the south
+edge). The write bus then rises from the south only as far as the write pins,
+and the read bus leaves north from above them, so no height of the channel
+carries more than 256 bits north-south. In R0 or MY every write bit has to pass
+the read span and jog on M6 over the macros, which needs 549 tracks where 548
+are usable (DR-12).
+
+The west and east clusters are full height. The upgrade table is one cluster
+next to the queue head, and the queue sits in the north band above it, next to
+the ``lnk_snp`` pins, which keeps the conflict check within about 30 um. The
+tag banks string along most of the strip, so the snoop address fan-out at e2
+and the result merge at e5 cross it within one cycle each.
+
+Pins
+----
+
+Pins are placed by prefix on their edge in the order of the data flow.
+
+=========== ================================================ ======
+Edge        Channels, west to east (pins)                    Pins
+=========== ================================================ ======
+north       ``lnk_snp`` (99), ``lnk_req`` (98), ``lnk_gnt``   530
+            (34), ``lnk_dat`` (265), ``lnk_rsp`` (34)
+south       ``l2_req`` (98), ``l2_gnt`` (34), ``l2_dat``      529
+            (265), ``l2_snp`` (98), ``l2_rsp`` (34)
+west        clocks and resets (4), register port (83),        121
+            scan and ``test_mode`` (34)
+=========== ================================================ ======
+
+A channel's pin count is its valid, ready and data bits, plus the credit on
+``lnk_snp`` and the last flag and 6-bit buffer line on the data channels.
+``lnk_dat`` and ``l2_dat`` sit over the buffer pair, whose span of about 78 um
+gives 0.29 um a pin, six M5 tracks. The long edges use M5 and M7 and the west
+edge M4 and M6, with 121 pins on 80 um. ``clk_core`` is at mid-height on the
+west edge.
+
+Power grid
+==========
+
+The grid has M1 and M2 rails on the cell rows, sparse M5 and M6 straps, and an
+M8 and M9 mesh with the block's power pins on M9. The SRAMs have M4 power rails,
+which their own grids reach from M5. Signals stay on M1 to M7.
+
+Static IR drop is held within 2% per rail, which is 12.6 mV at 0.63 V, taking
+3 mW per tag SRAM and 5 mW per buffer SRAM (34 mW, 54 mA in all). The limit is
+the block's own share from its M9 pins, and the chip's grid above it has a
+share of its own.
+
+Budgets
+=======
+
+Timing is signed off at the slow corner (SS, 0.63 V, 100 C), with hold also at
+the fast corner. Setup uncertainty is 30 ps and hold uncertainty 10 ps, with a
+5% derate early and late. The period is 1,250 ps.
+
+A port's budget is the period less the delay outside and the setup uncertainty:
+
+======================= ============ ============== ==========================
+Path                    Outside      Budget inside  Structure
+======================= ============ ============== ==========================
+link input              500 ps       720 ps         register at the pin
+link output             560 ps       660 ps         register at the pin
+L2 input                680 ps       540 ps         register in the south band
+L2 output               625 ps       595 ps         register in the south band
+register port, each way 4.5 ns       5.5 ns         on the 10 ns clock
+======================= ============ ============== ==========================
+
+Ready inputs are the one exception to a register at every pin, because a
+registered ready cannot tell whether the beat on the pin was taken (DR-10).
+They drive their output stage's load enables directly, which takes about 250 ps
+of the 720 ps.
+
+The SRAM read path at e4 starts with 218 ps clock to output, or 240 ps with the
+10% derate on the macros' typical-only timing view. Parity, the two-way compare
+and the decision then have about 900 ps.
+
+The conflict check has one cycle. Under the 5% derate the period holds about
+1,190 ps of path delay, and uncertainty and the flops' own delay leave about
+1,090 ps. The check fans the 19-bit compare key of the allocated upgrade out to
+50 comparators (24 table entries, 24 tracker entries, the leaving snoop and
+the victim chosen in the same cycle) and the key of the head snoop to 49 (24
+table entries, 24 tracker entries and the allocated upgrade). It then matches,
+decides the retry and writes the entry. We estimated it at about 900 ps. The
+trial placement at depth 24 ended 18.9 ps short at the slow corner, with ideal
+clocks and estimated wires, and the routed runs give the final figure.
+
+Size and table depth
+====================
+
+============================== ========
+Group                          Flops
+============================== ========
+snoop queue                    1,600
+pin and skid registers         1,600
+upgrade table (32 entries)     2,000
+trackers                       1,600
+tag pipelines                  1,600
+buffer staging                 1,400
+total                          9,800
+============================== ========
+
+With about 30,000 logic cells before scan, the tree and hold repair add about
+7,000 (shift-path hold 3,000, SRAM input hold 1,000, tree 1,000, repair 2,000).
+We estimate the base at 48,000 cells as placed and the final at 52,000.
+
+The upgrade-table depth moves size most. ``UPG_DEPTH`` may be set from 24 to 48
+and started at 32. A synthesis count is not a placed count, so a trial
+placement gave the factor from synthesized to placed cells first (DR-14), and
+the depth was then chosen to bring the base nearest 48,000 placed cells. The
+trial placed the base at three depths:
+
+=========== ============= ======= ============= ========
+UPG_DEPTH   Synthesized   Flops   Placed        Factor
+=========== ============= ======= ============= ========
+24          44,937        10,831  49,489        1.10
+32          48,923        11,343  53,849        1.10
+48          58,082        12,367  63,803        1.10
+=========== ============= ======= ============= ========
+
+Placed counts exclude tap cells and macros, and the clock tree, hold repair and
+scan stitching add more after placement. Each entry costs about 500
+synthesized cells. Depth 24 lands nearest 48,000, so ``UPG_DEPTH`` is 24. The
+flop table above is the plan's estimate at depth 32, and the trial synthesis
+counts 10,831 flops at depth 24. With 24 entries one upgrade a cycle needs a
+host round trip of at most 7 cycles (see Throughput).
+
+Protocol models
+===============
+
+The protocol is model-checked with two Murphi models at the smallest size at
+which requests collide. ``make model`` checks both with rumur, with the C
+compiled at ``-O2 -mcx16`` and run on 4 threads, and then runs each variant,
+which turns one design rule off and must end in an error trace. It runs
+outside CI and takes about 5 minutes.
+
+The message model runs the messages between the home, the gateway and the L2
+as atomic steps. It holds one set of two ways with three lines (the third a
+filler that only occupies a way and can be dirty), one upgrade entry, one host
+and one internal tracker entry, one snoop credit, and allows 2 home snoops and
+3 L2 requests, from an empty or a full set. It checks single writer, data
+values, inclusion, one tag entry a line, unexpected messages and that every
+request is answered. The pipeline model runs one bank with one set cycle by
+cycle, with its three arbiter inputs, the read in flight, the owed-write queue
+and the set interlock, a one-entry upgrade table, one host and one internal
+tracker entry and both L2 return channels, and allows 2 snoops and 2
+upgrades. It checks no lost tag write (DR-1), no snoop overtaking a grant
+(DR-2), no deadlock with a full table (DR-3) and results never mixed (DR-4).
+
+=============== ========== ========= ==========
+Model           States     Run time  Result
+=============== ========== ========= ==========
+message         5,441,554  136 s     no error
+pipeline        983,517    54 s      no error
+=============== ========== ========= ==========
+
+Eight variants fail as expected. In the message model these are a victim that
+may be a tracked line, an unordered stream toward the home or toward the L2, a
+snoop that does not wait for a granted upgrade, and a home that holds
+``lnk_req`` while a snoop is open (deadlock). In the pipeline model they are
+no set interlock, a snoop that does not wait for a granted upgrade, and a
+grant in its pin register that does not count.
+
+The models leave out more than one upgrade entry, host tracker or credit,
+buffer-line exhaustion (one line is always free), the generation bit and stale
+grants, resets, range flush and grants in M. The pipeline model also leaves
+out data values, which the message model checks, more than one bank (two
+banks finishing in one cycle, DR-4, is left to the ``bank_stall`` run), the
+upgrade starvation count and the queue behind its head, and its L2 takes one
+snoop at a time. These are covered by the testbench runs.
+
+The models decided these rules, which the interface specification states:
+
+* a lost upgrade writes no tag and ends with ``l2_gnt`` Retry, so the home must
+  accept I for a line it gave out;
+* a snoop to a granted upgrade waits until the tag is written and ``l2_gnt`` is
+  transferred, and the L2 applies ``l2_gnt`` and ``l2_snp`` in order;
+* a victim is never a line with a tracker entry, and the victim stays covered
+  until its WriteBack and data have been transferred;
+* the home takes the gateway's messages for one line in order and never holds
+  ``lnk_req`` for a snoop response;
+* a tag entry ends only by SnpInvalid or as a victim, and an L2 drop or a lost
+  upgrade leaves it.
+
+The pipeline model resolves a grant and a snoop that meet in the table's cycle
+in favour of the grant. The RTL gives the snoop the win, and the upgrade is
+retried. That outcome is the same as a snoop one cycle before the grant, which
+the message model covers. Every trace found while the models were written is
+a case of the ``races`` run.
