@@ -17,18 +17,22 @@ module in_stage #(
   output logic [WIDTH-1:0] out_data
 );
 
+  logic ready_q;
   logic accept;
   logic data_clk;
 
+  // The ready register lags the reset by a cycle, so the pin is also held low
+  // by the reset itself.
+  assign pin_ready = ready_q & ~reset;
   assign accept = pin_valid & pin_ready;
 
   // READY AND VALID
   always_ff @(posedge clk) begin
     if (reset) begin
-      pin_ready <= 1'b0;
+      ready_q <= 1'b0;
       out_valid <= 1'b0;
     end else begin
-      pin_ready <= ready_next;
+      ready_q <= ready_next;
       out_valid <= accept;
     end
   end

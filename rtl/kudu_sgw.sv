@@ -226,6 +226,9 @@ module kudu_sgw
   logic [BUF_W-1:0]    rsp_done_buf;
   logic                req_done_valid;
   logic [BUF_W-1:0]    req_done_buf;
+  logic                rsp_taken;
+  logic                dat_done_valid;
+  logic [BUF_W-1:0]    dat_done_buf;
 
   lnk_port u_lnk_port (
     .clk               (clk_core),
@@ -271,7 +274,10 @@ module kudu_sgw
     .rsp_done_valid    (rsp_done_valid),
     .rsp_done_buf      (rsp_done_buf),
     .req_done_valid    (req_done_valid),
-    .req_done_buf      (req_done_buf)
+    .req_done_buf      (req_done_buf),
+    .rsp_taken         (rsp_taken),
+    .dat_done_valid    (dat_done_valid),
+    .dat_done_buf      (dat_done_buf)
   );
 
   // L2 PORT
@@ -627,9 +633,14 @@ module kudu_sgw
     .done_code         (done_code),
     .done_buf          (done_buf),
     .slot_sent         (slot_sent),
+    .rsp_taken         (rsp_taken),
     .wb_valid          (wb_valid),
     .wb_data           (wb_data),
     .wb_take           (wb_take),
+    .req_done_valid    (req_done_valid),
+    .req_done_buf      (req_done_buf),
+    .dat_done_valid    (dat_done_valid),
+    .dat_done_buf      (dat_done_buf),
     .event_backinv     (event_backinv),
     .err_protocol      (trk_err_protocol),
     .err_protocol_info (trk_err_info)
@@ -660,7 +671,7 @@ module kudu_sgw
   );
 
   // LINK REQUEST ARBITER
-  // Writebacks go first. Each frees an internal tracker entry, which upgrade
+  // Writebacks go first. Each holds an internal tracker entry, which upgrade
   // lookups wait for, and there are at most eight of them.
   assign req_valid = wb_valid | lreq_valid;
   assign req_data = wb_valid ? wb_data : lreq_data;

@@ -67,7 +67,12 @@ module lnk_port
   output logic                rsp_done_valid,
   output logic [BUF_W-1:0]    rsp_done_buf,
   output logic                req_done_valid,
-  output logic [BUF_W-1:0]    req_done_buf
+  output logic [BUF_W-1:0]    req_done_buf,
+
+  // CORE: TRANSFERS AT THE PINS, FOR THE ORDER PER LINE
+  output logic                rsp_taken,       // any response
+  output logic                dat_done_valid,  // last beat of a line
+  output logic [BUF_W-1:0]    dat_done_buf
 );
 
   localparam int CREDIT_W = 5;              // counts 0 to 16
@@ -80,8 +85,10 @@ module lnk_port
   logic                has_credit;
   logic                snoop_taken;
   logic                credit_give;
+  logic                credit_pulse;
   logic                rsp_with_data;
   logic                req_writeback;
+  logic                dat_line_end;
 
   // SNOOP PIN REGISTER
   in_stage #(
@@ -115,13 +122,15 @@ module lnk_port
     if (reset) begin
       host_credits <= '0;
       credits_owed <= CREDIT_W'(SNP_CREDITS);
-      lnk_snp_credit <= 1'b0;
+      credit_pulse <= 1'b0;
     end else begin
       host_credits <= host_credits + CREDIT_W'(credit_give) - CREDIT_W'(snoop_taken);
       credits_owed <= credits_owed - CREDIT_W'(credit_give) + CREDIT_W'(snp_credit_return);
-      lnk_snp_credit <= credit_give;
+      credit_pulse <= credit_give;
     end
   end
+
+  assign lnk_snp_credit = credit_pulse & ~reset;
 
   // GRANT PIN REGISTER
   in_stage #(
@@ -183,20 +192,26 @@ module lnk_port
     .out_ready (lnk_dat_ready)
   );
 
-  // BUFFER LINE MESSAGES
-  // A buffer line may be reused only after the message naming it has left
-  // the pin. The pin readies reach only these flops and the output stages.
+  // TRANSFERS AT THE PINS
+  // Buffer lines and tracker entries are released only once their messages
+  // have left the pins. The pin readies reach only these flops and the output
+  // stages.
   // Results 2 and 3 carry data, so the upper result bit marks them.
   assign rsp_with_data = lnk_rsp_valid & lnk_rsp_ready & lnk_rsp_data[RSP_RES_LO + 1];
   assign req_writeback = lnk_req_valid & lnk_req_ready & (lnk_req_data[LREQ_OP_LO +: 3] == LREQ_WRITEBACK);
+  assign dat_line_end = lnk_dat_valid & lnk_dat_ready & lnk_dat_last;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       rsp_done_valid <= 1'b0;
       req_done_valid <= 1'b0;
+      rsp_taken <= 1'b0;
+      dat_done_valid <= 1'b0;
     end else begin
       rsp_done_valid <= rsp_with_data;
       req_done_valid <= req_writeback;
+      rsp_taken <= lnk_rsp_valid & lnk_rsp_ready;
+      dat_done_valid <= dat_line_end;
     end
   end
 
@@ -209,6 +224,12 @@ module lnk_port
   always_ff @(posedge clk) begin
     if (req_writeback) begin
       req_done_buf <= lnk_req_data[LREQ_BUF_LO +: BUF_W];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (dat_line_end) begin
+      dat_done_buf <= lnk_dat_id;
     end
   end
 

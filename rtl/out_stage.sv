@@ -17,6 +17,7 @@ module out_stage #(
   input  logic             out_ready
 );
 
+  logic             pin_valid;
   logic             skid0_valid;            // older skid entry
   logic [WIDTH-1:0] skid0_data;
   logic             skid1_valid;            // newer skid entry
@@ -34,7 +35,11 @@ module out_stage #(
   // HANDSHAKES
   // The pin ready reaches only the load enables and valid bits below.
   assign push = in_valid & in_ready;
-  assign pin_free = ~out_valid | out_ready;
+  assign pin_free = ~pin_valid | out_ready;
+
+  // The valid register lags the reset by a cycle, so the pin is also held low
+  // by the reset itself.
+  assign out_valid = pin_valid & ~reset;
 
   // LOAD ENABLES
   assign pin_load = pin_free & (skid0_valid | push);
@@ -44,12 +49,12 @@ module out_stage #(
   // VALID BITS
   always_ff @(posedge clk) begin
     if (reset) begin
-      out_valid <= 1'b0;
+      pin_valid <= 1'b0;
       skid0_valid <= 1'b0;
       skid1_valid <= 1'b0;
     end else begin
       if (pin_free) begin
-        out_valid <= skid0_valid | push;
+        pin_valid <= skid0_valid | push;
         skid0_valid <= skid1_valid | (skid0_valid & push);
         skid1_valid <= skid1_valid & push;
       end else begin

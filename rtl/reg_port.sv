@@ -32,6 +32,7 @@ module reg_port (
 
   state_t      state;
   logic        req_in;                      // reg_req pin register
+  logic        ack_pulse;
   logic        ack_sync;
   logic        reset_seen;                  // RSTAT[0]
   logic        local_access;
@@ -63,10 +64,10 @@ module reg_port (
       state <= IDLE;
       req_in <= 1'b0;
       req_level <= 1'b0;
-      reg_ack <= 1'b0;
+      ack_pulse <= 1'b0;
     end else begin
       req_in <= reg_req;
-      reg_ack <= local_access | core_done;
+      ack_pulse <= local_access | core_done;
       if (core_start) begin
         state <= CORE;
         req_level <= 1'b1;
@@ -78,6 +79,10 @@ module reg_port (
       end
     end
   end
+
+  // The acknowledge register lags the reset by a cycle, so the pin is also
+  // held low by the reset itself.
+  assign reg_ack = ack_pulse & ~reg_reset;
 
   // RSTAT
   assign seen_clear = local_access & reg_we & reg_wdata[0];

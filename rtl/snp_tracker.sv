@@ -55,11 +55,18 @@ module snp_tracker
   output logic [1:0]                         done_code,
   output logic [BUF_W-1:0]                   done_buf,
   input  logic [HOST_TRACKERS-1:0]           slot_sent,
+  input  logic                               rsp_taken,
 
   // WRITEBACKS
   output logic                               wb_valid,
   output logic [WIDE_W-1:0]                  wb_data,
   input  logic                               wb_take,
+  input  logic                               req_done_valid,
+  input  logic [BUF_W-1:0]                   req_done_buf,
+
+  // DATA TAKEN AT THE PINS
+  input  logic                               dat_done_valid,
+  input  logic [BUF_W-1:0]                   dat_done_buf,
 
   output logic                               event_backinv,
   output logic                               err_protocol,
@@ -74,8 +81,9 @@ module snp_tracker
   localparam logic [2:0] T_NEED_BUF = 3'd2;
   localparam logic [2:0] T_SEND     = 3'd3;
   localparam logic [2:0] T_WAIT     = 3'd4;  // l2_snp sent
-  localparam logic [2:0] T_DONE     = 3'd5;  // host response in its slot
+  localparam logic [2:0] T_DONE     = 3'd5;  // response in its slot, or writeback passed on
   localparam logic [2:0] T_WB       = 3'd6;  // writeback to send
+  localparam logic [2:0] T_OUT      = 3'd7;  // message out at the pins, data not yet
 
   logic [N-1:0][2:0]          entry_phase;
   logic [N-1:0][TAG_W-1:0]    entry_tag;
@@ -84,12 +92,14 @@ module snp_tracker
   logic [N-1:0]               entry_invalid;
   logic [N-1:0]               entry_dirty;   // holds or needs a buffer line
   logic [N-1:0][BUF_W-1:0]    entry_buf;
-  logic [N-1:0]               entry_named;   // a message naming its buffer line is pending
+  logic [N-1:0]               entry_named;   // holds a buffer line
+  logic [N-1:0]               entry_dat_out; // last beat of its buffer line out at the pins
   logic [N-1:0]               entry_lined;   // line field is live
 
   logic [N-1:0][2:0]          phase_next;
   logic [N-1:0]               dirty_next;
   logic [N-1:0]               named_next;
+  logic [N-1:0]               dat_out_next;
   logic [N-1:0]               lined_next;
 
   logic [N-1:0] is_free;
@@ -177,8 +187,9 @@ module snp_tracker
   end
 
   // BUFFER LINE RESERVATION
-  // A line named by a response or writeback still waiting to leave is not
-  // taken again, so the host never sees two messages pending for one line.
+  // A buffer line that an entry still holds is not taken again, even once the
+  // buffer has freed it, so the line IDs in the entries stay unique and the
+  // host never sees two messages pending for one line.
   logic [N-1:0] buf_grant;
   logic         buf_any;
   logic         buf_blocked;
@@ -375,16 +386,80 @@ module snp_tracker
     wb_data[LREQ_BUF_LO +: BUF_W] = wb_buf;
   end
 
+  // RESPONSES IN THE LINK OUTPUT STAGE
+  // The stage holds three responses and the pin transfer comes back through
+  // one register, so four slot indices wait here in pin order at most.
+  localparam int SENT_DEPTH = 4;
+
+  logic [SENT_DEPTH-1:0][3:0] sent_index;
+  logic [1:0]                 sent_head;
+  logic [1:0]                 sent_tail;
+  logic [2:0]                 sent_count;
+  logic                       sent_push;
+  logic [3:0]                 sent_push_index;
+  logic [3:0]                 sent_pop_index;
+
+  assign sent_push = |slot_sent;
+
+  always_comb begin
+    sent_push_index = '0;
+    for (int i = 0; i < H; i++) begin
+      sent_push_index = sent_push_index | ({4{slot_sent[i]}} & 4'(i));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      sent_head <= '0;
+      sent_tail <= '0;
+      sent_count <= '0;
+    end else begin
+      sent_head <= sent_head + 2'(rsp_taken);
+      sent_tail <= sent_tail + 2'(sent_push);
+      sent_count <= sent_count + 3'(sent_push) - 3'(rsp_taken);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (sent_push) begin
+      sent_index[sent_tail] <= sent_push_index;
+    end
+  end
+
+  assign sent_pop_index = sent_index[sent_head];
+
+  // MESSAGES AND DATA TAKEN AT THE PINS
+  // An entry keeps its line until its response or writeback, and the last
+  // beat of its buffer line, have been transferred, so nothing later for the
+  // line can pass them at the host. Buffer lines are unique among the entries
+  // that hold one, since a line named by an entry is not taken again.
+  logic [N-1:0] msg_out;
+  logic [N-1:0] dat_hit;
+  logic [N-1:0] dat_ready;
+
+  always_comb begin
+    for (int i = 0; i < N; i++) begin
+      if (i < H) begin
+        msg_out[i] = rsp_taken & (sent_pop_index == 4'(i));
+      end else begin
+        msg_out[i] = req_done_valid & (entry_phase[i] == T_DONE) & (entry_buf[i] == req_done_buf);
+      end
+      dat_hit[i] = dat_done_valid & entry_named[i] & (entry_buf[i] == dat_done_buf);
+      dat_ready[i] = ~entry_named[i] | entry_dat_out[i] | dat_hit[i];
+    end
+  end
+
   // ENTRY NEXT STATE
   logic [N-1:0] host_alloc;
-  logic [N-1:0] host_released;
+  logic [N-1:0] buf_taken;
 
   always_comb begin
     host_alloc = '0;
-    host_released = '0;
     for (int i = 0; i < H; i++) begin
       host_alloc[i] = head_leave & host_onehot[i];
-      host_released[i] = slot_sent[i];
+    end
+    for (int i = 0; i < N; i++) begin
+      buf_taken[i] = alloc_take & buf_grant[i];
     end
   end
 
@@ -393,6 +468,7 @@ module snp_tracker
       phase_next[i] = entry_phase[i];
       dirty_next[i] = entry_dirty[i];
       named_next[i] = entry_named[i];
+      dat_out_next[i] = entry_dat_out[i] | dat_hit[i];
       lined_next[i] = entry_lined[i];
       case (entry_phase[i])
         T_FREE: begin
@@ -408,7 +484,7 @@ module snp_tracker
           end
         end
         T_LOOKUP: begin
-          if (host_released[i]) begin
+          if (msg_out[i]) begin
             phase_next[i] = T_FREE;
             lined_next[i] = 1'b0;
           end else if (to_l2[i]) begin
@@ -417,8 +493,10 @@ module snp_tracker
           end
         end
         T_NEED_BUF: begin
-          if (alloc_take & buf_grant[i]) begin
+          if (buf_taken[i]) begin
             phase_next[i] = T_SEND;
+            named_next[i] = 1'b1;
+            dat_out_next[i] = 1'b0;
           end
         end
         T_SEND: begin
@@ -436,19 +514,27 @@ module snp_tracker
               named_next[i] = 1'b1;
             end else begin
               phase_next[i] = T_FREE;
+              named_next[i] = 1'b0;
               lined_next[i] = 1'b0;
             end
           end
         end
         T_DONE: begin
-          if (host_released[i]) begin
+          if (msg_out[i] & dat_ready[i]) begin
             phase_next[i] = T_FREE;
             named_next[i] = 1'b0;
             lined_next[i] = 1'b0;
+          end else if (msg_out[i]) begin
+            phase_next[i] = T_OUT;
           end
         end
         T_WB: begin
           if (wb_take & wb_grant[i]) begin
+            phase_next[i] = T_DONE;
+          end
+        end
+        T_OUT: begin
+          if (dat_ready[i]) begin
             phase_next[i] = T_FREE;
             named_next[i] = 1'b0;
             lined_next[i] = 1'b0;
@@ -466,11 +552,13 @@ module snp_tracker
       entry_phase <= '0;
       entry_dirty <= '0;
       entry_named <= '0;
+      entry_dat_out <= '0;
       entry_lined <= '0;
     end else begin
       entry_phase <= phase_next;
       entry_dirty <= dirty_next;
       entry_named <= named_next;
+      entry_dat_out <= dat_out_next;
       entry_lined <= lined_next;
     end
   end
@@ -524,7 +612,7 @@ module snp_tracker
 
     clock_gate u_buf_gate (
       .clk     (clk),
-      .enable  (alloc_take & buf_grant[i]),
+      .enable  (buf_taken[i]),
       .reset   (reset),
       .scan_en (scan_en),
       .gclk    (buf_clk)
@@ -540,5 +628,8 @@ module snp_tracker
   // INVARIANTS
   assert property (@(posedge clk) disable iff (reset !== 1'b0) head_leave |-> host_free);
   assert property (@(posedge clk) disable iff (reset !== 1'b0) ~|(new_victim & ~is_free));
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) rsp_taken |-> sent_count != 3'd0);
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) sent_push |-> (sent_count != 3'(SENT_DEPTH)) | rsp_taken);
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) $onehot0(msg_out[H-1:0]) & $onehot0(msg_out[N-1:H]) & $onehot0(dat_hit));
 
 endmodule
