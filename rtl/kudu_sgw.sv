@@ -2,7 +2,7 @@
 module kudu_sgw
   import kudu_pkg::*;
 #(
-  parameter int UPG_DEPTH = 24
+  parameter int UPG_DEPTH = 28
 ) (
   // CLOCKS AND RESETS
   input  logic                clk_core,
@@ -111,6 +111,19 @@ module kudu_sgw
     .sync_out (core_reset_in_reg)
   );
 
+  // The core ignores the register request while rst_reg_n is low, because
+  // the request flops of a register domain not yet reset are unknown.
+  logic reg_pin_n_in_core;
+  logic reg_held_in_core;
+
+  sync_2ff u_reg_reset_to_core (
+    .clk      (clk_core),
+    .async_in (rst_reg_n),
+    .sync_out (reg_pin_n_in_core)
+  );
+
+  assign reg_held_in_core = ~reg_pin_n_in_core;
+
   // REGISTER PORT
   logic        reg_req_level;
   logic        core_req_level;
@@ -139,11 +152,15 @@ module kudu_sgw
     .rdata           (reg_access_rdata)
   );
 
+  logic        core_req_seen;
+
   sync_2ff u_req_level_sync (
     .clk      (clk_core),
     .async_in (reg_req_level),
-    .sync_out (core_req_level)
+    .sync_out (core_req_seen)
   );
+
+  assign core_req_level = core_req_seen & ~reg_held_in_core;
 
   logic              ctrl_enable;
   logic [GW_W-1:0]   gateway_id;
@@ -429,7 +446,11 @@ module kudu_sgw
   logic [SET_W-1:0]                    upg_set;
   logic [UPG_IDX_W-1:0]                upg_index;
   logic [1:0]                          upg_reserved;
+  logic                                upg_victim_ok;
+  logic [NUM_BANKS-1:0]                upg_room;
   logic [NUM_BANKS-1:0]                gupd_room;
+  logic [NUM_BANKS-1:0]                gupd_read;
+  logic [NUM_BANKS-1:0][UPG_IDX_W-1:0] gupd_read_index;
   logic [NUM_BANKS-1:0]                gupd_load;
   logic [SET_W-1:0]                    gupd_set;
   logic                                gupd_way;
@@ -441,12 +462,12 @@ module kudu_sgw
   logic [NUM_BANKS-1:0]                res_snoop_now;
   logic [NUM_BANKS-1:0]                res_snoop_l2;
   logic [NUM_BANKS-1:0]                res_upgrade;
-  logic [NUM_BANKS-1:0]                res_update;
   logic [NUM_BANKS-1:0]                res_walk;
   logic [NUM_BANKS-1:0][UPG_IDX_W-1:0] res_index;
   logic [NUM_BANKS-1:0][1:0]           res_code;
   logic [NUM_BANKS-1:0]                res_dirty;
   logic [NUM_BANKS-1:0]                res_retry;
+  logic [NUM_BANKS-1:0]                res_defer;
   logic [NUM_BANKS-1:0]                res_way;
   logic [NUM_BANKS-1:0]                res_victim;
   logic [NUM_BANKS-1:0][TAG_W-1:0]     res_tag;
@@ -470,6 +491,8 @@ module kudu_sgw
       .upg_set       (upg_set),
       .upg_index     (upg_index),
       .upg_reserved  (upg_reserved),
+      .upg_victim_ok (upg_victim_ok),
+      .upg_room      (upg_room[b]),
       .gupd_load     (gupd_load[b]),
       .gupd_tag      (gupd_tag),
       .gupd_set      (gupd_set),
@@ -478,6 +501,8 @@ module kudu_sgw
       .gupd_index    (gupd_index),
       .gupd_inject   (gupd_inject),
       .gupd_room     (gupd_room[b]),
+      .gupd_read     (gupd_read[b]),
+      .gupd_read_index (gupd_read_index[b]),
       .walk_valid    (1'b0),
       .walk_set      ('0),
       .walk_taken    (walk_taken[b]),
@@ -485,12 +510,12 @@ module kudu_sgw
       .res_snoop_now (res_snoop_now[b]),
       .res_snoop_l2  (res_snoop_l2[b]),
       .res_upgrade   (res_upgrade[b]),
-      .res_update    (res_update[b]),
       .res_walk      (res_walk[b]),
       .res_index     (res_index[b]),
       .res_code      (res_code[b]),
       .res_dirty     (res_dirty[b]),
       .res_retry     (res_retry[b]),
+      .res_defer     (res_defer[b]),
       .res_way       (res_way[b]),
       .res_victim    (res_victim[b]),
       .res_tag       (res_tag[b]),
@@ -551,12 +576,18 @@ module kudu_sgw
     .upg_set           (upg_set),
     .upg_index         (upg_index),
     .upg_reserved      (upg_reserved),
+    .upg_victim_ok     (upg_victim_ok),
+    .upg_room          (upg_room),
     .bank_index        (res_index),
     .upg_done          (res_upgrade),
     .upg_retry         (res_retry),
+    .upg_defer         (res_defer),
     .upg_way           (res_way),
     .upg_victim        (res_victim),
-    .gupd_done         (res_update),
+    .victim_tag        (res_tag),
+    .victim_set        (res_set),
+    .gupd_read         (gupd_read),
+    .gupd_read_index   (gupd_read_index),
     .gupd_room         (gupd_room),
     .gupd_load         (gupd_load),
     .gupd_set          (gupd_set),

@@ -6,7 +6,7 @@ module l2_port
   input  logic                reset,
   input  logic                scan_en,
   input  logic                port_enable,
-  input  logic [6:0]          upg_free,     // free upgrade table entries
+  input  logic [6:0]          upg_free,     // free upgrade table entries, with those freed this cycle
 
   // SNOOPS AND BACK-INVALIDATIONS
   output logic                l2_snp_valid,

@@ -20,6 +20,8 @@ module tag_bank
   input  logic [SET_W-1:0]      upg_set,
   input  logic [UPG_IDX_W-1:0]  upg_index,
   input  logic [1:0]            upg_reserved,
+  input  logic                  upg_victim_ok,
+  output logic                  upg_room,
 
   // GRANT UPDATES
   input  logic                  gupd_load,
@@ -30,6 +32,8 @@ module tag_bank
   input  logic [UPG_IDX_W-1:0]  gupd_index,
   input  logic                  gupd_inject,
   output logic                  gupd_room,
+  output logic                  gupd_read,        // grant update in the read stage
+  output logic [UPG_IDX_W-1:0]  gupd_read_index,
 
   // FLUSH WALK
   input  logic                  walk_valid,
@@ -43,12 +47,12 @@ module tag_bank
   output logic                  res_snoop_now,    // host snoop answered from the tags
   output logic                  res_snoop_l2,     // host snoop goes to the L2
   output logic                  res_upgrade,
-  output logic                  res_update,
   output logic                  res_walk,
   output logic [UPG_IDX_W-1:0]  res_index,
   output logic [1:0]            res_code,         // response code of an answered snoop
   output logic                  res_dirty,        // line was E or M
   output logic                  res_retry,
+  output logic                  res_defer,        // upgrade needs a victim it may not take
   output logic                  res_way,
   output logic                  res_victim,
   output logic [TAG_W-1:0]      res_tag,          // victim tag
@@ -77,6 +81,13 @@ module tag_bank
   logic [SET_W-1:0]     upg_held_set;
   logic [UPG_IDX_W-1:0] upg_held_index;
   logic [1:0]           upg_held_reserved;
+  logic                 upg_held_victim_ok;
+  logic                 upg1_valid;
+  logic [TAG_W-1:0]     upg1_tag;
+  logic [SET_W-1:0]     upg1_set;
+  logic [UPG_IDX_W-1:0] upg1_index;
+  logic [1:0]           upg1_reserved;
+  logic                 upg1_victim_ok;
   logic [3:0]           upg_skips;
   logic                 gupd_valid;
   logic [TAG_W-1:0]     gupd_held_tag;
@@ -105,6 +116,7 @@ module tag_bank
   logic [UPG_IDX_W-1:0] read_index;
   logic                 read_invalid;
   logic [1:0]           read_reserved;
+  logic                 read_victim_ok;
   logic                 read_way;
   logic [1:0]           read_state;
   logic                 read_inject;
@@ -270,30 +282,66 @@ module tag_bank
     snp1_invalid <= snp_invalid;
   end
 
-  // UPGRADE INPUT
-  logic upg_clk;
+  // UPGRADE INPUT QUEUE, two deep
+  // The second place lets the table send the next lookup while this bank's
+  // arbiter still holds the last one.
+  logic upg0_load;
+  logic upg1_load;
+  logic upg0_clk;
+  logic upg1_clk;
+
+  assign upg0_load = (upg_load & ~upg_valid) | (grant_upg & (upg1_valid | upg_load));
+  assign upg1_load = upg_load & upg_valid & (~grant_upg | upg1_valid);
+  assign upg_room = ~upg1_valid;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       upg_valid <= 1'b0;
+      upg1_valid <= 1'b0;
     end else begin
-      upg_valid <= (upg_valid & ~grant_upg) | upg_load;
+      upg_valid <= (upg_valid & ~grant_upg) | upg_load | upg1_valid;
+      upg1_valid <= (upg1_valid & ~grant_upg) | (upg_load & upg_valid & (~grant_upg | upg1_valid));
     end
   end
 
-  clock_gate u_upg_gate (
+  clock_gate u_upg0_gate (
     .clk     (clk),
-    .enable  (upg_load),
+    .enable  (upg0_load),
     .reset   (reset),
     .scan_en (scan_en),
-    .gclk    (upg_clk)
+    .gclk    (upg0_clk)
   );
 
-  always_ff @(posedge upg_clk) begin
-    upg_held_tag <= upg_tag;
-    upg_held_set <= upg_set;
-    upg_held_index <= upg_index;
-    upg_held_reserved <= upg_reserved;
+  always_ff @(posedge upg0_clk) begin
+    if (grant_upg & upg1_valid) begin
+      upg_held_tag <= upg1_tag;
+      upg_held_set <= upg1_set;
+      upg_held_index <= upg1_index;
+      upg_held_reserved <= upg1_reserved;
+      upg_held_victim_ok <= upg1_victim_ok;
+    end else begin
+      upg_held_tag <= upg_tag;
+      upg_held_set <= upg_set;
+      upg_held_index <= upg_index;
+      upg_held_reserved <= upg_reserved;
+      upg_held_victim_ok <= upg_victim_ok;
+    end
+  end
+
+  clock_gate u_upg1_gate (
+    .clk     (clk),
+    .enable  (upg1_load),
+    .reset   (reset),
+    .scan_en (scan_en),
+    .gclk    (upg1_clk)
+  );
+
+  always_ff @(posedge upg1_clk) begin
+    upg1_tag <= upg_tag;
+    upg1_set <= upg_set;
+    upg1_index <= upg_index;
+    upg1_reserved <= upg_reserved;
+    upg1_victim_ok <= upg_victim_ok;
   end
 
   // GRANT UPDATE INPUT
@@ -327,7 +375,12 @@ module tag_bank
   end
 
   // READ STAGE
+  // Once a grant update reads its row, every later lookup of the set waits
+  // for its owed write, so the table may let its entry go.
   logic read_clk;
+
+  assign gupd_read = read_valid & read_update;
+  assign gupd_read_index = read_index;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -363,6 +416,7 @@ module tag_bank
                 | ({UPG_IDX_W{grant_gupd}} & gupd_held_index);
     read_invalid <= snp0_invalid;
     read_reserved <= upg_held_reserved;
+    read_victim_ok <= upg_held_victim_ok;
     read_way <= gupd_held_way;
     read_state <= gupd_held_state;
     read_inject <= gupd_held_inject;
@@ -384,6 +438,7 @@ module tag_bank
   logic                    victim_pointer;
   logic                    pick_way;
   logic                    pick_victim;
+  logic                    pick_defer;
   logic                    pick_retry;
   logic                    write_way;
   logic [ENTRY_W-1:0]      write_entry;
@@ -412,9 +467,11 @@ module tag_bank
   assign snoop_to_l2 = hit_any & (read_invalid | (hit_state != ST_S));
 
   // Upgrade: the hit way, else a free way, else the victim pointer's way
-  // unless reserved, else the other way unless reserved, else retry.
+  // unless reserved, else the other way unless reserved, else retry. A hit
+  // in a way that another upgrade holds is retried too.
   assign free_way = ~way_valid & ~read_reserved;
-  assign pick_retry = ~hit_any & ~|free_way & read_reserved[victim_pointer] & read_reserved[~victim_pointer];
+  assign pick_retry = (hit_any & read_reserved[hit_way])
+                    | (~hit_any & ~|free_way & read_reserved[victim_pointer] & read_reserved[~victim_pointer]);
 
   always_comb begin
     if (hit_any) begin
@@ -430,7 +487,8 @@ module tag_bank
     end
   end
 
-  assign pick_victim = ~hit_any & ~|free_way & ~pick_retry;
+  assign pick_defer = ~hit_any & ~|free_way & ~pick_retry & ~read_victim_ok;
+  assign pick_victim = ~hit_any & ~|free_way & ~pick_retry & read_victim_ok;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -481,14 +539,12 @@ module tag_bank
       res_snoop_now <= 1'b0;
       res_snoop_l2 <= 1'b0;
       res_upgrade <= 1'b0;
-      res_update <= 1'b0;
       res_walk <= 1'b0;
       err_parity <= 1'b0;
     end else begin
       res_snoop_now <= read_valid & read_snoop & ~snoop_to_l2;
       res_snoop_l2 <= read_valid & read_snoop & snoop_to_l2;
       res_upgrade <= read_valid & read_upgrade;
-      res_update <= read_valid & read_update;
       res_walk <= read_valid & read_walk;
       err_parity <= read_valid & ~&way_good;
     end
@@ -507,6 +563,7 @@ module tag_bank
     res_code <= (hit_any & ~read_invalid & (hit_state == ST_S)) ? RES_S : RES_I;
     res_dirty <= read_snoop ? hit_state[1] : victim_dirty;
     res_retry <= pick_retry;
+    res_defer <= pick_defer;
     res_way <= pick_way;
     res_victim <= pick_victim;
     res_tag <= victim_tag;
@@ -568,16 +625,13 @@ module tag_bank
   // holds the same line.
   assert property (@(posedge clk) disable iff (reset !== 1'b0)
     (read_valid & read_update) |-> (~way_valid[read_way] | (way_entry[read_way][TAG_W-1:0] == read_tag)));
-  // An upgrade never finds its line in a way that another upgrade holds.
-  assert property (@(posedge clk) disable iff (reset !== 1'b0)
-    (read_valid & read_upgrade & hit_any) |-> ~read_reserved[hit_way]);
   // A set never holds one line in both ways.
   assert property (@(posedge clk) disable iff (reset !== 1'b0)
     read_valid |-> ~(way_valid[0] & way_valid[1] & (way_entry[0][TAG_W-1:0] == way_entry[1][TAG_W-1:0])));
   // The owed queue never overflows.
   assert property (@(posedge clk) disable iff (reset !== 1'b0) ~(owed_push & owed1_valid & ~grant_owed));
   assert property (@(posedge clk) disable iff (reset !== 1'b0) ~(snp_load & snp1_valid));
-  assert property (@(posedge clk) disable iff (reset !== 1'b0) ~(upg_load & upg_valid));
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) ~(upg_load & upg1_valid));
   assert property (@(posedge clk) disable iff (reset !== 1'b0) ~(gupd_load & gupd_valid));
 
 endmodule

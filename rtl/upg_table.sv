@@ -31,19 +31,25 @@ module upg_table
   input  logic [NUM_BANKS-1:0]       int_free,
 
   // UPGRADE LOOKUP BUS
+  input  logic [NUM_BANKS-1:0]       upg_room,
   output logic [NUM_BANKS-1:0]       upg_load,
   output logic [TAG_W-1:0]           upg_tag,
   output logic [SET_W-1:0]           upg_set,
   output logic [UPG_IDX_W-1:0]       upg_index,
   output logic [1:0]                 upg_reserved,        // ways held by other entries
+  output logic                       upg_victim_ok,       // may take the bank's internal entry
 
   // BANK RESULTS
   input  logic [NUM_BANKS-1:0][UPG_IDX_W-1:0] bank_index,
   input  logic [NUM_BANKS-1:0]       upg_done,
   input  logic [NUM_BANKS-1:0]       upg_retry,
+  input  logic [NUM_BANKS-1:0]       upg_defer,
   input  logic [NUM_BANKS-1:0]       upg_way,
   input  logic [NUM_BANKS-1:0]       upg_victim,
-  input  logic [NUM_BANKS-1:0]       gupd_done,
+  input  logic [NUM_BANKS-1:0][TAG_W-1:0] victim_tag,
+  input  logic [NUM_BANKS-1:0][SET_W-1:0] victim_set,
+  input  logic [NUM_BANKS-1:0]       gupd_read,
+  input  logic [NUM_BANKS-1:0][UPG_IDX_W-1:0] gupd_read_index,
 
   // GRANT UPDATE BUS
   input  logic [NUM_BANKS-1:0]       gupd_room,
@@ -84,7 +90,7 @@ module upg_table
   localparam logic [3:0] P_SENT    = 4'd5;  // waits for the grant
   localparam logic [3:0] P_UPDATE  = 4'd6;  // granted, update to issue
   localparam logic [3:0] P_UPDWAIT = 4'd7;  // update in its bank
-  localparam logic [3:0] P_GNT     = 4'd8;  // l2_gnt with the granted state
+  localparam logic [3:0] P_GNT     = 4'd8;  // update read by its bank, l2_gnt to send
   localparam logic [3:0] P_RETRY   = 4'd9;  // l2_gnt Retry
   localparam logic [3:0] P_OUT     = 4'd10; // l2_gnt in the port's output stage
 
@@ -102,16 +108,26 @@ module upg_table
   logic [DEPTH-1:0]               entry_way;
   logic [DEPTH-1:0][1:0]          entry_state;    // granted state
   logic [DEPTH-1:0]               entry_exposed;  // same set as its bank's lookup in flight
+  logic [DEPTH-1:0]               entry_vok;      // its lookup may take the internal entry
+  logic [DEPTH-1:0]               entry_deferred; // lookup put back for want of the internal entry
+  logic [DEPTH-1:0]               entry_told;     // l2_gnt passed to the port before the update was written
+  logic [DEPTH-1:0]               entry_gnt_out;  // and already taken at the pins
 
   logic [DEPTH-1:0][3:0]          phase_next;
   logic [DEPTH-1:0]               lost_next;
   logic [DEPTH-1:0]               way_next;
   logic [DEPTH-1:0][1:0]          state_next;
   logic [DEPTH-1:0]               exposed_next;
+  logic [DEPTH-1:0]               vok_next;
+  logic [DEPTH-1:0]               deferred_next;
+  logic [DEPTH-1:0]               told_next;
+  logic [DEPTH-1:0]               gnt_out_next;
 
   // PHASE DECODES
   logic [DEPTH-1:0] is_free;
   logic [DEPTH-1:0] is_wait;
+  logic [DEPTH-1:0] is_issue;
+  logic [DEPTH-1:0] is_lookup;
   logic [DEPTH-1:0] is_req;
   logic [DEPTH-1:0] is_sent;
   logic [DEPTH-1:0] is_update;
@@ -124,25 +140,27 @@ module upg_table
     for (int i = 0; i < DEPTH; i++) begin
       is_free[i] = entry_phase[i] == P_FREE;
       is_wait[i] = entry_phase[i] == P_WAIT;
+      is_issue[i] = entry_phase[i] == P_ISSUE;
+      is_lookup[i] = entry_phase[i] == P_LOOKUP;
       is_req[i] = entry_phase[i] == P_REQ;
       is_sent[i] = entry_phase[i] == P_SENT;
       is_update[i] = entry_phase[i] == P_UPDATE;
-      is_answer[i] = (entry_phase[i] == P_GNT) | (entry_phase[i] == P_RETRY);
+      is_answer[i] = (entry_phase[i] == P_GNT) | (entry_phase[i] == P_RETRY) | ((is_update[i] | (entry_phase[i] == P_UPDWAIT)) & ~entry_told[i] & ~entry_lost[i]);
       is_early[i] = ~entry_lost[i] & (is_wait[i] | (entry_phase[i] == P_ISSUE) | (entry_phase[i] == P_LOOKUP) | is_req[i] | is_sent[i]);
       is_granted[i] = ~entry_lost[i] & (is_update[i] | (entry_phase[i] == P_UPDWAIT) | (entry_phase[i] == P_GNT) | (entry_phase[i] == P_OUT));
       is_reserving[i] = ~entry_lost[i] & (is_req[i] | is_sent[i] | is_granted[i]);
     end
   end
 
-  // LOOKUPS IN FLIGHT, one per bank
-  // A bank is busy from the issue register until its decision is recorded.
-  logic [NUM_BANKS-1:0]             inflight;
-  logic [NUM_BANKS-1:0][SET_W-1:0]  inflight_set;
-  logic [NUM_BANKS-1:0]             inflight_end;
+  // LOOKUPS IN FLIGHT
+  // A bank takes a new lookup whenever its upgrade input is free, so several
+  // can be in its pipeline, but never two of one set. An entry is in flight
+  // from the issue register until its decision is recorded.
+  logic [DEPTH-1:0]                 lookup_done;
+  logic [DEPTH-1:0]                 in_flight;
   logic [NUM_BANKS-1:0]             victim_now;
-  logic [NUM_BANKS-1:0]             busy_bank;
-  logic [NUM_BANKS-1:0][SET_W-1:0]  busy_set;
   logic [NUM_BANKS-1:0]             issue_here;
+  logic [NUM_BANKS-1:0]             vok_held;
 
   // ISSUE REGISTER
   logic                  issue_valid;
@@ -159,26 +177,45 @@ module upg_table
   // are compared by bank, set and the low CHECK_TAG_W tag bits. Two lines
   // that agree there are taken as one, which can only add a wait or a retry.
   logic [DEPTH-1:0] head_match;
+  logic [DEPTH-1:0] head_same_set;
   logic             head_granted_hit;
   logic             head_inflight_hit;
   logic [DEPTH-1:0] snoop_loses;
 
   always_comb begin
     for (int i = 0; i < DEPTH; i++) begin
-      head_match[i] = (entry_tag[i][CHECK_TAG_W-1:0] == head_line[15 +: CHECK_TAG_W]) & (entry_set[i] == line_set(head_line)) & (entry_bank[i] == head_bank);
+      head_same_set[i] = (entry_set[i] == line_set(head_line)) & (entry_bank[i] == head_bank);
+      head_match[i] = (entry_tag[i][CHECK_TAG_W-1:0] == head_line[15 +: CHECK_TAG_W]) & head_same_set[i];
     end
   end
 
   assign head_granted_hit = |(head_match & is_granted);
-  assign head_inflight_hit = busy_bank[head_bank] & (busy_set[head_bank] == line_set(head_line));
+  assign head_inflight_hit = |(head_same_set & (is_issue | is_lookup));
   assign head_block = head_granted_hit | head_inflight_hit;
   assign snoop_loses = {DEPTH{head_leave}} & head_match & is_early;
+
+  // CONFLICT CHECK: VICTIM
+  // A victim chosen by a lookup is back-invalidated, so it takes every
+  // upgrade of its line that has no grant yet, as a leaving snoop does. The
+  // upgrade that chose it is left out, even when its line is an alias.
+  logic [DEPTH-1:0] decided_set;                  // its bank records a decision in its set
+  logic [DEPTH-1:0] victim_loses;
+
+  always_comb begin
+    for (int i = 0; i < DEPTH; i++) begin
+      decided_set[i] = upg_done[entry_bank[i]] & (entry_set[i] == victim_set[entry_bank[i]]);
+      victim_loses[i] = victim_now[entry_bank[i]] & (entry_set[i] == victim_set[entry_bank[i]])
+                      & (entry_tag[i][CHECK_TAG_W-1:0] == victim_tag[entry_bank[i]][CHECK_TAG_W-1:0])
+                      & is_early[i] & ~lookup_done[i];
+    end
+  end
 
   // CONFLICT CHECK: ALLOCATION
   logic [LINE_W-1:0]    alloc_line;
   logic [TAG_W-1:0]     alloc_tag;
   logic [BANK_W-1:0]    alloc_bank;
   logic [SET_W-1:0]     alloc_set;
+  logic [DEPTH-1:0]     alloc_same_set;
   logic [DEPTH-1:0]     alloc_match;
   logic                 alloc_same_inflight;
   logic                 alloc_retry;
@@ -192,11 +229,12 @@ module upg_table
 
   always_comb begin
     for (int i = 0; i < DEPTH; i++) begin
-      alloc_match[i] = ~is_free[i] & (entry_tag[i][CHECK_TAG_W-1:0] == alloc_tag[CHECK_TAG_W-1:0]) & (entry_set[i] == alloc_set) & (entry_bank[i] == alloc_bank);
+      alloc_same_set[i] = (entry_set[i] == alloc_set) & (entry_bank[i] == alloc_bank);
+      alloc_match[i] = ~is_free[i] & (entry_tag[i][CHECK_TAG_W-1:0] == alloc_tag[CHECK_TAG_W-1:0]) & alloc_same_set[i];
     end
   end
 
-  assign alloc_same_inflight = busy_bank[alloc_bank] & (busy_set[alloc_bank] == alloc_set);
+  assign alloc_same_inflight = |(alloc_same_set & in_flight);
 
   // An upgrade allocated while its set's lookup is in flight is exposed to
   // that lookup's victim. If the victim is recorded in this very cycle the
@@ -204,8 +242,8 @@ module upg_table
   assign alloc_retry = (|alloc_match)
                      | alloc_tracker_hit
                      | (head_leave & (head_line[15 +: CHECK_TAG_W] == alloc_line[15 +: CHECK_TAG_W]) & (line_set(head_line) == alloc_set) & (head_bank == alloc_bank))
-                     | (alloc_same_inflight & victim_now[alloc_bank]);
-  assign alloc_exposed = alloc_same_inflight & ~inflight_end[alloc_bank] & ~(issue_cancel & issue_here[alloc_bank]);
+                     | (victim_now[alloc_bank] & (victim_set[alloc_bank] == alloc_set));
+  assign alloc_exposed = alloc_same_inflight;
 
   first_one #(
     .WIDTH (DEPTH)
@@ -224,7 +262,8 @@ module upg_table
 
   always_comb begin
     for (int i = 0; i < DEPTH; i++) begin
-      issue_request[i] = is_wait[i] & ~entry_lost[i] & ~busy_bank[entry_bank[i]] & int_free[entry_bank[i]];
+      issue_request[i] = is_wait[i] & ~entry_lost[i] & upg_room[entry_bank[i]] & ~issue_here[entry_bank[i]]
+                       & (~entry_deferred[i] | (int_free[entry_bank[i]] & ~vok_held[entry_bank[i]]));
     end
   end
 
@@ -288,9 +327,13 @@ module upg_table
 
   // ISSUE CHECK
   // A lookup is held back while the tracker has any snoop to its set, so that
-  // a victim is never a line the L2 is still answering for.
+  // a victim is never a line the L2 is still answering for, and while another
+  // lookup of its set is in flight. Only one lookup of a bank at a time may
+  // take the bank's internal entry for a victim. One that needs a victim
+  // without that right is put back to wait, with no change to the tags.
   logic [DEPTH-1:0] same_set;
   logic [1:0]       reserved_ways;
+  logic             issue_vok;
 
   always_comb begin
     reserved_ways = 2'b00;
@@ -302,8 +345,9 @@ module upg_table
 
   assign check_bank = issue_bank;
   assign check_set = issue_set;
-  assign issue_cancel = issue_valid & (check_tracker_hit | |(issue_onehot & entry_lost));
+  assign issue_cancel = issue_valid & (check_tracker_hit | |(issue_onehot & entry_lost) | |(same_set & is_lookup));
   assign issue_go = issue_valid & ~issue_cancel;
+  assign issue_vok = int_free[issue_bank] & ~vok_held[issue_bank];
 
   always_comb begin
     for (int b = 0; b < NUM_BANKS; b++) begin
@@ -315,54 +359,40 @@ module upg_table
   assign upg_set = issue_set;
   assign upg_index = issue_index;
   assign upg_reserved = reserved_ways;
+  assign upg_victim_ok = issue_vok;
 
   // IN-FLIGHT LOOKUPS
-  logic [NUM_BANKS-1:0] inflight_start;
-
   always_comb begin
     for (int b = 0; b < NUM_BANKS; b++) begin
       issue_here[b] = issue_valid & (issue_bank == BANK_W'(b));
-      busy_bank[b] = inflight[b] | issue_here[b];
-      busy_set[b] = inflight[b] ? inflight_set[b] : issue_set;
-      inflight_start[b] = issue_go & issue_here[b];
-      inflight_end[b] = upg_done[b];
       victim_now[b] = upg_done[b] & upg_victim[b];
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      inflight <= '0;
-    end else begin
-      inflight <= (inflight & ~inflight_end) | inflight_start;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    for (int b = 0; b < NUM_BANKS; b++) begin
-      if (inflight_start[b]) begin
-        inflight_set[b] <= issue_set;
+      vok_held[b] = 1'b0;
+      for (int i = 0; i < DEPTH; i++) begin
+        vok_held[b] = vok_held[b] | (is_lookup[i] & entry_vok[i] & (entry_bank[i] == BANK_W'(b)));
       end
+    end
+    for (int i = 0; i < DEPTH; i++) begin
+      in_flight[i] = (is_issue[i] & issue_go) | (is_lookup[i] & ~lookup_done[i]);
     end
   end
 
   // BANK RESULT DECODE
-  // A bank has one upgrade lookup in flight at most, so its decision belongs
-  // to the one entry of that bank in LOOKUP. Grant updates carry their index.
-  logic [DEPTH-1:0] lookup_done;
+  // Lookup decisions and grant updates carry their entry index.
   logic [DEPTH-1:0] lookup_retry;
+  logic [DEPTH-1:0] lookup_defer;
   logic [DEPTH-1:0] lookup_way;
   logic [DEPTH-1:0] update_done;
 
   always_comb begin
     update_done = '0;
     for (int i = 0; i < DEPTH; i++) begin
-      lookup_done[i] = upg_done[entry_bank[i]];
+      lookup_done[i] = is_lookup[i] & upg_done[entry_bank[i]] & (bank_index[entry_bank[i]] == UPG_IDX_W'(i));
       lookup_retry[i] = upg_retry[entry_bank[i]];
+      lookup_defer[i] = upg_defer[entry_bank[i]];
       lookup_way[i] = upg_way[entry_bank[i]];
       for (int b = 0; b < NUM_BANKS; b++) begin
-        if (bank_index[b] == UPG_IDX_W'(i)) begin
-          update_done[i] = update_done[i] | gupd_done[b];
+        if (gupd_read_index[b] == UPG_IDX_W'(i)) begin
+          update_done[i] = update_done[i] | gupd_read[b];
         end
       end
     end
@@ -446,7 +476,7 @@ module upg_table
 
   always_comb begin
     for (int i = 0; i < DEPTH; i++) begin
-      gupd_request[i] = is_update[i] & gupd_room[entry_bank[i]];
+      gupd_request[i] = is_update[i] & ~entry_lost[i] & gupd_room[entry_bank[i]];
     end
   end
 
@@ -577,49 +607,80 @@ module upg_table
   end
 
   // FREE COUNT
-  // Entries leave only through the output-stage queue, one a cycle at most.
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      upg_free <= 7'(DEPTH);
-    end else begin
-      upg_free <= upg_free + 7'(l2gnt_done) - 7'(req_valid);
+  // The count given to the port also holds the entries that leave at this
+  // edge on their tag update, whose l2_gnt went out at least two edges ago,
+  // so l2_req_ready can stay high down to the last free entry.
+  logic [DEPTH-1:0] leaving;
+  logic [DEPTH-1:0] leaving_early;
+  logic [6:0]       leaving_count;
+  logic [6:0]       early_count;
+  logic [6:0]       free_count;
+
+  always_comb begin
+    leaving_count = '0;
+    early_count = '0;
+    for (int i = 0; i < DEPTH; i++) begin
+      leaving[i] = ((entry_phase[i] == P_OUT) & out_free[i])
+                 | ((entry_phase[i] == P_UPDWAIT) & update_done[i] & (entry_gnt_out[i] | out_free[i]));
+      leaving_early[i] = (entry_phase[i] == P_UPDWAIT) & update_done[i] & entry_gnt_out[i];
+      leaving_count = leaving_count + 7'(leaving[i]);
+      early_count = early_count + 7'(leaving_early[i]);
     end
   end
 
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      free_count <= 7'(DEPTH);
+    end else begin
+      free_count <= free_count + leaving_count - 7'(req_valid);
+    end
+  end
+
+  assign upg_free = free_count + early_count;
+
   // ENTRY NEXT STATE
+  // The leaving snoop and the allocation check settle late in the cycle, so
+  // they only set the lost bit, and the phase follows from it a cycle later.
+  logic [DEPTH-1:0] lost_base;
+
   always_comb begin
     for (int i = 0; i < DEPTH; i++) begin
+      lost_base[i] = entry_lost[i] | victim_loses[i] | (entry_exposed[i] & decided_set[i] & upg_victim[entry_bank[i]] & is_wait[i]);
       phase_next[i] = entry_phase[i];
-      lost_next[i] = entry_lost[i] | snoop_loses[i] | (entry_exposed[i] & victim_now[entry_bank[i]] & is_wait[i]);
+      lost_next[i] = lost_base[i];
+      told_next[i] = entry_told[i];
+      gnt_out_next[i] = entry_gnt_out[i];
       way_next[i] = entry_way[i];
       state_next[i] = entry_state[i];
-      exposed_next[i] = entry_exposed[i] & ~inflight_end[entry_bank[i]];
-
-      if (issue_go & (issue_bank == entry_bank[i]) & same_set[i] & is_wait[i]) begin
-        exposed_next[i] = 1'b1;
-      end
+      exposed_next[i] = entry_exposed[i] & ~decided_set[i];
+      vok_next[i] = entry_vok[i];
+      deferred_next[i] = entry_deferred[i];
 
       case (entry_phase[i])
         P_FREE: begin
           if (req_valid & alloc_onehot[i]) begin
-            phase_next[i] = alloc_retry ? P_RETRY : P_WAIT;
-            lost_next[i] = alloc_retry;
+            phase_next[i] = P_WAIT;
+            lost_next[i] = 1'b0;
             exposed_next[i] = alloc_exposed;
             way_next[i] = 1'b0;
             state_next[i] = ST_I;
+            told_next[i] = 1'b0;
+            gnt_out_next[i] = 1'b0;
+            deferred_next[i] = 1'b0;
           end
         end
         P_WAIT: begin
           if (issue_start & issue_grant[i]) begin
             phase_next[i] = P_ISSUE;
-          end else if (lost_next[i]) begin
+          end else if (lost_base[i]) begin
             phase_next[i] = P_RETRY;
           end
         end
         P_ISSUE: begin
           if (issue_go) begin
             phase_next[i] = P_LOOKUP;
-          end else if (lost_next[i]) begin
+            vok_next[i] = issue_vok;
+          end else if (lost_base[i]) begin
             phase_next[i] = P_RETRY;
           end else begin
             phase_next[i] = P_WAIT;
@@ -627,32 +688,53 @@ module upg_table
         end
         P_LOOKUP: begin
           if (lookup_done[i]) begin
-            phase_next[i] = (lookup_retry[i] | lost_next[i]) ? P_RETRY : P_REQ;
-            lost_next[i] = lookup_retry[i] | lost_next[i];
+            if (lookup_retry[i] | lost_base[i]) begin
+              phase_next[i] = P_RETRY;
+            end else if (lookup_defer[i]) begin
+              phase_next[i] = P_WAIT;
+            end else begin
+              phase_next[i] = P_REQ;
+            end
+            lost_next[i] = lookup_retry[i] | lost_base[i];
             way_next[i] = lookup_way[i];
+            deferred_next[i] = lookup_defer[i];
           end
         end
         P_REQ: begin
           if (lreq_take & lreq_grant[i]) begin
             phase_next[i] = P_SENT;
-          end else if (lost_next[i]) begin
+          end else if (lost_base[i]) begin
             phase_next[i] = P_RETRY;
           end
         end
         P_SENT: begin
           if (gnt_hit[i]) begin
-            phase_next[i] = lost_next[i] ? P_RETRY : P_UPDATE;
+            phase_next[i] = lost_base[i] ? P_RETRY : P_UPDATE;
             state_next[i] = gnt_state;
           end
         end
+        // The grant's l2_gnt may leave before its tag write. The entry
+        // stays, with snoops to its line waiting, until both are done.
         P_UPDATE: begin
-          if (gupd_grant[i] & gupd_any) begin
+          told_next[i] = entry_told[i] | (answer_take & answer_grant[i]);
+          gnt_out_next[i] = entry_gnt_out[i] | out_free[i];
+          if (entry_lost[i]) begin
+            phase_next[i] = P_RETRY;
+          end else if (gupd_grant[i] & gupd_any) begin
             phase_next[i] = P_UPDWAIT;
           end
         end
         P_UPDWAIT: begin
+          told_next[i] = entry_told[i] | (answer_take & answer_grant[i]);
+          gnt_out_next[i] = entry_gnt_out[i] | out_free[i];
           if (update_done[i]) begin
-            phase_next[i] = P_GNT;
+            if (gnt_out_next[i]) begin
+              phase_next[i] = P_FREE;
+            end else if (told_next[i]) begin
+              phase_next[i] = P_OUT;
+            end else begin
+              phase_next[i] = P_GNT;
+            end
           end
         end
         P_GNT, P_RETRY: begin
@@ -669,6 +751,8 @@ module upg_table
           phase_next[i] = P_FREE;
         end
       endcase
+
+      lost_next[i] = lost_next[i] | snoop_loses[i] | (is_free[i] & req_valid & alloc_onehot[i] & alloc_retry);
     end
   end
 
@@ -678,12 +762,20 @@ module upg_table
       entry_phase <= '0;
       entry_lost <= '0;
       entry_exposed <= '0;
+      entry_vok <= '0;
+      entry_deferred <= '0;
+      entry_told <= '0;
+      entry_gnt_out <= '0;
       entry_way <= '0;
       entry_state <= '0;
     end else begin
       entry_phase <= phase_next;
       entry_lost <= lost_next;
       entry_exposed <= exposed_next;
+      entry_vok <= vok_next;
+      entry_deferred <= deferred_next;
+      entry_told <= told_next;
+      entry_gnt_out <= gnt_out_next;
       entry_way <= way_next;
       entry_state <= state_next;
     end
@@ -729,14 +821,6 @@ module upg_table
   end
 
   // INVARIANTS
-  function automatic logic [UPG_IDX_W-1:0] upg_index_of(input logic [DEPTH-1:0] onehot);
-    logic [UPG_IDX_W-1:0] index;
-    index = '0;
-    for (int i = 0; i < DEPTH; i++) begin
-      index = index | ({UPG_IDX_W{onehot[i]}} & UPG_IDX_W'(i));
-    end
-    return index;
-  endfunction
 
   // Two live entries never hold one line, apart from entries that will retry.
   for (genvar i = 0; i < DEPTH; i++) begin : g_check
@@ -748,18 +832,22 @@ module upg_table
   end
 
   assert property (@(posedge clk) disable iff (reset !== 1'b0) req_valid |-> |is_free);
-  // One entry of a bank is in LOOKUP at a time.
-  for (genvar b = 0; b < NUM_BANKS; b++) begin : g_one_lookup
-    logic [DEPTH-1:0] in_bank;
+  // A lookup never starts in the cycle that a snoop to its set leaves the
+  // queue, since the tracker check cannot see that snoop yet.
+  assert property (@(posedge clk) disable iff (reset !== 1'b0)
+    ~(issue_go & head_leave & (head_bank == issue_bank) & (line_set(head_line) == issue_set)));
+  // Every lookup decision belongs to an entry in LOOKUP in that bank.
+  for (genvar b = 0; b < NUM_BANKS; b++) begin : g_decision
+    logic owner;
 
     always_comb begin
+      owner = 1'b0;
       for (int i = 0; i < DEPTH; i++) begin
-        in_bank[i] = (entry_phase[i] == P_LOOKUP) & (entry_bank[i] == BANK_W'(b));
+        owner = owner | (is_lookup[i] & (entry_bank[i] == BANK_W'(b)) & (bank_index[b] == UPG_IDX_W'(i)));
       end
     end
 
-    assert property (@(posedge clk) disable iff (reset !== 1'b0) $onehot0(in_bank));
-    assert property (@(posedge clk) disable iff (reset !== 1'b0) upg_done[b] |-> (bank_index[b] == upg_index_of(in_bank)));
+    assert property (@(posedge clk) disable iff (reset !== 1'b0) upg_done[b] |-> owner);
   end
   assert property (@(posedge clk) disable iff (reset !== 1'b0) answer_take |-> (out_count < 3'(OUT_DEPTH)));
   assert property (@(posedge clk) disable iff (reset !== 1'b0) l2gnt_done |-> (out_count != 3'd0));
