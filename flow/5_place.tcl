@@ -11,6 +11,12 @@ set start [clock seconds]
 global_placement -timing_driven -density $place_density
 set placed [clock seconds]
 
+# SCAN CHAINS
+# Stitched by location once the flops have places, before repair buffers the
+# new scan nets.
+source $::env(FLOW_DIR)/scan_stitch.tcl
+set stitched [clock seconds]
+
 # REPAIR
 estimate_parasitics -placement
 repair_design
@@ -22,8 +28,9 @@ optimize_mirroring
 check_placement -verbose
 set legal [clock seconds]
 
-puts [format "place: global %d s, repair %d s, detailed %d s, total %d s" \
-  [expr {$placed - $start}] [expr {$repaired - $placed}] [expr {$legal - $repaired}] [expr {$legal - $start}]]
+puts [format "place: global %d s, stitch %d s, repair %d s, detailed %d s, total %d s" \
+  [expr {$placed - $start}] [expr {$stitched - $placed}] [expr {$repaired - $stitched}] [expr {$legal - $repaired}] \
+  [expr {$legal - $start}]]
 
 write_db $::env(RESULTS_DIR)/5_place.odb
 write_def $::env(RESULTS_DIR)/5_place.def
