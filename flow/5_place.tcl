@@ -18,8 +18,11 @@ source $::env(FLOW_DIR)/scan_stitch.tcl
 set stitched [clock seconds]
 
 # REPAIR
+# Setup repair here is limited to sizing and buffering on the placed wires;
+# the clock tree stage repairs again with the real tree.
 estimate_parasitics -placement
 repair_design
+repair_timing -setup -skip_pin_swap -max_passes 5
 set repaired [clock seconds]
 
 # DETAILED PLACEMENT
