@@ -1,0 +1,79 @@
+# ROUTING STAGES
+# The router runs each stage script from flow/ on the previous stage's
+# checkpoint. Detailed routing and the ECO round take eight threads.
+
+ROUTE_THREADS := 4
+DETAIL_ROUTE_THREADS := 8
+PYTHON_EXE ?= python3
+ROUTE_SCRIPTS = flow/corners.tcl flow/parasitics.tcl flow/route_checks.tcl $(FLOW_SETTINGS) $(LAYOUT_SDC)
+route_stage = $(LAYOUT_ENV) ROUTE_THREADS=$(2) $(LAYPNR) -threads $(2) -no_splash -exit \
+	-log $(LAYOUT_DIR)/$(1).log flow/$(1).tcl > /dev/null
+
+.PHONY: cts grt route eco final gds route-picture clock-report clock-report-bad
+
+cts: $(LAYOUT_DIR)/6_cts.odb
+grt: $(LAYOUT_DIR)/7_grt.odb
+route: $(LAYOUT_DIR)/8_route.odb
+eco: $(LAYOUT_DIR)/9_eco.odb
+final: $(LAYOUT_DIR)/final.def
+gds: $(LAYOUT_DIR)/final.gds
+route-picture: $(LAYOUT_DIR)/final.png
+$(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.v: $(LAYOUT_DIR)/final.def
+
+$(LAYOUT_DIR)/6_cts.odb: flow/6_cts.tcl flow/clock_network.tcl $(ROUTE_SCRIPTS) $(LAYOUT_DIR)/5_place.odb
+	$(call route_stage,6_cts,$(ROUTE_THREADS))
+	@grep -E "^(sram clock|cts):" $(LAYOUT_DIR)/6_cts.log
+
+$(LAYOUT_DIR)/7_grt.odb: flow/7_grt.tcl $(ROUTE_SCRIPTS) $(LAYOUT_DIR)/6_cts.odb
+	$(call route_stage,7_grt,$(ROUTE_THREADS))
+	@grep -E "^grt:|^worst slack|GRT-9010" $(LAYOUT_DIR)/7_grt.log
+
+$(LAYOUT_DIR)/8_route.odb: flow/8_route.tcl $(ROUTE_SCRIPTS) $(LAYOUT_DIR)/7_grt.odb
+	$(call route_stage,8_route,$(DETAIL_ROUTE_THREADS))
+	@grep -E "^route:|^worst slack" $(LAYOUT_DIR)/8_route.log
+
+# ECO_SPEF_DIR names a sign-off run's parasitics of the routed database.
+ECO_SPEF_DIR ?=
+$(LAYOUT_DIR)/9_eco.odb: flow/9_eco.tcl $(ROUTE_SCRIPTS) $(LAYOUT_DIR)/8_route.odb
+	ECO_SPEF_DIR=$(ECO_SPEF_DIR) $(call route_stage,9_eco,$(DETAIL_ROUTE_THREADS))
+	@grep "^eco:" $(LAYOUT_DIR)/9_eco.log
+
+$(LAYOUT_DIR)/final.def: flow/10_final.tcl $(ROUTE_SCRIPTS) $(LAYOUT_DIR)/9_eco.odb
+	$(call route_stage,10_final,$(ROUTE_THREADS))
+	@grep -E "^final:|^worst slack" $(LAYOUT_DIR)/10_final.log
+
+# GDS
+# The kit ships no layout for the fakeram macros, so they keep their LEF view.
+MERGE_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+	$(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeram7_64x256.lef
+MERGE_GDS = $(foreach flavor,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavor)_220121a.gds)
+
+$(LAYOUT_DIR)/final.gds: scripts/merge_gds.py $(LAYOUT_DIR)/final.def
+	$(PYTHON_EXE) scripts/merge_gds.py --def $(LAYOUT_DIR)/final.def --lyt $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  $(addprefix --lef ,$(MERGE_LEFS)) $(addprefix --gds ,$(MERGE_GDS)) --allow-abstract 'fakeram*' \
+	  --out $@ > $(LAYOUT_DIR)/merge_gds.log 2>&1 || { grep "merge_gds" $(LAYOUT_DIR)/merge_gds.log; exit 1; }
+	@grep "merge_gds: wrote" $(LAYOUT_DIR)/merge_gds.log
+
+# PICTURE
+$(LAYOUT_DIR)/final.png: scripts/layout_picture.tcl $(LAYOUT_DIR)/final.def
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$(LAYOUT_DIR)/final.def \
+	  PICTURE_PNG=$(abspath $@) PICTURE_RESOLUTION=0.5 \
+	  $(OPENROAD) -no_splash -exit scripts/layout_picture.tcl > $(LAYOUT_DIR)/final_picture.log 2>&1
+	@test -s $@
+
+# CLOCK REPORT
+# Skew and insertion at the port registers and the SRAM clock pins, at the
+# slow and fast corners, on the final database's extracted wires.
+clock_report_run = $(LAYOUT_ENV) CLOCK_DB=$(abspath $(LAYOUT_DIR)/final.odb) CLOCK_PARASITICS=extract \
+	CLOCK_REPORT=$(abspath $(1)) $(2) $(LAYPNR) -threads $(ROUTE_THREADS) -no_splash -exit scripts/clock_report.tcl
+
+clock-report: $(LAYOUT_DIR)/final.def scripts/clock_report.tcl flow/clock_network.tcl
+	$(call clock_report_run,$(LAYOUT_DIR)/clock_report.txt) > $(LAYOUT_DIR)/clock_report.log 2>&1; status=$$?; \
+	  grep -E "^(FAIL|clock report)" $(LAYOUT_DIR)/clock_report.log; exit $$status
+
+# A port-skew limit of 1 ps must fail on the same database.
+clock-report-bad: $(LAYOUT_DIR)/final.def scripts/clock_report.tcl flow/clock_network.tcl
+	! $(call clock_report_run,$(LAYOUT_DIR)/clock_report_bad.txt,CLOCK_PORT_SKEW_PS=1) \
+	  > $(LAYOUT_DIR)/clock_report_bad.log 2>&1
+	grep "^FAIL .*port register" $(LAYOUT_DIR)/clock_report_bad.log
+	@echo "clock-report-bad: the 1 ps port-skew limit failed as expected"
