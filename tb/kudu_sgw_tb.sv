@@ -1,0 +1,1993 @@
+`timescale 1ns/1ps
+
+module kudu_sgw_tb;
+
+  import kudu_pkg::*;
+  import kudu_tb_pkg::*;
+
+  // CLOCKS AND RESETS
+  real  period_ns = 1.25;
+  logic clk_core = 1'b0;
+  logic clk_reg = 1'b0;
+  logic rst_core_n = 1'b0;
+  logic rst_reg_n = 1'b0;
+
+  // PINS
+  logic                lnk_snp_valid = 1'b0;
+  logic [WIDE_W-1:0]   lnk_snp_data = '0;
+  logic                lnk_snp_ready;
+  logic                lnk_snp_credit;
+  logic                lnk_rsp_valid;
+  logic [NARROW_W-1:0] lnk_rsp_data;
+  logic                lnk_rsp_ready = 1'b0;
+  logic                lnk_req_valid;
+  logic [WIDE_W-1:0]   lnk_req_data;
+  logic                lnk_req_ready = 1'b0;
+  logic                lnk_gnt_valid = 1'b0;
+  logic [NARROW_W-1:0] lnk_gnt_data = '0;
+  logic                lnk_gnt_ready;
+  logic                lnk_dat_valid;
+  logic [BEAT_W-1:0]   lnk_dat_data;
+  logic                lnk_dat_last;
+  logic [BUF_W-1:0]    lnk_dat_id;
+  logic                lnk_dat_ready = 1'b0;
+  logic                l2_snp_valid;
+  logic [WIDE_W-1:0]   l2_snp_data;
+  logic                l2_snp_ready = 1'b0;
+  logic                l2_gnt_valid;
+  logic [NARROW_W-1:0] l2_gnt_data;
+  logic                l2_gnt_ready = 1'b0;
+  logic                l2_req_valid = 1'b0;
+  logic [WIDE_W-1:0]   l2_req_data = '0;
+  logic                l2_req_ready;
+  logic                l2_rsp_valid = 1'b0;
+  logic [NARROW_W-1:0] l2_rsp_data = '0;
+  logic                l2_rsp_ready;
+  logic                l2_dat_valid = 1'b0;
+  logic [BEAT_W-1:0]   l2_dat_data = '0;
+  logic                l2_dat_last = 1'b0;
+  logic [BUF_W-1:0]    l2_dat_id = '0;
+  logic                l2_dat_ready;
+  logic                reg_req = 1'b0;
+  logic                reg_we = 1'b0;
+  logic [15:0]         reg_addr = '0;
+  logic [31:0]         reg_wdata = '0;
+  logic                reg_ack;
+  logic [31:0]         reg_rdata;
+  logic                scan_en = 1'b0;
+  logic                test_mode = 1'b0;
+  logic [15:0]         scan_in = '0;
+  logic [15:0]         scan_out;
+
+  kudu_sgw dut (
+    .clk_core       (clk_core),
+    .rst_core_n     (rst_core_n),
+    .clk_reg        (clk_reg),
+    .rst_reg_n      (rst_reg_n),
+    .lnk_snp_valid  (lnk_snp_valid),
+    .lnk_snp_data   (lnk_snp_data),
+    .lnk_snp_ready  (lnk_snp_ready),
+    .lnk_snp_credit (lnk_snp_credit),
+    .lnk_rsp_valid  (lnk_rsp_valid),
+    .lnk_rsp_data   (lnk_rsp_data),
+    .lnk_rsp_ready  (lnk_rsp_ready),
+    .lnk_req_valid  (lnk_req_valid),
+    .lnk_req_data   (lnk_req_data),
+    .lnk_req_ready  (lnk_req_ready),
+    .lnk_gnt_valid  (lnk_gnt_valid),
+    .lnk_gnt_data   (lnk_gnt_data),
+    .lnk_gnt_ready  (lnk_gnt_ready),
+    .lnk_dat_valid  (lnk_dat_valid),
+    .lnk_dat_data   (lnk_dat_data),
+    .lnk_dat_last   (lnk_dat_last),
+    .lnk_dat_id     (lnk_dat_id),
+    .lnk_dat_ready  (lnk_dat_ready),
+    .l2_snp_valid   (l2_snp_valid),
+    .l2_snp_data    (l2_snp_data),
+    .l2_snp_ready   (l2_snp_ready),
+    .l2_gnt_valid   (l2_gnt_valid),
+    .l2_gnt_data    (l2_gnt_data),
+    .l2_gnt_ready   (l2_gnt_ready),
+    .l2_req_valid   (l2_req_valid),
+    .l2_req_data    (l2_req_data),
+    .l2_req_ready   (l2_req_ready),
+    .l2_rsp_valid   (l2_rsp_valid),
+    .l2_rsp_data    (l2_rsp_data),
+    .l2_rsp_ready   (l2_rsp_ready),
+    .l2_dat_valid   (l2_dat_valid),
+    .l2_dat_data    (l2_dat_data),
+    .l2_dat_last    (l2_dat_last),
+    .l2_dat_id      (l2_dat_id),
+    .l2_dat_ready   (l2_dat_ready),
+    .reg_req        (reg_req),
+    .reg_we         (reg_we),
+    .reg_addr       (reg_addr),
+    .reg_wdata      (reg_wdata),
+    .reg_ack        (reg_ack),
+    .reg_rdata      (reg_rdata),
+    .scan_en        (scan_en),
+    .test_mode      (test_mode),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out)
+  );
+
+  // REGISTER MAP
+  localparam bit [15:0] A_CTRL        = 16'h0000;
+  localparam bit [15:0] A_STATUS      = 16'h0004;
+  localparam bit [15:0] A_ERR         = 16'h0008;
+  localparam bit [15:0] A_ERR_INFO    = 16'h000C;
+  localparam bit [15:0] A_CNT_SNOOP   = 16'h0010;
+  localparam bit [15:0] A_CNT_UPGRADE = 16'h0014;
+  localparam bit [15:0] A_CNT_RETRY   = 16'h0018;
+  localparam bit [15:0] A_CNT_DIRTY   = 16'h001C;
+  localparam bit [15:0] A_CNT_BACKINV = 16'h0020;
+  localparam bit [15:0] A_FLUSH       = 16'h0040;
+  localparam bit [15:0] A_RSTAT       = 16'h0800;
+
+  // UPGRADE TABLE DEPTH (the default of UPG_DEPTH, which the bench does not override)
+  localparam int TABLE_DEPTH = 28;
+
+  // CHANNEL INDICES FOR READY CONTROL
+  localparam int R_LNK_RSP = 0;
+  localparam int R_LNK_REQ = 1;
+  localparam int R_LNK_DAT = 2;
+  localparam int R_L2_SNP  = 3;
+  localparam int R_L2_GNT  = 4;
+
+  // BENCH STATE
+  kudu_ref_model model;
+  string  test_name = "";
+  int     seed = 1;
+  longint cycle = 0;
+  longint max_cycles = 20000;
+  bit     trace = 1'b0;
+  bit     agents_on = 1'b0;
+  int     ready_pct[5];
+  int     ready_force[5];
+  bit     finished = 1'b0;
+
+  // core reset control and observation
+  int     core_reset_request = 0;     // cycles of core reset to apply
+  int     core_reset_left = 0;
+  longint core_fall_cycle = -100;
+  longint core_rise_cycle = -100;
+  bit     core_reset_acted = 1'b0;    // the first reset has reached the outputs
+  bit     enable_pending = 1'b0;      // a CTRL write with enable has started
+  bit     expect_enabled = 1'b0;      // inputs must be enabled now
+  bit     work_since_reset = 1'b0;    // an input transfer since the last core reset
+  bit     credit_run_check = 1'b0;
+  int     credit_run = 0;
+  longint first_ready_cycle = -1;
+  longint first_gnt_cycle = -1;
+  longint first_req_cycle = -1;
+  longint first_snp_cycle = -1;
+  longint first_credit_cycle = -1;
+  bit     prev_snp_ready = 1'b0;
+
+  // input driver state
+  bit         snp_v = 0;
+  bit [95:0]  snp_d = '0;
+  bit         snp_no_credit = 0;
+  int         snp_bank = -1;
+  bit         gnt_v = 0;
+  bit [31:0]  gnt_d = '0;
+  bit         req_v = 0;
+  bit [95:0]  req_d = '0;
+  bit         rsp_v = 0;
+  bit [31:0]  rsp_d = '0;
+  bit         dat_v = 0;
+  bit [255:0] dat_d = '0;
+  bit         dat_l = 0;
+  int         dat_i = 0;
+
+  // previous cycle of each output channel, for the hold rule
+  bit         prev_valid[5];
+  bit         prev_ready[5];
+  bit [255:0] prev_data[5];
+
+  // table depth as seen at l2_req
+  int     table_depth_seen = 0;
+  int     low_ready_run = 0;
+  int     gnt_recent[2] = '{0, 0};
+  int     max_live_upgrades = 0;
+
+  // workload measurement
+  bit     window_open = 1'b0;
+  int     probe_worst = 0;
+  int     last_nocredit_id = -1;
+  longint window_cycles = 0;
+  int     window_snoops = 0;
+  int     window_upgrades = 0;
+  int     window_dirty = 0;
+  int     window_grants = 0;
+
+  // directed observations
+  int     backinv_seen = 0;
+  longint last_backinv_line = -1;
+  longint watch_line = -1;
+  longint watch_l2_snp_cycle = -1;
+  longint watch_l2_gnt_cycle = -1;
+
+  // values sampled at the last edge, for the test sequences
+  event       core_tick;
+  event       reg_tick;
+  bit         s_l2_snp_valid = 0;
+  bit [95:0]  s_l2_snp_data = '0;
+  bit         s_l2_req_ready = 0;
+  bit         s_lnk_snp_ready = 0;
+  bit         s_l2_rsp_ready = 0;
+  bit         s_l2_gnt_valid = 0;
+  bit         s_lnk_req_valid = 0;
+  bit         s_lnk_req_ready = 0;
+  bit         s_reg_ack = 0;
+  bit [31:0]  s_reg_rdata = '0;
+
+  // register master
+  bit     reg_abort = 1'b0;
+  int     reg_reset_request = 0;
+  longint reg_cycle = 0;
+  longint reg_rise_cycle = -100;
+  longint reg_fall_cycle = 0;
+  bit     prev_reg_ack = 1'b0;
+
+  // CLOCKS
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    if (period_ns <= 0.0) period_ns = 1.25;
+    forever begin
+      #(period_ns / 2.0);
+      clk_core = ~clk_core;
+    end
+  end
+
+  // the register clock starts at an odd phase against the core clock
+  initial begin
+    #3.71;
+    forever begin
+      #5.0;
+      clk_reg = ~clk_reg;
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // CORE-SIDE AGENTS, SCOREBOARD HOOKS AND PORT CHECKS
+  // ------------------------------------------------------------------
+
+  function automatic bit ready_value(int index);
+    if (ready_force[index] >= 0) return ready_force[index][0];
+    return model.chance(ready_pct[index]);
+  endfunction
+
+  function automatic void check_output(int index, string name, logic valid, logic ready, logic [255:0] data);
+    if (core_reset_acted && rst_core_n && core_rise_cycle < cycle) begin
+      if ($isunknown(valid)) model.fail($sformatf("%s_valid is unknown", name));
+      else if (valid && $isunknown(data)) model.fail($sformatf("%s data is unknown while valid", name));
+      if (prev_valid[index] && !prev_ready[index] && cycle > core_rise_cycle + 1) begin
+        if (valid !== 1'b1) model.fail($sformatf("%s_valid dropped before its transfer", name));
+        else if (data !== prev_data[index]) model.fail($sformatf("%s data changed before its transfer", name));
+      end
+    end
+    prev_valid[index] = (valid === 1'b1);
+    prev_ready[index] = ready;
+    prev_data[index] = data;
+  endfunction
+
+  task automatic core_step();
+    bit in_reset;
+    bit reset_window;
+    int live;
+
+    cycle++;
+    model.now = cycle;
+    in_reset = (rst_core_n == 1'b0);
+
+    // CORE RESET SEQUENCING
+    if (core_reset_request > 0 && !in_reset) begin
+      core_reset_left = core_reset_request;
+      core_reset_request = 0;
+      rst_core_n <= 1'b0;
+      core_fall_cycle = cycle;
+      // the link layer and the L2 reset their channel state with the gateway
+      model.reset_agents();
+      snp_v = 0;
+      gnt_v = 0;
+      req_v = 0;
+      rsp_v = 0;
+      dat_v = 0;
+      lnk_snp_valid <= 1'b0;
+      lnk_gnt_valid <= 1'b0;
+      l2_req_valid <= 1'b0;
+      l2_rsp_valid <= 1'b0;
+      l2_dat_valid <= 1'b0;
+      lnk_rsp_ready <= 1'b0;
+      lnk_req_ready <= 1'b0;
+      lnk_dat_ready <= 1'b0;
+      l2_snp_ready <= 1'b0;
+      l2_gnt_ready <= 1'b0;
+      expect_enabled = 0;
+      enable_pending = 0;
+      work_since_reset = 0;
+      for (int i = 0; i < 5; i++) prev_valid[i] = 0;
+      return;
+    end
+    if (in_reset && core_reset_left > 0) begin
+      core_reset_left--;
+      if (core_reset_left == 0) begin
+        rst_core_n <= 1'b1;
+        core_rise_cycle = cycle;
+      end
+    end
+
+    // RESET CHECKS
+    reset_window = in_reset || (core_fall_cycle >= 0 && cycle < core_fall_cycle + 4);
+    // readies are low from the second edge after the fall, valid outputs from the third
+    if (in_reset && cycle >= core_fall_cycle + 3) begin
+      if (lnk_snp_ready !== 1'b0 || lnk_gnt_ready !== 1'b0 || l2_req_ready !== 1'b0 ||
+          l2_rsp_ready !== 1'b0 || l2_dat_ready !== 1'b0)
+        model.fail("a ready is not low during core reset");
+    end
+    if (in_reset && cycle >= core_fall_cycle + 4) begin
+      core_reset_acted = 1;
+      if (lnk_rsp_valid !== 1'b0 || lnk_req_valid !== 1'b0 || lnk_dat_valid !== 1'b0 ||
+          l2_snp_valid !== 1'b0 || l2_gnt_valid !== 1'b0 || lnk_snp_credit !== 1'b0)
+        model.fail("a valid output or the credit is not low during core reset");
+    end
+    if (reset_window) return;
+
+    if (core_reset_acted) begin
+      // readies and credits after reset: low through the clear and until enable
+      if ($isunknown({lnk_snp_ready, lnk_gnt_ready, l2_req_ready, l2_rsp_ready, l2_dat_ready, lnk_snp_credit}))
+        model.fail($sformatf("a ready or the credit is unknown: %b", {lnk_snp_ready, lnk_gnt_ready, l2_req_ready, l2_rsp_ready, l2_dat_ready, lnk_snp_credit}));
+      if (!enable_pending || cycle < core_rise_cycle + 256) begin
+        if (lnk_snp_ready || lnk_gnt_ready || l2_req_ready || l2_rsp_ready || l2_dat_ready)
+          model.fail("a ready is high before the tag clear ends and enable is set");
+        if (lnk_snp_credit) model.fail("a credit returned before enable");
+      end
+      if (!(lnk_snp_ready == lnk_gnt_ready && lnk_snp_ready == l2_rsp_ready && lnk_snp_ready == l2_dat_ready))
+        model.fail($sformatf("input readies disagree: snp %b gnt %b rsp %b dat %b", lnk_snp_ready, lnk_gnt_ready, l2_rsp_ready, l2_dat_ready));
+      if (l2_req_ready && !lnk_snp_ready) model.fail("l2_req_ready high while the inputs are disabled");
+      if (expect_enabled && lnk_snp_ready !== 1'b1) model.fail("inputs not enabled after CTRL.enable was written");
+      if (!work_since_reset && (lnk_rsp_valid || lnk_req_valid || lnk_dat_valid || l2_snp_valid || l2_gnt_valid))
+        model.fail("an output is valid after reset before any work");
+      if (lnk_snp_ready && first_ready_cycle < 0) first_ready_cycle = cycle;
+      if (lnk_snp_credit && !lnk_snp_ready && !prev_snp_ready) model.fail("credit returned while the inputs are disabled");
+    end
+
+    prev_snp_ready = (lnk_snp_ready === 1'b1);
+    check_output(R_LNK_RSP, "lnk_rsp", lnk_rsp_valid, lnk_rsp_ready, 256'(lnk_rsp_data));
+    check_output(R_LNK_REQ, "lnk_req", lnk_req_valid, lnk_req_ready, 256'(lnk_req_data));
+    check_output(R_LNK_DAT, "lnk_dat", lnk_dat_valid, lnk_dat_ready, lnk_dat_data ^ {249'h0, lnk_dat_last, lnk_dat_id});
+    check_output(R_L2_SNP, "l2_snp", l2_snp_valid, l2_snp_ready, 256'(l2_snp_data));
+    check_output(R_L2_GNT, "l2_gnt", l2_gnt_valid, l2_gnt_ready, 256'(l2_gnt_data));
+
+    // CREDITS
+    if (lnk_snp_credit === 1'b1) begin
+      model.on_credit();
+      if (credit_run_check) begin
+        credit_run++;
+        if (credit_run == 16) credit_run_check = 0;
+      end
+    end else if (credit_run_check && credit_run > 0) begin
+      model.fail($sformatf("credits after enable not on 16 consecutive cycles (run of %0d)", credit_run));
+      credit_run_check = 0;
+    end
+
+    // INPUT TRANSFERS AT THIS EDGE
+    if (trace) begin
+      if (gnt_v && lnk_gnt_ready) $display("%0d lnk_gnt %08h", cycle, gnt_d);
+      if (snp_v && lnk_snp_ready) $display("%0d lnk_snp line %011h id %0d op %0d", cycle, snp_d[43:0], snp_d[51:44], snp_d[53:52]);
+      if (req_v && l2_req_ready) $display("%0d l2_req line %011h id %0d op %0d", cycle, req_d[43:0], req_d[51:44], req_d[52]);
+      if (rsp_v && l2_rsp_ready) $display("%0d l2_rsp trk %0d res %0d", cycle, rsp_d[4:0], rsp_d[6:5]);
+      if (dat_v && l2_dat_ready) $display("%0d l2_dat buf %0d last %0d", cycle, dat_i, dat_l);
+      if (l2_gnt_valid && l2_gnt_ready) $display("%0d l2_gnt id %0d res %0d", cycle, l2_gnt_data[7:0], l2_gnt_data[9:8]);
+      if (l2_snp_valid && l2_snp_ready) $display("%0d l2_snp line %011h trk %0d op %0d buf %0d ok %0d", cycle, l2_snp_data[43:0], l2_snp_data[48:44], l2_snp_data[50:49], l2_snp_data[56:51], l2_snp_data[57]);
+      if (lnk_req_valid && lnk_req_ready) $display("%0d lnk_req line %011h id %02h op %0d buf %0d", cycle, lnk_req_data[43:0], lnk_req_data[50:44], lnk_req_data[53:51], lnk_req_data[59:54]);
+      if (lnk_rsp_valid && lnk_rsp_ready) $display("%0d lnk_rsp id %0d res %0d buf %0d", cycle, lnk_rsp_data[7:0], lnk_rsp_data[9:8], lnk_rsp_data[15:10]);
+      if (lnk_dat_valid && lnk_dat_ready) $display("%0d lnk_dat buf %0d last %0d", cycle, lnk_dat_id, lnk_dat_last);
+    end
+    if (lnk_snp_credit === 1'b1 && first_credit_cycle < 0) first_credit_cycle = cycle;
+    if (gnt_v && lnk_gnt_ready && first_gnt_cycle < 0) first_gnt_cycle = cycle;
+    if (req_v && l2_req_ready && first_req_cycle < 0) first_req_cycle = cycle;
+    if (snp_v && lnk_snp_ready && first_snp_cycle < 0) first_snp_cycle = cycle;
+    if (gnt_v && lnk_gnt_ready) begin
+      model.grant_sent();
+      gnt_v = 0;
+      work_since_reset = 1;
+    end
+    if (snp_v && lnk_snp_ready) begin
+      if (window_open) window_snoops++;
+      if (snp_no_credit) last_nocredit_id = int'(snp_d[51:44]);
+      model.snoop_sent(snp_d, snp_no_credit);
+      snp_v = 0;
+      work_since_reset = 1;
+    end
+    if (req_v && l2_req_ready) begin
+      model.upgrade_sent(req_d);
+      req_v = 0;
+      work_since_reset = 1;
+      if (window_open) window_upgrades++;
+    end
+    if (rsp_v && l2_rsp_ready) begin
+      model.l2_rsp_sent();
+      rsp_v = 0;
+      work_since_reset = 1;
+    end
+    if (dat_v && l2_dat_ready) begin
+      model.l2_dat_sent();
+      dat_v = 0;
+      work_since_reset = 1;
+    end
+
+    // OUTPUT TRANSFERS AT THIS EDGE (grants before snoops: the L2 applies them first)
+    if (l2_gnt_valid && l2_gnt_ready) begin
+      if (l2_gnt_data[9:8] != 0 && window_open) window_grants++;
+      if (watch_line >= 0 && model.upg_id_of(watch_line) == int'(l2_gnt_data[7:0]))
+        watch_l2_gnt_cycle = cycle;
+      model.on_l2_gnt(l2_gnt_data);
+    end
+    if (l2_snp_valid && l2_snp_ready) begin
+      if (l2_snp_data[50:49] == L2SNP_BACKINV) begin
+        backinv_seen++;
+        last_backinv_line = longint'(l2_snp_data[43:0]);
+      end
+      if (watch_line >= 0 && longint'(l2_snp_data[43:0]) == watch_line) watch_l2_snp_cycle = cycle;
+      model.on_l2_snp(l2_snp_data);
+    end
+    if (lnk_req_valid && lnk_req_ready) model.on_lnk_req(lnk_req_data);
+    if (lnk_rsp_valid && lnk_rsp_ready) model.on_lnk_rsp(lnk_rsp_data);
+    if (lnk_dat_valid && lnk_dat_ready) begin
+      if (lnk_dat_last && window_open) window_dirty++;
+      model.on_lnk_dat(lnk_dat_data, lnk_dat_last, int'(lnk_dat_id));
+    end
+    if (window_open) window_cycles++;
+
+    // TABLE DEPTH AS SEEN AT THE PORT
+    // An entry stays until the second edge after its l2_gnt transfer, and the
+    // ready register may be low while up to two entries are free.
+    live = model.live_upgrades + gnt_recent[0] + gnt_recent[1];
+    if (model.live_upgrades > max_live_upgrades) max_live_upgrades = model.live_upgrades;
+    if (lnk_snp_ready && !l2_req_ready && req_v && model.live_upgrades > table_depth_seen) table_depth_seen = model.live_upgrades;
+    if (lnk_snp_ready && !l2_req_ready && live <= TABLE_DEPTH - 3) begin
+      low_ready_run++;
+      if (low_ready_run == 2) model.fail($sformatf("l2_req_ready low with %0d of %0d entries free", TABLE_DEPTH - live, TABLE_DEPTH));
+    end else begin
+      low_ready_run = 0;
+    end
+    if (model.live_upgrades > TABLE_DEPTH) model.fail($sformatf("%0d upgrades held, more than %0d", model.live_upgrades, TABLE_DEPTH));
+    gnt_recent[1] = gnt_recent[0];
+    gnt_recent[0] = (l2_gnt_valid && l2_gnt_ready) ? 1 : 0;
+
+    // L2 BACKGROUND
+    if (agents_on) model.l2_background();
+
+    // NEW INPUTS
+    if (agents_on) begin
+      if (!snp_v) begin
+        int id;
+        snp_no_credit = (model.host_snoop_q.size() > 0 && model.host_snoop_q[0].no_credit);
+        if (model.next_snoop(snp_d, id)) begin
+          snp_v = 1;
+          snp_bank = model.bank_of(longint'(snp_d[43:0]));
+        end else begin
+          snp_bank = -1;
+        end
+      end
+      if (!gnt_v) gnt_v = model.next_grant(gnt_d);
+      if (!req_v) req_v = model.next_upgrade(req_d, snp_v ? snp_bank : -1);
+      if (!rsp_v) rsp_v = model.next_l2_rsp(rsp_d);
+      if (!dat_v) dat_v = model.next_l2_dat(dat_d, dat_l, dat_i);
+    end
+    lnk_snp_valid <= snp_v;
+    lnk_snp_data <= snp_d;
+    lnk_gnt_valid <= gnt_v;
+    lnk_gnt_data <= gnt_d;
+    l2_req_valid <= req_v;
+    l2_req_data <= req_d;
+    l2_rsp_valid <= rsp_v;
+    l2_rsp_data <= rsp_d;
+    l2_dat_valid <= dat_v;
+    l2_dat_data <= dat_d;
+    l2_dat_last <= dat_l;
+    l2_dat_id <= 6'(dat_i);
+
+    // READIES TOGGLED AT RANDOM
+    lnk_rsp_ready <= ready_value(R_LNK_RSP);
+    lnk_req_ready <= ready_value(R_LNK_REQ);
+    lnk_dat_ready <= ready_value(R_LNK_DAT);
+    l2_snp_ready <= ready_value(R_L2_SNP);
+    l2_gnt_ready <= ready_value(R_L2_GNT);
+
+    if (cycle > max_cycles) begin
+      model.fail($sformatf("watchdog: %0d cycles", cycle));
+      finish_run();
+    end
+    if (model.errors > model.max_errors) finish_run();
+  endtask
+
+  always @(posedge clk_core) begin
+    s_l2_snp_valid = (l2_snp_valid === 1'b1);
+    s_l2_snp_data = l2_snp_data;
+    s_l2_req_ready = (l2_req_ready === 1'b1);
+    s_lnk_snp_ready = (lnk_snp_ready === 1'b1);
+    s_l2_rsp_ready = (l2_rsp_ready === 1'b1);
+    s_l2_gnt_valid = (l2_gnt_valid === 1'b1);
+    s_lnk_req_valid = (lnk_req_valid === 1'b1);
+    s_lnk_req_ready = (lnk_req_ready === 1'b1);
+    if (!finished) core_step();
+    -> core_tick;
+  end
+
+  // ------------------------------------------------------------------
+  // REGISTER PORT MASTER AND CHECKS
+  // ------------------------------------------------------------------
+
+  always @(posedge clk_reg) begin
+    reg_cycle++;
+    if (reg_reset_request > 0 && rst_reg_n) begin
+      rst_reg_n <= 1'b0;
+      reg_req <= 1'b0;
+      reg_abort = 1;
+      reg_fall_cycle = reg_cycle;
+    end else if (!rst_reg_n && reg_reset_request > 0) begin
+      reg_reset_request--;
+      if (reg_reset_request == 0) begin
+        rst_reg_n <= 1'b1;
+        reg_rise_cycle = reg_cycle;
+      end
+    end
+    if (!rst_reg_n) begin
+      // the synchronized reset clears reg_ack from the third edge after the fall
+      if (reg_cycle >= reg_fall_cycle + 4 && reg_ack !== 1'b0) model.fail("reg_ack not low during register reset");
+    end else if (reg_cycle > 3 && reg_cycle <= reg_rise_cycle + 2) begin
+      if (reg_ack !== 1'b0) model.fail("reg_ack high within two edges after register reset");
+    end else if (reg_cycle > 3) begin
+      if ($isunknown(reg_ack)) model.fail("reg_ack is unknown");
+      if (reg_ack && !reg_req) model.fail("reg_ack without reg_req");
+      if (reg_ack && prev_reg_ack) model.fail("reg_ack longer than one cycle");
+      if (reg_ack && !reg_we && $isunknown(reg_rdata)) model.fail($sformatf("reg_rdata unknown with reg_ack on a read of %04h", reg_addr));
+    end
+    prev_reg_ack = (reg_ack === 1'b1);
+    s_reg_ack = (reg_ack === 1'b1);
+    s_reg_rdata = reg_rdata;
+    -> reg_tick;
+  end
+
+  // One register access; returns 0 if a register reset cut it off.
+  task automatic reg_access(input bit we, input bit [15:0] addr, input bit [31:0] wdata,
+                            output bit [31:0] rdata, output bit ok);
+    int waited;
+    bit core_was_in_reset;
+    ok = 0;
+    rdata = '0;
+    reg_abort = 0;
+    @(reg_tick);
+    while (!rst_reg_n) @(reg_tick);
+    reg_req <= 1'b1;
+    reg_we <= we;
+    reg_addr <= addr;
+    reg_wdata <= wdata;
+    if (we && addr == A_CTRL && wdata[0]) enable_pending = 1;
+    waited = 0;
+    core_was_in_reset = !rst_core_n;
+    forever begin
+      @(reg_tick);
+      if (reg_abort) return;
+      waited++;
+      if (!rst_core_n) core_was_in_reset = 1;
+      if (s_reg_ack) break;
+      if (waited > 2000) begin
+        model.fail($sformatf("register access to %04h not acknowledged", addr));
+        reg_req <= 1'b0;
+        return;
+      end
+    end
+    // the count starts one edge before the gateway sees reg_req
+    if (!core_was_in_reset && waited > 12 + 1 && addr != A_RSTAT)
+      model.fail($sformatf("register access to %04h took %0d clk_reg cycles", addr, waited));
+    if (addr == A_RSTAT && waited > 2 + 1)
+      model.fail($sformatf("RSTAT access took %0d clk_reg cycles", waited));
+    rdata = s_reg_rdata;
+    reg_req <= 1'b0;
+    ok = 1;
+    @(reg_tick);
+  endtask
+
+  // Offers the access at once, without waiting for the next clk_reg edge.
+  task automatic reg_access_now(input bit we, input bit [15:0] addr, input bit [31:0] wdata,
+                                output bit [31:0] rdata, output bit ok);
+    int waited;
+    ok = 0;
+    rdata = '0;
+    reg_abort = 0;
+    reg_req <= 1'b1;
+    reg_we <= we;
+    reg_addr <= addr;
+    reg_wdata <= wdata;
+    waited = 0;
+    forever begin
+      @(reg_tick);
+      if (reg_abort) return;
+      waited++;
+      if (s_reg_ack) break;
+      if (waited > 2000) begin
+        model.fail($sformatf("register access to %04h not acknowledged", addr));
+        reg_req <= 1'b0;
+        return;
+      end
+    end
+    if (waited > 12 + 1) model.fail($sformatf("first access after register reset took %0d clk_reg cycles", waited));
+    rdata = s_reg_rdata;
+    reg_req <= 1'b0;
+    ok = 1;
+    @(reg_tick);
+  endtask
+
+  task automatic reg_write(input bit [15:0] addr, input bit [31:0] value);
+    bit [31:0] unused;
+    bit ok;
+    reg_access(1'b1, addr, value, unused, ok);
+    if (!ok) model.fail($sformatf("register write to %04h lost", addr));
+  endtask
+
+  // A write returns the value the register held before it.
+  task automatic reg_write_old(input bit [15:0] addr, input bit [31:0] value, input bit [31:0] mask, input bit [31:0] old, input string what);
+    bit [31:0] previous;
+    bit ok;
+    reg_access(1'b1, addr, value, previous, ok);
+    if (!ok) model.fail($sformatf("register write to %04h lost", addr));
+    else if ((previous & mask) != (old & mask))
+      model.fail($sformatf("%s: write to %04h returned %08h, the value before was %08h under mask %08h", what, addr, previous, old, mask));
+  endtask
+
+  task automatic reg_read(input bit [15:0] addr, output bit [31:0] value);
+    bit ok;
+    reg_access(1'b0, addr, '0, value, ok);
+    if (!ok) model.fail($sformatf("register read of %04h lost", addr));
+  endtask
+
+  task automatic reg_expect(input bit [15:0] addr, input bit [31:0] mask, input bit [31:0] value, input string what);
+    bit [31:0] data;
+    reg_read(addr, data);
+    if ((data & mask) != (value & mask))
+      model.fail($sformatf("%s: register %04h reads %08h, expected %08h under mask %08h", what, addr, data, value, mask));
+  endtask
+
+  // ------------------------------------------------------------------
+  // TEST HELPERS
+  // ------------------------------------------------------------------
+
+  task automatic wait_core(int n);
+    repeat (n) @(core_tick);
+  endtask
+
+  task automatic finish_run();
+    if (finished) return;
+    finished = 1;
+    if (model.errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL %s: %0d errors", test_name, model.errors);
+    end
+    $finish;
+  endtask
+
+  task automatic set_readies(int pct);
+    for (int i = 0; i < 5; i++) begin
+      ready_pct[i] = pct;
+      ready_force[i] = -1;
+    end
+  endtask
+
+  // Brings the gateway up: waits for the tag clear, writes the ID and enable.
+  task automatic bring_up(bit [3:0] id, bit early_enable);
+    bit [31:0] data;
+    int polls;
+    model.gateway_id = id;
+    if (!early_enable) begin
+      polls = 0;
+      do begin
+        longint started;
+        started = cycle;
+        reg_read(A_STATUS, data);
+        polls++;
+        if (!data[0] && started > core_rise_cycle + 264) model.fail("STATUS.clear_done not set 264 cycles after reset");
+      end while (!data[0] && polls < 100);
+      if (!data[0]) model.fail("STATUS.clear_done never set");
+    end
+    credit_run_check = 1;
+    credit_run = 0;
+    reg_write(A_CTRL, {24'h0, id, 4'b0001});
+    if (early_enable) begin
+      while (cycle < core_rise_cycle + 270) @(core_tick);
+    end
+    @(core_tick);
+    expect_enabled = 1;
+    reg_expect(A_STATUS, 32'h7, 32'h3, "STATUS after enable");
+    if (model.credits + model.live_snoops < SNP_CREDITS && model.cnt_snoop_nocredit == 0)
+      model.fail($sformatf("host holds %0d credits after enable, expected 16", model.credits));
+  endtask
+
+  // Waits until the bench and the gateway are quiet.
+  task automatic drain(int limit);
+    int quiet;
+    longint start;
+    quiet = 0;
+    start = cycle;
+    while (quiet < 20) begin
+      @(core_tick);
+      if (model.idle() && !snp_v && !gnt_v && !req_v && !rsp_v && !dat_v &&
+          !lnk_rsp_valid && !lnk_req_valid && !lnk_dat_valid && !l2_snp_valid && !l2_gnt_valid &&
+          model.credits == SNP_CREDITS)
+        quiet++;
+      else
+        quiet = 0;
+      if (cycle - start > limit) begin
+        model.fail($sformatf("no drain after %0d cycles: %s, credits %0d", limit, model.idle_report(), model.credits));
+        return;
+      end
+    end
+  endtask
+
+  task automatic check_counters(string what);
+    reg_expect(A_CNT_SNOOP, 32'hffffffff, 32'(model.cnt_snoop), {what, " CNT_SNOOP"});
+    reg_expect(A_CNT_UPGRADE, 32'hffffffff, 32'(model.cnt_upgrade), {what, " CNT_UPGRADE"});
+    reg_expect(A_CNT_RETRY, 32'hffffffff, 32'(model.cnt_retry), {what, " CNT_RETRY"});
+    reg_expect(A_CNT_DIRTY, 32'hffffffff, 32'(model.cnt_dirty), {what, " CNT_DIRTY"});
+    reg_expect(A_CNT_BACKINV, 32'hffffffff, 32'(model.cnt_backinv), {what, " CNT_BACKINV"});
+  endtask
+
+  function automatic void snoop(longint line, bit [1:0] op, int exp_res, int exp_via, bit same_line = 1'b0);
+    snoop_item_t item;
+    item.line = line;
+    item.op = op;
+    item.exp_res = exp_res;
+    item.exp_via = exp_via;
+    item.probe = 0;
+    item.no_credit = 0;
+    item.same_line = same_line;
+    model.host_snoop_q.push_back(item);
+  endfunction
+
+  function automatic void upgrade(longint line, bit op, int expect_outcome);
+    upgrade_item_t item;
+    item.line = line;
+    item.op = op;
+    item.outcome = expect_outcome;
+    model.l2_upgrade_q.push_back(item);
+  endfunction
+
+  task automatic wait_snoops(int limit);
+    longint start;
+    start = cycle;
+    while (model.live_snoops != 0 || model.host_snoop_q.size() != 0 || snp_v) begin
+      @(core_tick);
+      if (cycle - start > limit) begin
+        model.fail($sformatf("snoops not answered after %0d cycles", limit));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_upgrades(int limit);
+    longint start;
+    bit busy;
+    start = cycle;
+    do begin
+      @(core_tick);
+      busy = model.l2_upgrade_q.size() != 0 || req_v;
+      foreach (model.upg[i]) if (model.upg[i].live) busy = 1;
+      if (cycle - start > limit) begin
+        model.fail($sformatf("upgrades not answered after %0d cycles", limit));
+        return;
+      end
+    end while (busy);
+  endtask
+
+  // The L2 takes a line in the given state through an upgrade that must be granted.
+  task automatic prepare_line(longint line, bit [1:0] state);
+    model.forced_grant_state[line] = state;
+    upgrade(line, state == ST_S ? ACQ_SHARED : ACQ_UNIQUE, EXPECT_GRANT);
+    wait_upgrades(400);
+    if (model.l2_of(line) != state) model.fail($sformatf("prepare: %s is in L2 state %0d, wanted %0d", model.line_str(line), model.l2_of(line), state));
+  endtask
+
+  // ------------------------------------------------------------------
+  // TESTS
+  // ------------------------------------------------------------------
+
+  function automatic void make_pool(int banks, int sets, int tags, int set_base);
+    model.pool.delete();
+    for (int b = 0; b < banks; b++)
+      for (int s = 0; s < sets; s++)
+        for (int t = 0; t < tags; t++)
+          model.pool.push_back(model.make_line(b, set_base + s * 37, 29'(t * 977 + b * 13 + s + 1) & ~29'h1));
+  endfunction
+
+  task automatic random_knobs();
+    model.mode = MODE_RANDOM;
+    model.snoop_pct = 45;
+    model.upgrade_pct = 45;
+    model.miss_pct = 25;
+    model.grant_delay_min = 1;
+    model.grant_delay_max = 25;
+    model.l2_delay_min = 0;
+    model.l2_delay_max = 8;
+    model.l2_drop_pct = 3;
+    model.l2_dirty_pct = 10;
+    model.l2_interleave_pct = 30;
+    set_readies(50);
+  endtask
+
+  // Snoops every line that the L2 or the tags hold, so a lost record shows.
+  task automatic sweep_held();
+    longint lines[$];
+    int n;
+    foreach (model.l2_state[line]) lines.push_back(line);
+    foreach (model.tag_state[line]) if (!model.l2_state.exists(line)) lines.push_back(line);
+    n = 0;
+    foreach (lines[i]) begin
+      snoop(lines[i], 2'(n % 2), -1, VIA_ANY);
+      n++;
+    end
+    wait_snoops(100 + 10 * n);
+    drain(1000);
+  endtask
+
+  // Ends random traffic, drains, then snoops every pool line once.
+  task automatic sweep_and_drain(string what);
+    model.mode = MODE_DIRECTED;
+    set_readies(70);
+    drain(3000);
+    foreach (model.pool[i]) snoop(model.pool[i], 2'(i % 2), -1, VIA_ANY);
+    wait_snoops(4000);
+    drain(3000);
+    check_counters(what);
+  endtask
+
+  // Reads the counters while traffic runs: each value lies between the
+  // bench's counts shortly before the request and at the acknowledge.
+  task automatic read_counters_live(int reads);
+    bit [31:0] value;
+    int low;
+    int high;
+    bit [15:0] addr;
+    for (int i = 0; i < reads; i++) begin
+      addr = (i % 2) ? A_CNT_UPGRADE : A_CNT_SNOOP;
+      low = (i % 2) ? model.cnt_upgrade : model.cnt_snoop;
+      reg_read(addr, value);
+      high = (i % 2) ? model.cnt_upgrade : model.cnt_snoop;
+      if (int'(value) < low - 4 || int'(value) > high)
+        model.fail($sformatf("counter %04h read %0d during traffic, outside %0d to %0d", addr, value, low, high));
+      repeat (3) @(reg_tick);
+    end
+  endtask
+
+  task automatic test_random();
+    make_pool(8, 3, 3, 5);
+    random_knobs();
+    fork
+      wait_core(2500);
+      read_counters_live(12);
+    join
+    sweep_and_drain("random");
+    $display("random: %0d snoops, %0d upgrades, %0d retries, %0d grants, %0d back-invalidations, %0d dirty lines, peak buffer %0d",
+             model.cnt_snoop, model.cnt_upgrade, model.cnt_retry, model.cnt_grants, model.cnt_backinv, model.cnt_dirty, model.buffer_peak);
+  endtask
+
+  task automatic test_workload();
+    real gbps;
+    real snoops_per_cycle;
+    real upgrades_per_cycle;
+    model.mode = MODE_WORKLOAD;
+    model.snoop_pct = 100;
+    model.upgrade_pct = 100;
+    model.dirty_snoop_pct = 28;
+    model.grant_delay_min = 1;
+    model.grant_delay_max = 2;
+    model.l2_delay_min = 0;
+    model.l2_delay_max = 1;
+    set_readies(100);
+    wait_core(300);
+    model.no_credit_cycles = 0;
+    model.acquire_latency_max = 0;
+    model.grant_latency_max = 0;
+    model.acquire_latency_min = 1000;
+    model.grant_latency_min = 1000;
+    window_open = 1;
+    wait_core(1200);
+    window_open = 0;
+    model.mode = MODE_DIRECTED;
+    drain(2000);
+    snoops_per_cycle = real'(window_snoops) / real'(window_cycles);
+    gbps = real'(window_dirty) * 64.0 / (real'(window_cycles) * period_ns);
+    upgrades_per_cycle = real'(window_upgrades) / real'(window_cycles);
+    $display("workload: window %0d cycles, %0d snoops, %0d upgrades, %0d grants, %0d dirty lines, %0d cycles without a credit, %0d retries in all",
+             window_cycles, window_snoops, window_upgrades, window_grants, window_dirty, model.no_credit_cycles, model.cnt_retry);
+    $display("workload: loaded miss latency max %0d cycles, mean %0.2f over %0d answers from the tags",
+             model.latency_max, real'(model.latency_sum) / real'(model.latency_count > 0 ? model.latency_count : 1), model.latency_count);
+    $display("workload: l2_req to lnk_req %0d to %0d cycles, lnk_gnt to l2_gnt %0d to %0d cycles",
+             model.acquire_latency_min, model.acquire_latency_max, model.grant_latency_min, model.grant_latency_max);
+
+    // the latency figure is taken without contention
+    for (int i = 0; i < 8; i++) begin
+      snoop_item_t item;
+      item.line = model.fresh_miss_line();
+      item.op = 2'(i % 2);
+      item.exp_res = RES_I;
+      item.exp_via = VIA_DIRECT;
+      item.probe = 1;
+      item.no_credit = 0;
+      item.same_line = 0;
+      model.probe_latency_max = 0;
+      model.host_snoop_q.push_back(item);
+      wait_snoops(100);
+      wait_core(20);
+      if (model.probe_latency_max > probe_worst) probe_worst = model.probe_latency_max;
+    end
+    drain(500);
+
+    // an upgrade alone: request 8 cycles after l2_req, l2_gnt 7 after the grant
+    for (int i = 0; i < 4; i++) begin
+      longint line;
+      line = model.make_line(i, 250, 29'(29'h6f00 + i));
+      model.forced_grant_state[line] = ST_E;
+      model.acquire_latency_max = 0;
+      model.grant_latency_max = 0;
+      model.acquire_latency_min = 1000;
+      model.grant_latency_min = 1000;
+      upgrade(line, ACQ_UNIQUE, EXPECT_GRANT);
+      wait_upgrades(100);
+      wait_core(10);
+      if (model.acquire_latency_max != 8 || model.acquire_latency_min != 8)
+        model.fail($sformatf("lone upgrade: lnk_req %0d cycles after l2_req, expected 8", model.acquire_latency_max));
+      if (model.grant_latency_max != 7 || model.grant_latency_min != 7)
+        model.fail($sformatf("lone upgrade: l2_gnt %0d cycles after lnk_gnt, expected 7", model.grant_latency_max));
+    end
+    sweep_held();
+    check_counters("workload");
+
+    $display("FIGURE dirty_gbps %0.2f", gbps);
+    $display("FIGURE snoop_lookups_per_cycle %0.3f", snoops_per_cycle);
+    $display("FIGURE upgrades_per_cycle %0.3f", upgrades_per_cycle);
+    $display("FIGURE snoop_miss_latency_cycles %0d", probe_worst);
+    if (gbps < 12.8) model.fail($sformatf("dirty data %0.2f GB/s, below 12.8", gbps));
+    if (snoops_per_cycle < 1.0) model.fail($sformatf("%0.3f snoop lookups a cycle, below 1.0", snoops_per_cycle));
+    if (upgrades_per_cycle < 1.0) model.fail($sformatf("%0.3f upgrades a cycle, below 1.0", upgrades_per_cycle));
+    if (probe_worst > 8 || probe_worst == 0) model.fail($sformatf("snoop miss latency %0d cycles, above 8", probe_worst));
+    if (model.cnt_retry != 0) model.fail($sformatf("%0d retries in the workload, whose upgrades meet nothing", model.cnt_retry));
+    if (model.cnt_backinv != 0) model.fail($sformatf("%0d back-invalidations in the workload, whose sets have room", model.cnt_backinv));
+  endtask
+
+
+  initial begin
+    for (int i = 0; i < 5; i++) begin
+      ready_pct[i] = 100;
+      ready_force[i] = -1;
+      prev_valid[i] = 0;
+      prev_ready[i] = 0;
+      prev_data[i] = '0;
+    end
+    model = new();
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    trace = $test$plusargs("trace");
+    model.debug = trace;
+    model.seed(seed);
+    $display("kudu_sgw_tb: test %s seed %0d period %0.3f ns", test_name, seed, period_ns);
+
+    // both domains in reset at the start; the core stays in reset until the
+    // register domain's reset has acted, so no unknown request reaches it
+    core_reset_left = 64;
+    core_fall_cycle = 0;
+    reg_reset_request = 6;
+    wait (rst_core_n === 1'b1);
+    while (!rst_reg_n) @(reg_tick);
+    agents_on = 1;
+    bring_up(4'h5, 1'b0);
+
+    case (test_name)
+      "workload":   test_workload();
+      "random":     test_random();
+      "core_reset": test_core_reset();
+      "reg_reset":  test_reg_reset();
+      "races":      test_races();
+      "full_table": test_full_table();
+      "bank_stall": test_bank_stall();
+      "errors":     test_errors();
+      "buffer":     test_buffer();
+      default:      model.fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    model.final_checks();
+    finish_run();
+  end
+
+
+  // ------------------------------------------------------------------
+  // CORE RESET ALONE
+  // ------------------------------------------------------------------
+
+  task automatic core_reset_mid_traffic(int length, bit [3:0] new_id, bit early_enable);
+    bit [31:0] data;
+    int stale_index;
+    bit [31:0] stale_raw;
+    longint old_lines[$];
+    longint first_upgrade;
+    longint first_snoop_line;
+    bit got;
+
+    // a grant the host still owes from before the reset
+    stale_raw = {23'h0, 2'b10, 7'h41};
+    foreach (model.upg[i]) if (model.upg[i].live && model.upg[i].req_seen) stale_raw = {23'h0, 2'b11, 7'(model.upg[i].upgrade_id)};
+    foreach (model.l2_state[line]) old_lines.push_back(line);
+    model.mode = MODE_DIRECTED;
+
+    @(negedge clk_core);
+    core_reset_request = length;
+    wait (rst_core_n === 1'b0);
+    if (length >= 40) begin
+      // RSTAT is answered from the register domain while the core is in reset
+      repeat (3) @(reg_tick);
+      reg_read(A_RSTAT, data);
+      if (data[1:0] != 2'b11) model.fail($sformatf("RSTAT during core reset reads %0h, expected 3", data[1:0]));
+      reg_write(A_RSTAT, 32'h1);
+      reg_read(A_RSTAT, data);
+      if (data[1:0] != 2'b11) model.fail($sformatf("RSTAT after clearing during core reset reads %0h, expected 3", data[1:0]));
+      // a core register access waits for the reset to end
+      if (!rst_core_n) begin
+        reg_read(A_CTRL, data);
+        if (cycle <= core_rise_cycle) model.fail("CTRL read answered during core reset");
+        if (data[7:0] != 8'h00) model.fail($sformatf("CTRL read across the reset reads %02h, expected 0", data[7:0]));
+      end
+    end
+    wait (rst_core_n === 1'b1);
+
+    // the new gateway ID changes every line address in [3:0]
+    model.gateway_id = new_id;
+    make_pool(8, 3, 3, 5);
+    model.grant_delay_min = 1;
+    model.grant_delay_max = 3;
+    model.l2_delay_min = 0;
+    model.l2_delay_max = 0;
+    set_readies(100);
+
+    // accesses offered before the inputs open, so each goes in the first cycle allowed
+    model.inject_grant(stale_raw);
+    first_upgrade = model.make_line(3, 77, 29'h0abcd);
+    model.forced_grant_state[first_upgrade] = ST_M;
+    upgrade(first_upgrade, ACQ_UNIQUE, EXPECT_GRANT);
+    first_snoop_line = old_lines.size() > 0 ? old_lines[0] : model.make_line(1, 9, 29'h777);
+    first_snoop_line[3:0] = new_id;
+    snoop(first_snoop_line, SNP_INVALID, RES_I, VIA_DIRECT);
+    first_ready_cycle = -1;
+    first_gnt_cycle = -1;
+    first_req_cycle = -1;
+    first_snp_cycle = -1;
+    first_credit_cycle = -1;
+
+    reg_read(A_CTRL, data);
+    if (data[7:0] != 8'h00) model.fail($sformatf("CTRL after core reset reads %02h, expected 0", data[7:0]));
+    reg_expect(A_ERR, 32'hf, 32'h0, "ERR after core reset");
+    reg_expect(A_ERR_INFO, 32'hffffffff, 32'h0, "ERR_INFO after core reset");
+    check_counters("after core reset");
+    // a reset shorter than two clk_reg cycles may pass the register domain unseen
+    if (length >= 40) reg_expect(A_RSTAT, 32'h3, 32'h1, "RSTAT after core reset");
+    reg_write(A_RSTAT, 32'h1);
+    reg_expect(A_RSTAT, 32'h3, 32'h0, "RSTAT after clearing");
+
+    bring_up(new_id, early_enable);
+    wait_upgrades(200);
+    wait_snoops(200);
+    if (model.cnt_stale_sent != 1) model.fail("stale grant was not taken");
+    if (model.cnt_snoop != 1 || model.cnt_upgrade != 1) model.fail("first accesses after reset not taken");
+    if (first_ready_cycle < core_rise_cycle + 256) model.fail("inputs opened before 256 cycles of tag clear");
+    if (first_gnt_cycle != first_ready_cycle || first_req_cycle != first_ready_cycle)
+      model.fail($sformatf("first grant at %0d and upgrade at %0d, inputs open at %0d", first_gnt_cycle, first_req_cycle, first_ready_cycle));
+    if (first_snp_cycle != first_credit_cycle + 1)
+      model.fail($sformatf("first snoop at %0d, first credit at %0d", first_snp_cycle, first_credit_cycle));
+    if (first_credit_cycle != first_ready_cycle + 1)
+      model.fail($sformatf("first credit at %0d, inputs open at %0d", first_credit_cycle, first_ready_cycle));
+    reg_expect(A_ERR, 32'hf, 32'h4, "ERR after the stale grant");
+    reg_expect(A_ERR_INFO, 32'h1ff, stale_raw, "ERR_INFO of the stale grant");
+    reg_write(A_ERR, 32'hf);
+
+    // the L2 answers the first snoop that reaches it in the first cycle it can
+    snoop(first_upgrade, SNP_SHARED, RES_S_DATA, VIA_L2);
+    wait_snoops(200);
+
+    // every old line was cleared from the tags
+    foreach (old_lines[i]) begin
+      longint line;
+      line = old_lines[i];
+      line[3:0] = new_id;
+      if (line != first_upgrade) snoop(line, 2'(i % 2), RES_I, VIA_DIRECT);
+    end
+    wait_snoops(2000);
+  endtask
+
+  // Dirty victim: its WriteBack carries the gateway ID now in CTRL.
+  task automatic dirty_victim(int bank, int set);
+    longint a;
+    longint b;
+    longint c;
+    int count_before;
+    a = model.make_line(bank, set, 29'h1a001);
+    b = model.make_line(bank, set, 29'h1a002);
+    c = model.make_line(bank, set, 29'h1a003);
+    prepare_line(a, ST_M);
+    prepare_line(b, ST_M);
+    count_before = model.cnt_writebacks;
+    prepare_line(c, ST_E);
+    drain(500);
+    if (model.cnt_writebacks != count_before + 1) model.fail($sformatf("expected one WriteBack of a dirty victim, saw %0d", model.cnt_writebacks - count_before));
+  endtask
+
+  task automatic test_core_reset();
+    make_pool(8, 3, 3, 5);
+    random_knobs();
+    wait_core(900);
+    core_reset_mid_traffic(240, 4'ha, 1'b1);
+    random_knobs();
+    wait_core(700);
+    model.mode = MODE_DIRECTED;
+    set_readies(100);
+    drain(3000);
+    dirty_victim(4, 201);
+    check_counters("after the first core reset");
+
+    // a short reset, at the minimum length, in mid-traffic
+    random_knobs();
+    wait_core(500);
+    core_reset_mid_traffic(4, 4'h3, 1'b0);
+    random_knobs();
+    wait_core(600);
+    model.mode = MODE_DIRECTED;
+    set_readies(100);
+    drain(3000);
+    dirty_victim(6, 17);
+    sweep_and_drain("core_reset");
+  endtask
+
+  // ------------------------------------------------------------------
+  // REGISTER RESET ALONE
+  // ------------------------------------------------------------------
+
+  task automatic test_reg_reset();
+    bit [31:0] data;
+    bit ok;
+    int delays[4] = '{1, 2, 4, 7};
+    make_pool(8, 3, 3, 5);
+    random_knobs();
+    model.snoop_pct = 30;
+    model.upgrade_pct = 30;
+    reg_write(A_RSTAT, 32'h1);
+    reg_expect(A_RSTAT, 32'h3, 32'h0, "RSTAT cleared");
+    foreach (delays[i]) begin
+      fork
+        begin
+          // this access is cut off by the register reset
+          reg_access(i % 2, i % 2 ? A_CTRL : A_CNT_SNOOP, 32'h51, data, ok);
+        end
+        begin
+          repeat (delays[i]) @(reg_tick);
+          reg_reset_request = 3 + i;
+        end
+      join
+      while (rst_reg_n !== 1'b0) @(reg_tick);
+      wait (rst_reg_n === 1'b1);
+      // the first access, offered with the edge that ends the reset
+      reg_access_now(1'b0, A_CTRL, 32'h0, data, ok);
+      if (!ok) model.fail("first access after register reset lost");
+      else if (data[7:0] != 8'h51) model.fail($sformatf("CTRL reads %02h after register reset, expected 51", data[7:0]));
+      reg_expect(A_RSTAT, 32'h3, 32'h0, "RSTAT after register reset");
+      reg_expect(A_STATUS, 32'h3, 32'h3, "STATUS after register reset");
+      wait_core(200);
+    end
+    // a write straight after a register reset
+    reg_reset_request = 4;
+    wait (rst_reg_n === 1'b0);
+    wait (rst_reg_n === 1'b1);
+    reg_access_now(1'b1, A_ERR, 32'hf, data, ok);
+    if (!ok) model.fail("first write after register reset lost");
+    reg_expect(A_CTRL, 32'hf3, 32'h51, "CTRL kept through register resets");
+    wait_core(300);
+    sweep_and_drain("reg_reset");
+  endtask
+
+  // ------------------------------------------------------------------
+  // REQUESTS THAT MEET
+  // ------------------------------------------------------------------
+
+  task automatic wait_line_requested(longint line, int limit);
+    longint start;
+    start = cycle;
+    while (!model.grant_waiting(line)) begin
+      @(core_tick);
+      if (cycle - start > limit) begin
+        model.fail($sformatf("no Acquire for %s", model.line_str(line)));
+        return;
+      end
+    end
+  endtask
+
+  task automatic directed_knobs();
+    model.mode = MODE_DIRECTED;
+    model.grant_delay_min = 2;
+    model.grant_delay_max = 4;
+    model.l2_delay_min = 1;
+    model.l2_delay_max = 3;
+    model.l2_interleave_pct = 0;
+    set_readies(100);
+  endtask
+
+  // Snoop and upgrade to one line with their transfers offset by k cycles.
+  task automatic snoop_upgrade_offset(int k, bit held, int index);
+    longint line;
+    int snoop_id;
+    int upgrade_l2;
+    line = model.make_line(index % 8, 40 + index, 29'(29'h2000 + index));
+    if (held) prepare_line(line, ST_S);
+    drain(300);
+    @(negedge clk_core);
+    if (k >= 0) begin
+      snoop(line, held ? SNP_INVALID : SNP_SHARED, RES_I, held ? VIA_L2 : VIA_DIRECT);
+      repeat (k) @(negedge clk_core);
+      upgrade(line, held ? ACQ_UNIQUE : ACQ_SHARED, EXPECT_RETRY);
+    end else begin
+      upgrade(line, held ? ACQ_UNIQUE : ACQ_SHARED, EXPECT_RETRY);
+      repeat (-k) @(negedge clk_core);
+      snoop(line, held ? SNP_INVALID : SNP_SHARED, RES_I, held ? VIA_L2 : VIA_DIRECT);
+    end
+    wait_core(3);
+    snoop_id = model.snp_id_of(line);
+    upgrade_l2 = model.upg_id_of(line);
+    if (snoop_id >= 0 && upgrade_l2 >= 0 && model.snp[snoop_id].sent && model.upg[upgrade_l2].sent) begin
+      if (model.upg[upgrade_l2].sent_cycle - model.snp[snoop_id].sent_cycle != k)
+        model.fail($sformatf("bench: offset %0d wanted, %0d made", k, model.upg[upgrade_l2].sent_cycle - model.snp[snoop_id].sent_cycle));
+    end else begin
+      model.fail("bench: snoop and upgrade not both transferred");
+    end
+    wait_snoops(300);
+    wait_upgrades(300);
+    // the lost upgrade left the tags as the snoop made them
+    snoop(line, SNP_SHARED, RES_I, VIA_DIRECT);
+    wait_snoops(100);
+  endtask
+
+  task automatic test_races();
+    longint a;
+    longint x;
+    longint y;
+    longint b;
+    int count_before;
+    longint start;
+    directed_knobs();
+
+    // DR-1: two upgrades to one set granted in reverse order
+    a = model.make_line(2, 10, 29'h100a);
+    x = model.make_line(2, 10, 29'h100b);
+    y = model.make_line(2, 10, 29'h100c);
+    prepare_line(a, ST_S);
+    model.hold_grants = 1;
+    model.forced_grant_state[x] = ST_M;
+    model.forced_grant_state[y] = ST_E;
+    count_before = backinv_seen;
+    upgrade(x, ACQ_UNIQUE, EXPECT_GRANT);
+    upgrade(y, ACQ_UNIQUE, EXPECT_GRANT);
+    wait_line_requested(x, 200);
+    wait_line_requested(y, 200);
+    wait_core(20);
+    if (backinv_seen != count_before + 1 || last_backinv_line != a)
+      model.fail($sformatf("DR-1: expected a BackInvalidate of %s, the only way not reserved", model.line_str(a)));
+    model.hold_grants = 0;
+    model.release_grant(y);
+    start = cycle;
+    while (model.upg_id_of(y) >= 0 && cycle - start < 200) @(core_tick);
+    wait_core(5);
+    model.release_grant(x);
+    wait_upgrades(200);
+    snoop(x, SNP_INVALID, RES_I_DATA, VIA_L2);
+    snoop(y, SNP_SHARED, RES_S, VIA_L2);
+    snoop(a, SNP_SHARED, RES_I, VIA_DIRECT);
+    wait_snoops(200);
+
+    // DR-1: a snoop to the other way between an upgrade's lookup and its grant
+    a = model.make_line(4, 20, 29'h200a);
+    b = model.make_line(4, 20, 29'h200b);
+    prepare_line(a, ST_S);
+    prepare_line(b, ST_M);
+    model.hold_grants = 1;
+    model.forced_grant_state[a] = ST_E;
+    upgrade(a, ACQ_UNIQUE, EXPECT_GRANT);
+    wait_line_requested(a, 200);
+    snoop(b, SNP_INVALID, RES_I_DATA, VIA_L2);
+    wait_snoops(200);
+    model.hold_grants = 0;
+    model.release_grant(a);
+    wait_upgrades(200);
+    snoop(b, SNP_SHARED, RES_I, VIA_DIRECT);
+    snoop(a, SNP_SHARED, RES_S, VIA_L2);
+    wait_snoops(200);
+
+    // DR-2: grant, then a snoop to the line while l2_gnt_ready is low
+    x = model.make_line(5, 30, 29'h300a);
+    model.forced_grant_state[x] = ST_M;
+    ready_force[R_L2_GNT] = 0;
+    upgrade(x, ACQ_UNIQUE, EXPECT_GRANT);
+    start = cycle;
+    while (!model.upgrade_granted(x) && cycle - start < 200) @(core_tick);
+    wait_core(3);
+    watch_line = x;
+    watch_l2_snp_cycle = -1;
+    watch_l2_gnt_cycle = -1;
+    snoop(x, SNP_INVALID, RES_I_DATA, VIA_L2);
+    wait_core(60);
+    if (model.live_snoops == 0) model.fail("DR-2: snoop answered while the grant waited on l2_gnt");
+    if (!s_l2_gnt_valid) model.fail("DR-2: l2_gnt not offered");
+    ready_force[R_L2_GNT] = -1;
+    wait_snoops(200);
+    if (!(watch_l2_gnt_cycle > 0 && watch_l2_snp_cycle > watch_l2_gnt_cycle))
+      model.fail($sformatf("DR-2: l2_gnt at %0d, l2_snp at %0d", watch_l2_gnt_cycle, watch_l2_snp_cycle));
+    watch_line = -1;
+
+    // snoop and upgrade to one line in one cycle and in adjacent cycles
+    for (int k = -2; k <= 2; k++) begin
+      snoop_upgrade_offset(k, 1'b1, 2 * (k + 2));
+      snoop_upgrade_offset(k, 1'b0, 2 * (k + 2) + 1);
+    end
+
+    // a grant one or two cycles after the snoop: the upgrade loses
+    snoop_then_grant(0, 1);
+    snoop_then_grant(1, 2);
+
+    // grant one cycle before a snoop: the snoop waits and sees the grant
+    grant_then_snoop(0, 0, ST_E, SNP_INVALID, RES_I);
+    grant_then_snoop(1, 1, ST_M, SNP_SHARED, RES_S_DATA);
+    grant_then_snoop(2, 3, ST_M, SNP_SHARED, RES_S_DATA);
+    grant_then_snoop(3, 1, ST_S, SNP_INVALID, RES_I);
+    for (int gap = 1; gap <= 4; gap++) grant_then_snoop(3 + gap, gap, ST_E, SNP_SHARED, RES_S);
+
+    // the protocol models' traces
+    victim_of_tracked_line();
+    writeback_before_acquire();
+    response_with_request_held();
+    for (int gap = 0; gap < 6; gap++) grant_update_then_snoop(gap, gap);
+
+    // two snoops to one line are answered in order
+    two_snoops_one_line();
+
+    // back-invalidation against a host snoop to the victim
+    backinv_then_snoop();
+    snoop_then_backinv();
+    drain(1000);
+    sweep_held();
+    check_counters("races");
+  endtask
+
+  // Grant, then a snoop to the line gap cycles later (0: both in one cycle, which
+  // the grant wins because a grant in its pin register counts as granted).
+  task automatic grant_then_snoop(int index, int gap, bit [1:0] state, bit [1:0] op, int exp_res);
+    longint line;
+    longint start;
+    line = model.make_line(7, 140 + index, 29'(29'h4000 + index));
+    model.forced_grant_state[line] = state;
+    model.hold_grants = 1;
+    upgrade(line, state == ST_S ? ACQ_SHARED : ACQ_UNIQUE, EXPECT_GRANT);
+    wait_line_requested(line, 200);
+    @(negedge clk_core);
+    model.hold_grants = 0;
+    if (gap == 0) begin
+      model.release_grant_now(line);
+      snoop(line, op, exp_res, VIA_L2);
+    end else begin
+      model.release_grant(line);
+      start = cycle;
+      while (!(model.grant_hold_valid && model.grant_hold.line == line) && cycle - start < 50) @(negedge clk_core);
+      repeat (gap - 1) @(negedge clk_core);
+      snoop(line, op, exp_res, VIA_L2);
+    end
+    wait_core(4);
+    if (model.snp_id_of(line) >= 0 && model.upg_id_of(line) >= 0) begin
+      if (model.snp[model.snp_id_of(line)].sent_cycle - model.upg[model.upg_id_of(line)].grant_cycle != gap)
+        model.fail($sformatf("bench: grant to snoop gap %0d wanted, %0d made", gap,
+                             model.snp[model.snp_id_of(line)].sent_cycle - model.upg[model.upg_id_of(line)].grant_cycle));
+    end
+    wait_snoops(200);
+    wait_upgrades(200);
+  endtask
+
+  // A snoop, then the host's grant gap cycles later, offered although the
+  // snoop is open: the upgrade is retried and the tags stay as they were.
+  task automatic snoop_then_grant(int index, int gap);
+    longint line;
+    line = model.make_line(6, 180 + index, 29'(29'h4800 + index));
+    prepare_line(line, ST_S);
+    model.forced_grant_state[line] = ST_E;
+    model.hold_grants = 1;
+    upgrade(line, ACQ_UNIQUE, EXPECT_RETRY);
+    wait_line_requested(line, 200);
+    @(negedge clk_core);
+    snoop(line, SNP_SHARED, RES_S, VIA_DIRECT);
+    repeat (gap) @(negedge clk_core);
+    model.hold_grants = 0;
+    model.release_grant_now(line);
+    wait_snoops(200);
+    wait_upgrades(200);
+    // the tag stays S, so a SnpInvalid goes to the L2, which still holds S
+    snoop(line, SNP_INVALID, RES_I, VIA_L2);
+    wait_snoops(200);
+  endtask
+
+  // F dirty in the L2 with tag E, A clean with tag S, in one set.
+  task automatic dirty_and_clean(longint f, longint a);
+    prepare_line(f, ST_E);
+    model.l2_state[f] = ST_M;
+    model.l2_data0[f] = model.rand_beat();
+    model.l2_data1[f] = model.rand_beat();
+    prepare_line(a, ST_S);
+  endtask
+
+  // Model trace: a line whose snoop waits on the L2 is never the victim.
+  task automatic victim_of_tracked_line();
+    longint f;
+    longint a;
+    longint b;
+    longint start;
+    int count_before;
+    f = model.make_line(5, 160, 29'h5100);
+    a = model.make_line(5, 160, 29'h5101);
+    b = model.make_line(5, 160, 29'h5102);
+    dirty_and_clean(f, a);
+    ready_force[R_L2_SNP] = 0;
+    snoop(f, SNP_SHARED, RES_S_DATA, VIA_L2);
+    start = cycle;
+    while (!(s_l2_snp_valid && s_l2_snp_data[43:0] == 44'(f)) && cycle - start < 100) @(core_tick);
+    count_before = backinv_seen;
+    upgrade(b, ACQ_SHARED, EXPECT_GRANT);
+    wait_core(30);
+    ready_force[R_L2_SNP] = -1;
+    wait_snoops(300);
+    wait_upgrades(300);
+    // F may be the victim only once its snoop has left the tracker; the L2 model
+    // fails a BackInvalidate that reaches it while F is still dirty
+    if (backinv_seen != count_before + 1 || (last_backinv_line != a && last_backinv_line != f))
+      model.fail($sformatf("victim of a tracked line: expected one BackInvalidate in the set of %s", model.line_str(a)));
+    drain(500);
+  endtask
+
+  // Model trace: the WriteBack of a dirty victim goes ahead of an Acquire for it.
+  task automatic writeback_before_acquire();
+    longint f;
+    longint a;
+    longint b;
+    longint start;
+    f = model.make_line(6, 161, 29'h5200);
+    a = model.make_line(6, 161, 29'h5201);
+    b = model.make_line(6, 161, 29'h5202);
+    dirty_and_clean(f, a);
+    // A's own upgrade reserves its way, so F is the only victim
+    model.hold_grants = 1;
+    model.forced_grant_state[a] = ST_E;
+    upgrade(a, ACQ_UNIQUE, EXPECT_GRANT);
+    wait_line_requested(a, 200);
+    model.forced_grant_state[b] = ST_S;
+    upgrade(b, ACQ_SHARED, EXPECT_GRANT);
+    start = cycle;
+    while (!(last_backinv_line == f) && cycle - start < 200) @(core_tick);
+    if (last_backinv_line != f) model.fail("writeback before acquire: F was not the victim");
+    ready_force[R_LNK_REQ] = 0;
+    upgrade(f, ACQ_SHARED, EXPECT_RETRY);
+    wait_core(40);
+    ready_force[R_LNK_REQ] = -1;
+    model.hold_grants = 0;
+    model.release_all_grants();
+    wait_upgrades(300);
+    drain(500);
+  endtask
+
+  // Model trace: a snoop response never waits behind a held lnk_req.
+  task automatic response_with_request_held();
+    longint a;
+    longint start;
+    a = model.make_line(0, 162, 29'h5300);
+    ready_force[R_LNK_REQ] = 0;
+    upgrade(a, ACQ_UNIQUE, EXPECT_RETRY);
+    start = cycle;
+    while (!s_lnk_req_valid && cycle - start < 100) @(core_tick);
+    snoop(a, SNP_INVALID, RES_I, VIA_DIRECT);
+    wait_snoops(100);
+    if (s_lnk_req_ready || !s_lnk_req_valid) model.fail("bench: lnk_req was not held");
+    ready_force[R_LNK_REQ] = -1;
+    wait_upgrades(300);
+  endtask
+
+  // Model trace: a grant update and a same-set snoop lookup meet in the bank.
+  task automatic grant_update_then_snoop(int index, int gap);
+    longint f;
+    longint a;
+    longint b;
+    longint start;
+    f = model.make_line(1, 170 + index, 29'h5400);
+    a = model.make_line(1, 170 + index, 29'h5401);
+    b = model.make_line(1, 170 + index, 29'h5402);
+    prepare_line(a, ST_S);
+    drain(200);
+    model.hold_grants = 1;
+    model.forced_grant_state[b] = ST_S;
+    @(negedge clk_core);
+    snoop(f, SNP_INVALID, RES_I, VIA_DIRECT);
+    upgrade(b, ACQ_SHARED, EXPECT_GRANT);
+    wait_line_requested(b, 200);
+    model.hold_grants = 0;
+    model.release_grant(b);
+    start = cycle;
+    while (!(model.grant_hold_valid && model.grant_hold.line == b) && cycle - start < 50) @(negedge clk_core);
+    repeat (gap) @(negedge clk_core);
+    snoop(a, SNP_SHARED, RES_S, VIA_DIRECT);
+    wait_snoops(200);
+    wait_upgrades(200);
+    snoop(b, SNP_INVALID, RES_I, VIA_L2);
+    wait_snoops(200);
+  endtask
+
+  task automatic two_snoops_one_line();
+    longint line;
+    line = model.make_line(3, 150, 29'h4100);
+    prepare_line(line, ST_M);
+    @(negedge clk_core);
+    snoop(line, SNP_SHARED, RES_S_DATA, VIA_L2);
+    snoop(line, SNP_INVALID, RES_I, VIA_L2, 1'b1);
+    snoop(line, SNP_SHARED, RES_I, VIA_DIRECT, 1'b1);
+    wait_snoops(300);
+    line = model.make_line(4, 151, 29'h4101);
+    prepare_line(line, ST_S);
+    @(negedge clk_core);
+    snoop(line, SNP_SHARED, RES_S, VIA_DIRECT);
+    snoop(line, SNP_SHARED, RES_S, VIA_DIRECT, 1'b1);
+    snoop(line, 2'd3, RES_I, VIA_L2, 1'b1);
+    wait_snoops(300);
+  endtask
+
+  task automatic backinv_then_snoop();
+    longint v1;
+    longint v2;
+    longint z;
+    longint victim;
+    longint start;
+    v1 = model.make_line(1, 50, 29'h500a);
+    v2 = model.make_line(1, 50, 29'h500b);
+    z = model.make_line(1, 50, 29'h500c);
+    prepare_line(v1, ST_M);
+    prepare_line(v2, ST_M);
+    ready_force[R_L2_SNP] = 0;
+    upgrade(z, ACQ_UNIQUE, EXPECT_GRANT);
+    start = cycle;
+    while (!(s_l2_snp_valid && s_l2_snp_data[50:49] == L2SNP_BACKINV) && cycle - start < 200) @(core_tick);
+    if (!s_l2_snp_valid) begin
+      model.fail("no BackInvalidate offered");
+      ready_force[R_L2_SNP] = -1;
+      return;
+    end
+    victim = longint'(s_l2_snp_data[43:0]);
+    if (victim != v1 && victim != v2) model.fail("victim is not a line of the set");
+    @(negedge clk_core);
+    snoop(victim, SNP_INVALID, RES_I, VIA_DIRECT);
+    wait_core(40);
+    if (model.live_snoops == 0) model.fail("snoop to the victim answered before its BackInvalidate completed");
+    ready_force[R_L2_SNP] = -1;
+    wait_snoops(300);
+    wait_upgrades(300);
+    drain(500);
+  endtask
+
+  task automatic snoop_then_backinv();
+    longint w1;
+    longint w2;
+    longint z;
+    w1 = model.make_line(7, 60, 29'h600a);
+    w2 = model.make_line(7, 60, 29'h600b);
+    z = model.make_line(7, 60, 29'h600c);
+    prepare_line(w1, ST_M);
+    prepare_line(w2, ST_M);
+    ready_force[R_L2_SNP] = 0;
+    snoop(w1, SNP_SHARED, -1, VIA_L2);
+    wait_core(15);
+    upgrade(z, ACQ_UNIQUE, EXPECT_GRANT);
+    wait_core(40);
+    ready_force[R_L2_SNP] = -1;
+    wait_snoops(300);
+    wait_upgrades(300);
+    drain(500);
+  endtask
+
+  // ------------------------------------------------------------------
+  // FULL SETS, FULL TABLE
+  // ------------------------------------------------------------------
+
+  task automatic test_full_table();
+    longint line;
+    int retries_before;
+    longint start;
+    int full_run;
+    directed_knobs();
+    model.l2_delay_max = 6;
+    // 56 sets with both ways dirty, more than the deepest table
+    for (int i = 0; i < 56; i++) begin
+      for (int w = 0; w < 2; w++) begin
+        line = model.make_line(i % 8, 100 + i / 8 * 3, 29'(29'h7000 + 2 * i + w));
+        model.forced_grant_state[line] = ST_M;
+        upgrade(line, ACQ_UNIQUE, EXPECT_GRANT);
+      end
+    end
+    wait_upgrades(3000);
+
+    // one upgrade a set, each needing a victim, with the host holding its grants;
+    // two sets get a second upgrade and one set a third
+    retries_before = model.cnt_retry;
+    model.hold_grants = 1;
+    for (int i = 0; i < 56; i++) begin
+      upgrade(model.make_line(i % 8, 100 + i / 8 * 3, 29'(29'h7100 + i)), ACQ_UNIQUE, EXPECT_GRANT);
+      if (i < 2) upgrade(model.make_line(i % 8, 100 + i / 8 * 3, 29'(29'h7200 + i)), ACQ_UNIQUE, EXPECT_ANY);
+    end
+    upgrade(model.make_line(0, 100, 29'h7300), ACQ_UNIQUE, EXPECT_ANY);
+    start = cycle;
+    full_run = 0;
+    while (full_run < 40 && cycle - start < 1500) begin
+      @(core_tick);
+      if (req_v && s_lnk_snp_ready && !s_l2_req_ready) full_run++;
+      else full_run = 0;
+    end
+    if (full_run < 40) model.fail("upgrade table never filled with l2_req held valid");
+    $display("full_table: table depth seen at l2_req %0d, most upgrades held %0d", table_depth_seen, max_live_upgrades);
+    if (table_depth_seen < TABLE_DEPTH - 2 || max_live_upgrades > TABLE_DEPTH)
+      model.fail($sformatf("table full at %0d upgrades, at most %0d held, for a depth of %0d", table_depth_seen, max_live_upgrades, TABLE_DEPTH));
+
+    // responses and snoops still flow while the table is full
+    for (int i = 0; i < 20; i++) snoop(model.fresh_miss_line(), 2'(i % 2), RES_I, VIA_DIRECT);
+    snoop(model.make_line(5, 103, 29'h7000 + 26), SNP_SHARED, -1, VIA_ANY);
+    wait_snoops(400);
+    wait_core(100);
+    for (int t = 16; t < 24; t++) if (model.trk_owner[t] >= 0) model.fail($sformatf("internal entry %0d still busy with the table full", t));
+    if (!(req_v && !s_l2_req_ready)) model.fail("table no longer full before grants were released");
+
+    model.hold_grants = 0;
+    model.release_all_grants();
+    wait_upgrades(4000);
+    drain(2000);
+    $display("full_table: %0d retries, %0d back-invalidations, %0d writebacks", model.cnt_retry - retries_before, model.cnt_backinv, model.cnt_writebacks);
+    sweep_held();
+    check_counters("full_table");
+  endtask
+
+  // ------------------------------------------------------------------
+  // SAME-SET STALL AGAINST ANOTHER BANK
+  // ------------------------------------------------------------------
+
+  task automatic test_bank_stall();
+    longint a;
+    longint b;
+    longint c;
+    directed_knobs();
+    model.l2_delay_min = 1;
+    model.l2_delay_max = 1;
+    for (int variant = 0; variant < 2; variant++) begin
+      for (int d = 0; d <= 6; d++) begin
+        a = model.make_line(2, 70 + 8 * variant + d, 29'(29'h8000 + 16 * variant + d));
+        b = model.make_line(2, 70 + 8 * variant + d, 29'(29'h8100 + 16 * variant + d));
+        c = model.make_line(6, 70 + 8 * variant + d, 29'(29'h8200 + 16 * variant + d));
+        if (variant == 0) begin
+          // owed write of A's downgrade stalls B
+          prepare_line(a, ST_M);
+          prepare_line(b, ST_S);
+          if (d % 2) prepare_line(c, ST_E);
+        end
+        drain(300);
+        @(negedge clk_core);
+        if (variant == 0) snoop(a, SNP_SHARED, RES_S_DATA, VIA_L2);
+        else snoop(a, SNP_SHARED, RES_I, VIA_DIRECT);
+        @(negedge clk_core);
+        if (variant == 0) snoop(b, SNP_SHARED, RES_S, VIA_DIRECT);
+        else snoop(b, SNP_INVALID, RES_I, VIA_DIRECT);
+        repeat (d) @(negedge clk_core);
+        if (variant == 0 && d % 2) snoop(c, SNP_INVALID, RES_I, VIA_L2);
+        else snoop(c, SNP_SHARED, RES_I, VIA_DIRECT);
+        wait_snoops(200);
+      end
+    end
+    drain(500);
+    sweep_held();
+    check_counters("bank_stall");
+  endtask
+
+  // ------------------------------------------------------------------
+  // ERRORS AND REGISTERS
+  // ------------------------------------------------------------------
+
+  task automatic clear_errors();
+    reg_write(A_ERR, 32'hf);
+    reg_expect(A_ERR, 32'hf, 32'h0, "ERR cleared");
+  endtask
+
+  task automatic test_errors();
+    bit [31:0] data;
+    longint p;
+    longint q;
+    longint r;
+    int u;
+    int count_before;
+    longint start;
+    bit [15:0] unmapped[12] = '{16'h0024, 16'h0030, 16'h0100, 16'h0804, 16'h1000, 16'hfffc,
+                                16'h0001, 16'h0006, 16'h000d, 16'h0802, 16'h8000, 16'h8800};
+    directed_knobs();
+
+    // register map
+    reg_expect(A_CTRL, 32'hf3, 32'h51, "CTRL after bring-up");
+    reg_expect(A_STATUS, 32'h7, 32'h3, "STATUS after bring-up");
+    reg_expect(A_ERR, 32'hf, 32'h0, "ERR after reset");
+    check_counters("after reset");
+    reg_write_old(A_STATUS, 32'h0, 32'h7, 32'h3, "STATUS");
+    reg_expect(A_STATUS, 32'h7, 32'h3, "STATUS is read only");
+    reg_write_old(A_CTRL, 32'h51, 32'hf3, 32'h51, "CTRL");
+    reg_write(A_CNT_SNOOP, 32'h1234);
+    reg_expect(A_CNT_SNOOP, 32'hffffffff, 32'h0, "CNT_SNOOP is read only");
+    reg_write(A_ERR_INFO, 32'h5a5);
+    for (int i = 0; i < 5; i++) begin
+      reg_write(A_FLUSH + 16'(4 * i), 32'hffffffff);
+      reg_expect(A_FLUSH + 16'(4 * i), 32'hffffffff, 32'h0, "FLUSH register in the base revision");
+    end
+    foreach (unmapped[i]) begin
+      reg_write(unmapped[i], 32'hffffffff);
+      reg_expect(unmapped[i], 32'hffffffff, 32'h0, "unmapped address");
+    end
+    reg_expect(A_CTRL, 32'hf3, 32'h51, "CTRL after writes elsewhere");
+    reg_expect(A_ERR, 32'hf, 32'h0, "ERR after writes elsewhere");
+
+    // tag parity error from CTRL.inject_parity
+    p = model.make_line(3, 90, 29'h9001);
+    reg_write_old(A_CTRL, 32'h53, 32'hf3, 32'h51, "CTRL before inject_parity");
+    reg_expect(A_CTRL, 32'hf3, 32'h53, "inject_parity set");
+    reg_write_old(A_CTRL, 32'h51, 32'hf3, 32'h53, "CTRL with inject_parity");
+    reg_expect(A_CTRL, 32'hf3, 32'h53, "writing 0 to inject_parity has no effect");
+    prepare_line(p, ST_M);
+    reg_expect(A_CTRL, 32'hf3, 32'h51, "inject_parity cleared itself");
+    model.lost_record[p] = 1;
+    snoop(p, SNP_INVALID, RES_I, VIA_DIRECT);
+    wait_snoops(200);
+    if (trace) $display("parity snoop: credits %0d live %0d queued %0d snp_v %0d", model.credits, model.live_snoops, model.host_snoop_q.size(), snp_v);
+    reg_expect(A_ERR, 32'hf, 32'h1, "ERR after a parity error");
+    reg_write_old(A_ERR, 32'h0, 32'hf, 32'h1, "ERR");
+    reg_expect(A_ERR, 32'hf, 32'h1, "ERR after writing 0");
+    reg_expect(A_ERR_INFO, 32'h7ff, {21'h0, 3'(model.bank_of(p)), 8'(model.set_of(p))}, "ERR_INFO of the parity error");
+    clear_errors();
+    // the bad way was rewritten as zero, so the set has room without a victim
+    count_before = backinv_seen;
+    q = model.make_line(3, 90, 29'h9002);
+    r = model.make_line(3, 90, 29'h9003);
+    prepare_line(q, ST_E);
+    prepare_line(r, ST_E);
+    if (backinv_seen != count_before) model.fail("the way with bad parity was not freed");
+    snoop(q, SNP_SHARED, RES_S, VIA_L2);
+    snoop(r, SNP_INVALID, RES_I, VIA_L2);
+    wait_snoops(200);
+
+    // snoop without a credit: responses held until the host has used every credit
+    ready_force[R_LNK_RSP] = 0;
+    begin
+      int quiet;
+      int sent;
+      quiet = 0;
+      sent = 0;
+      while (quiet < 30 && sent < 64) begin
+        @(core_tick);
+        if (model.credits > 0 && model.host_snoop_q.size() == 0 && !snp_v) begin
+          snoop(model.fresh_miss_line(), 2'(sent % 2), RES_I, VIA_DIRECT);
+          sent++;
+          quiet = 0;
+        end else if (model.credits == 0 && model.host_snoop_q.size() == 0 && !snp_v) begin
+          quiet++;
+        end
+      end
+      $display("errors: %0d snoops sent before the credits ran out", sent);
+      if (model.credits != 0) model.fail($sformatf("host still holds %0d credits with responses held", model.credits));
+    end
+    begin
+      snoop_item_t item;
+      item.line = model.fresh_miss_line();
+      item.op = SNP_SHARED;
+      item.exp_res = -1;
+      item.exp_via = VIA_ANY;
+      item.probe = 0;
+      item.no_credit = 1;
+      item.same_line = 0;
+      model.host_snoop_q.push_back(item);
+    end
+    start = cycle;
+    while ((model.host_snoop_q.size() != 0 || snp_v) && cycle - start < 200) @(core_tick);
+    wait_core(20);
+    ready_force[R_LNK_RSP] = -1;
+    wait_snoops(400);
+    drain(500);
+    reg_expect(A_ERR, 32'hf, 32'h2, "ERR after a snoop without credit");
+    reg_expect(A_ERR_INFO, 32'hff, 32'(last_nocredit_id), "ERR_INFO of the snoop without credit");
+    clear_errors();
+
+    // stale grant with nothing outstanding
+    model.inject_grant({23'h0, 2'b10, 7'h3f});
+    wait_core(20);
+    reg_expect(A_ERR, 32'hf, 32'h4, "ERR after a stale grant");
+    reg_expect(A_ERR_INFO, 32'h1ff, {23'h0, 2'b10, 7'h3f}, "ERR_INFO of a stale grant");
+    clear_errors();
+
+    // malformed and wrong-generation grants leave the upgrade waiting
+    r = model.make_line(0, 91, 29'h9100);
+    model.forced_grant_state[r] = ST_E;
+    model.hold_grants = 1;
+    upgrade(r, ACQ_UNIQUE, EXPECT_GRANT);
+    wait_line_requested(r, 200);
+    u = model.upg_id_of(r) >= 0 ? model.upg[model.upg_id_of(r) < 0 ? 0 : model.upg_id_of(r)].upgrade_id : 0;
+    model.inject_grant({23'h0, 2'b00, 7'(u)});
+    wait_core(20);
+    reg_expect(A_ERR, 32'hf, 32'h4, "ERR after a malformed grant");
+    reg_expect(A_ERR_INFO, 32'h1ff, {23'h0, 2'b00, 7'(u)}, "ERR_INFO of a malformed grant");
+    clear_errors();
+    model.inject_grant({23'h0, 2'b11, 7'(u) ^ 7'h40});
+    wait_core(20);
+    reg_expect(A_ERR, 32'hf, 32'h4, "ERR after a grant of the wrong generation");
+    reg_expect(A_ERR_INFO, 32'h1ff, {23'h0, 2'b11, 7'(u) ^ 7'h40}, "ERR_INFO of a grant of the wrong generation");
+    clear_errors();
+    if (!model.upg_by_line.exists(r)) model.fail("upgrade ended on a malformed or stale grant");
+    model.hold_grants = 0;
+    model.release_grant(r);
+    wait_upgrades(200);
+    // the same grant again is stale
+    model.inject_grant({23'h0, 2'b10, 7'(u)});
+    wait_core(20);
+    reg_expect(A_ERR, 32'hf, 32'h4, "ERR after a repeated grant");
+    clear_errors();
+
+    // L2 protocol errors: a response and a data line nobody asked for
+    begin
+      l2_rsp_item_t item;
+      item.due = cycle;
+      item.trk = 5;
+      item.res = L2RES_CLEAN;
+      item.stray = 1;
+      model.l2_rsp_q.push_back(item);
+    end
+    wait_core(20);
+    reg_expect(A_ERR, 32'hf, 32'h8, "ERR after a stray l2_rsp");
+    reg_expect(A_ERR_INFO, 32'h3f, 32'h5, "ERR_INFO of a stray l2_rsp");
+    clear_errors();
+    for (int beat = 0; beat < 2; beat++) begin
+      l2_dat_item_t item;
+      item.due = cycle;
+      item.buf_line = 9;
+      item.beat = 1'(beat);
+      item.data = model.rand_beat();
+      item.stray = 1;
+      model.l2_dat_q.push_back(item);
+    end
+    wait_core(30);
+    reg_expect(A_ERR, 32'hf, 32'h8, "ERR after a stray l2_dat line");
+    reg_expect(A_ERR_INFO, 32'h3f, 32'h9, "ERR_INFO of a stray l2_dat line");
+    clear_errors();
+
+    // a dirty answer to a snoop without data allowed is taken as clean
+    q = model.make_line(5, 93, 29'h9300);
+    prepare_line(q, ST_S);
+    model.l2_force_dirty = 1;
+    snoop(q, SNP_INVALID, RES_I, VIA_L2);
+    wait_snoops(200);
+    if (model.l2_force_dirty) model.fail("bench: no snoop without data allowed reached the L2");
+    reg_expect(A_ERR, 32'hf, 32'h8, "ERR after a dirty answer without data allowed");
+    reg_expect(A_ERR_INFO, 32'h1f, 32'(model.last_forced_trk), "ERR_INFO of a dirty answer without data allowed");
+    clear_errors();
+
+    // an answer with result 3 is taken as clean
+    q = model.make_line(5, 94, 29'h9400);
+    prepare_line(q, ST_M);
+    model.l2_force_res3 = 1;
+    snoop(q, SNP_SHARED, RES_S, VIA_L2);
+    wait_snoops(200);
+    drain(300);
+    if (model.l2_force_res3) model.fail("bench: no snoop reached the L2 for the result 3 case");
+    reg_expect(A_ERR, 32'hf, 32'h8, "ERR after an l2_rsp with result 3");
+    reg_expect(A_ERR_INFO, 32'h1f, 32'(model.last_forced_trk), "ERR_INFO of an l2_rsp with result 3");
+    clear_errors();
+
+    // a second beat 0 for a reserved line is dropped
+    q = model.make_line(6, 95, 29'h9500);
+    prepare_line(q, ST_M);
+    model.l2_dup_beat0 = 1;
+    snoop(q, SNP_INVALID, RES_I_DATA, VIA_L2);
+    wait_snoops(200);
+    drain(300);
+    reg_expect(A_ERR, 32'hf, 32'h8, "ERR after a second beat 0");
+    reg_expect(A_ERR_INFO, 32'h3f, 32'(model.last_dup_buf), "ERR_INFO of a second beat 0");
+    clear_errors();
+
+    // disable and enable again with work in flight
+    q = model.make_line(4, 92, 29'h9200);
+    prepare_line(q, ST_M);
+    ready_force[R_L2_SNP] = 0;
+    snoop(q, SNP_SHARED, RES_S_DATA, VIA_L2);
+    wait_core(20);
+    expect_enabled = 0;
+    reg_write(A_CTRL, 32'h50);
+    wait_core(4);
+    if (s_lnk_snp_ready || s_l2_rsp_ready) model.fail("inputs still enabled after CTRL.enable cleared");
+    reg_expect(A_STATUS, 32'h3, 32'h1, "STATUS while disabled");
+    ready_force[R_L2_SNP] = -1;
+    wait_core(40);
+    reg_write(A_CTRL, 32'h51);
+    wait_core(4);
+    expect_enabled = 1;
+    wait_snoops(300);
+    drain(500);
+    sweep_held();
+    check_counters("errors");
+  endtask
+
+  // ------------------------------------------------------------------
+  // DIRTY BUFFER
+  // ------------------------------------------------------------------
+
+  task automatic test_buffer();
+    longint lines[$];
+    longint start;
+    directed_knobs();
+    model.l2_delay_min = 0;
+    model.l2_delay_max = 1;
+    // A tracker entry keeps its buffer line until the message and both beats have
+    // left, so with lnk_dat held every one of the 24 entries can hold a dirty line:
+    // 16 host snoops and one back-invalidation in each bank.
+    for (int i = 0; i < 16; i++) begin
+      lines.push_back(model.make_line(i % 8, 150 + i / 8, 29'(29'ha000 + i)));
+      model.forced_grant_state[lines[i]] = ST_M;
+      upgrade(lines[i], ACQ_UNIQUE, EXPECT_GRANT);
+    end
+    for (int bank = 0; bank < 8; bank++) begin
+      for (int way = 0; way < 2; way++) begin
+        longint line;
+        line = model.make_line(bank, 160, 29'(29'ha100 + 2 * bank + way));
+        model.forced_grant_state[line] = ST_M;
+        upgrade(line, ACQ_UNIQUE, EXPECT_GRANT);
+      end
+    end
+    wait_upgrades(3000);
+    ready_force[R_LNK_DAT] = 0;
+    foreach (lines[i]) snoop(lines[i], SNP_INVALID, RES_I_DATA, VIA_L2);
+    for (int bank = 0; bank < 8; bank++) upgrade(model.make_line(bank, 160, 29'(29'ha200 + bank)), ACQ_UNIQUE, EXPECT_GRANT);
+    start = cycle;
+    while (model.buffer_in_use < 24 && cycle - start < 1500) @(core_tick);
+    if (model.buffer_in_use != 24)
+      model.fail($sformatf("%0d buffer lines in use with lnk_dat held, expected one for each of the 24 tracker entries", model.buffer_in_use));
+    wait_core(60);
+    if (model.buffer_peak != 24) model.fail($sformatf("buffer lines in use peaked at %0d, expected 24", model.buffer_peak));
+    ready_pct[R_LNK_DAT] = 40;
+    ready_force[R_LNK_DAT] = -1;
+    wait_snoops(3000);
+    wait_upgrades(3000);
+    drain(2000);
+
+    // a stream of dirty lines: writes and reads meet on the buffer RAMs
+    lines.delete();
+    for (int i = 0; i < 96; i++) begin
+      lines.push_back(model.make_line(i % 8, 20 + i / 8, 29'(29'hb000 + i)));
+      model.forced_grant_state[lines[i]] = ST_M;
+      upgrade(lines[i], ACQ_UNIQUE, EXPECT_GRANT);
+    end
+    wait_upgrades(3000);
+    model.l2_delay_min = 0;
+    model.l2_delay_max = 0;
+    model.l2_interleave_pct = 50;
+    ready_pct[R_LNK_DAT] = 80;
+    foreach (lines[i]) snoop(lines[i], 2'(i % 2), i % 2 ? RES_I_DATA : RES_S_DATA, VIA_L2);
+    wait_snoops(3000);
+    drain(2000);
+    $display("buffer: %0d dirty lines, peak %0d buffer lines", model.cnt_dirty, model.buffer_peak);
+    sweep_held();
+    check_counters("buffer");
+  endtask
+
+endmodule
