@@ -1,0 +1,51 @@
+# Kudu-SGW block build. `make help` lists the targets.
+
+LEVEL ?= kudu_sgw_base
+BUILD := build/$(LEVEL)
+THREADS ?= 4
+SIGNOFF_CONFIG := signoff/$(LEVEL).toml
+
+.PHONY: all help ci ci-function ci-flow ci-early ci-floorplan model sim signoff clean
+
+all: place
+
+help:
+	@echo "make synth        synthesis of $(LEVEL) into $(BUILD)/synth"
+	@echo "make place        floorplan, scan flops, power grid and placement"
+	@echo "make ci           the checks that CI runs on every landing"
+	@echo "make sim TEST=x   one testbench run in the simulator"
+	@echo "make model        the protocol models (outside CI)"
+	@echo "make signoff      every level from a clean checkout through sign-off"
+
+include tools/synth.mk
+include tools/layout.mk
+include tools/sim.mk
+include model/model.mk
+include tools/route.mk
+include tools/scan.mk
+
+# SIGN-OFF GROUPS RUN IN CI
+ci-function:
+	signoff lock
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench,mutants --out build/signoff/ci-function
+
+ci-early: $(BUILD)/5_place.def
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --early $(BUILD)/5_place.def --out build/signoff/ci-early
+
+# Every step runs even when an earlier one failed, so one landing shows every miss.
+CI_STEPS := ci-function ci-flow ci-early ci-floorplan ci-scan
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+		echo "=== $$step"; \
+		if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+		else echo "ci: $$step failed"; failed=$$((failed + 1)); fi; \
+	done; \
+	echo "ci: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+clean:
+	rm -rf $(BUILD) build/signoff
+
+# Scan shift, four-state reset, Vt share and the placed netlist's equivalence, each with its bad input
+ci-scan: scan-checks
