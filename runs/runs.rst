@@ -1,0 +1,100 @@
+Runs
+====
+
+One row a run that reached a stage worth comparing. WNS, TNS and hold are the
+slow-corner setup and the worst hold in ps, from the flow's own timing unless
+a sign-off run is named. Area is the placed standard-cell area without taps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - RTL
+     - stage reached
+     - WNS
+     - TNS
+     - hold
+     - overflow
+     - DRC
+     - cells placed
+     - record
+   * - depth 24, first trial
+     - 58c1e89
+     - placement
+     - -18.9
+     - -102
+     - -8.8 (ideal clock)
+     - n/a
+     - n/a
+     - 49,489
+     - trial_depth.rst
+   * - depth 32, first trial
+     - 58c1e89 (32)
+     - placement
+     - 0.0
+     - 0
+     - -9.0 (ideal clock)
+     - n/a
+     - n/a
+     - 53,849
+     - trial_depth.rst
+   * - depth 48, first trial
+     - 58c1e89 (48)
+     - placement
+     - -34.3
+     - -212
+     - -7.6 (ideal clock)
+     - n/a
+     - n/a
+     - 63,803
+     - trial_depth.rst
+   * - first route
+     - 58c1e89
+     - final, GDS
+     - +92.9 (sign-off +99.4)
+     - 0
+     - +11.5 (sign-off)
+     - 0
+     - 0
+     - about 52,000
+     - first_route.rst
+   * - depth 24, second trial
+     - d7bdb1c (24)
+     - placement
+     - -63.9
+     - -900
+     - -7.6 (ideal clock)
+     - n/a
+     - n/a
+     - 57,464
+     - trial_depth.rst
+   * - depth 28, second trial
+     - d7bdb1c
+     - placement
+     - -68.8
+     - -2,829
+     - -11.5 (ideal clock)
+     - n/a
+     - n/a
+     - 61,797
+     - trial_depth.rst
+   * - depth 28, setup repair at placement
+     - d7bdb1c
+     - placement
+     - 0.0
+     - 0
+     - -11.5 (ideal clock)
+     - n/a
+     - n/a
+     - about 62,000
+     - trial_depth.rst
+   * - depth 28, full flow
+     - d7bdb1c
+     - global route (stopped)
+     - n/a
+     - n/a
+     - n/a
+     - 45 edges
+     - n/a
+     - n/a
+     - (next record)
