@@ -150,3 +150,124 @@ their variants, each of which turns one rule off and must fail.
      - A trial placement gives the synthesized-to-placed factor before
        ``UPG_DEPTH`` is set.
      - ``runs/trial_depth.rst`` (depth 24)
+
+Changes after the first review
+==============================
+
+The rows below come from a second review, of the changes made after the first
+one, by reviewers who were given only the requirements, the plan and the list
+of changes. Rows DR-24 to DR-26 record cases that were worked without finding
+a fault.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 33 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-15
+     - Bank 2 set 0x41 holds V and W in S. Upgrade X to a new line of the set
+       and upgrade UV of V wait for lookups. X chooses V as its victim and
+       back-invalidates it, but UV is not marked lost. UV goes to the host,
+       and the L2 later gets a grant for V after it was invalidated.
+     - serious
+     - A victim marks lost every upgrade of its line that has no grant yet,
+       aliases included, as a leaving snoop does. A lookup that finds its
+       line in a way that another upgrade holds is retried.
+     - ``races`` (this case is not in the testbench yet); RTL assertions
+       that two live entries never hold one line and a set never holds one
+       line in both ways
+   * - DR-16
+     - If a request counted as sent only at the pins, one in the output
+       register whose ready rises in the loss cycle would be transferred but
+       counted unsent. The entry is reused with the same generation and
+       takes the stale grant, giving two owners.
+     - serious
+     - Holds as built. A request is sent when it is taken into the
+       ``lnk_req`` output stage, and is then always transferred while its
+       entry waits for the grant. The interface states this.
+     - ``errors`` (wrong-generation and repeated grants), ``random``
+       (seeds 1 and 2, every ready toggled). The case with
+       ``lnk_req_ready`` rising in the loss cycle is not in ``races`` yet
+   * - DR-17
+     - At depth 24 one upgrade a cycle holds only for a host round trip of
+       about 4 cycles or less, and the rate at longer round trips was not
+       stated.
+     - serious
+     - The table frees entries sooner, and ``UPG_DEPTH`` is chosen for
+       throughput rather than nearest the cell target. The plan states the
+       depth, the rate formula and the rate at longer round trips.
+     - ``workload`` (host grants within 2 cycles), which measures 0.999 at
+       this depth and is listed as failing in ``tb/pending``. No run at a
+       longer round trip yet
+   * - DR-18
+     - With one internal entry per bank, a back-invalidation blocks every
+       upgrade lookup in its bank, not only those that need a victim. With
+       one upgrade in 4 needing a victim the mean added wait is 20.6 cycles
+       and the table fills.
+     - serious
+     - Lookups start regardless. One lookup of a bank at a time holds the
+       right to its internal entry, and a lookup that needs a victim without
+       it is put back to wait with no tag change.
+     - ``full_table`` (one upgrade a set, each needing a victim),
+       ``bank_stall``. The ``workload`` has no victims, so the rate with a
+       back-invalidation fraction is not measured
+   * - DR-19
+     - The lookup's tracker check reads registered entries and misses a
+       snoop to the same set that leaves the queue in the same cycle. The
+       lookup may then choose that line as its victim, and two L2 snoops are
+       open on one line.
+     - moderate
+     - The head snoop waits while a lookup of its set is in the issue
+       register or in its bank. An RTL assertion checks that no lookup starts
+       in the cycle a snoop to its set leaves.
+     - the RTL assertion in every run; ``races``
+   * - DR-20
+     - If only the oldest waiting upgrade is tried, one blocked set holds
+       back the lookups of every bank.
+     - moderate
+     - Every waiting entry is tried each cycle, so eligible entries pass
+       blocked ones.
+     - ``full_table``, ``workload``
+   * - DR-21
+     - In the final revision the flush walk has only its bank's internal
+       entry, and upgrades outrank it, so the done bit may never be set.
+     - moderate
+     - Open. The final revision gives the walk an age count under the same
+       rule or an internal entry of its own.
+     - a final-revision workload with a flush, not in place
+   * - DR-22
+     - The trial figures must say whether the 19-bit compare is in them,
+       or the depth rule picks another depth.
+     - moderate
+     - Holds. The trial RTL already compared 19 bits, and the plan says so.
+     - ``runs/trial_depth.rst``
+   * - DR-23
+     - A grant whose index is 24 to 31 must be taken as naming no upgrade.
+     - minor
+     - Holds. An index at or above the depth matches no entry, and the grant
+       is dropped and logged.
+     - ``errors`` (a stale grant with index 63)
+   * - DR-24
+     - None found. With the 19-bit compare a false match only adds a wait, a
+       loss or a retry, and a false loss looks to the host like a silent
+       clean drop. An alias wait counts as contention for the 8-cycle bound.
+     - none
+     - None needed.
+     - ``races``; alias pairs are not in the testbench yet
+   * - DR-25
+     - None found. A snoop beats a grant taken in the same cycle, with the
+       same outcome as a grant one cycle later.
+     - none
+     - None needed.
+     - ``races`` (grant one cycle before and after a snoop)
+   * - DR-26
+     - None found. Bank waits for upgrade lookups average 0.16 to 0.2 cycles
+       at one upgrade a cycle over eight banks. A bank now holds two lookups
+       of different sets.
+     - none
+     - None needed.
+     - ``workload``

@@ -46,9 +46,14 @@ and ``test_mode`` are held low.
 ``rst_core_n`` and ``rst_reg_n`` are active low and may be asserted and
 released at any time, because each is synchronized inside the block. A reset
 takes effect at the second edge of its clock after the pin falls, and a
-transfer taken up to that edge is lost with the rest of the block's state. A core
-reset must be held for at least 4 ``clk_core`` cycles with the clock running.
-Either reset may be applied alone.
+transfer taken up to that edge is lost with the rest of the block's state.
+Either reset may be applied alone, with the clocks running:
+
+* At power-up both resets are asserted together, and ``rst_reg_n`` is held low
+  for at least three ``clk_reg`` edges.
+* A core reset is held for at least 4 ``clk_core`` cycles. It sets the sticky
+  core-reset bit that software reads only if it lasts at least 20 ns plus two
+  ``clk_core`` cycles, long enough to pass the synchronizer in ``clk_reg``.
 
 A core reset of one gateway is a reset of its part of the coherent domain, and
 it requires of the neighbours, at the same time:
@@ -74,9 +79,9 @@ The link layer, with the host's home agent behind it, must:
   line in the order in which they left the block's pins, across the three
   channels, so that a WriteBack and its data reach the home before a later
   response or acquire of that line;
-* keep taking ``lnk_req`` and sending grants while it waits for a snoop
-  response, because the response can depend on an upgrade that is waiting for
-  its grant;
+* keep taking ``lnk_req`` while it waits for a snoop response, because the
+  response can wait for a WriteBack. The home never needs to hold ``lnk_req``,
+  and it may grant other lines while its snoop to a line is open;
 * answer every acquire with one grant, and accept I as the response to a snoop
   of a line that it gave to the block;
 * pair each response or WriteBack with data to the line on ``lnk_dat`` that
@@ -91,10 +96,11 @@ Two delays in the neighbours set the block's throughput. One snoop a cycle
 needs the link layer to turn a credit pulse into a new snoop within 10 cycles,
 because 16 credits cover a 16-cycle loop and the block's own part of it is 6
 cycles.
-One upgrade a cycle needs the host's grant round trip, from the ``lnk_req``
-transfer to the ``lnk_gnt`` transfer, to be at most 7 cycles, because each of
-the 24 upgrade-table entries is held for about 17 cycles plus that round trip.
-A longer round trip lowers the upgrade rate in proportion.
+One upgrade a cycle needs a short host grant round trip, from the ``lnk_req``
+transfer to the ``lnk_gnt`` transfer, because each upgrade-table entry is held
+for about 13 cycles plus that round trip. The block is specified for one
+upgrade a cycle with a host that grants within 2 cycles, and the block plan
+gives the rate at longer round trips.
 
 Port budgets
 ============

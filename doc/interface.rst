@@ -217,9 +217,11 @@ The link layer, with the host's home agent behind it, must:
 * take the gateway's ``lnk_req``, ``lnk_rsp`` and ``lnk_dat`` transfers for
   one line in the order in which they were transferred at the gateway's pins,
   across the three channels (see Order toward the host);
-* keep taking ``lnk_req`` and keep sending grants while it waits for a snoop
-  response, because the response can depend on an upgrade that is waiting for
-  its grant;
+* keep taking ``lnk_req`` while it waits for a snoop response, because the
+  response can wait for a WriteBack on ``lnk_req``. The home never needs to
+  hold ``lnk_req``, because the gateway keeps the order of each line's
+  messages itself (see Order toward the host). It may grant other lines while
+  its snoop to a line is open;
 * accept I as the response to a snoop of a line that it gave to this gateway,
   because the L2 drops clean lines silently and an upgrade that lost to a
   snoop writes no tag.
@@ -262,8 +264,7 @@ SnpInvalid    S, E or M    tag set to I, SnpInvalid to the L2          by the L2
 
 The tag is changed at the lookup, before the L2 answers. When the tag state is
 E or M the gateway reserves a buffer line before it sends the ``l2_snp``, and
-sets data allowed. When all 64 buffer lines are in use, the ``l2_snp`` waits
-for one. The L2's answer gives the response:
+sets data allowed. The L2's answer gives the response:
 
 ============== ================ ================ =====================
 L2 result      after SnpShared  after SnpInvalid Buffer line
@@ -284,11 +285,12 @@ Upgrades
 --------
 
 An upgrade on ``l2_req`` asks the host for a line in S (AcquireShared) or for
-ownership (AcquireUnique). The gateway keeps it in its upgrade table until the
-second edge after its ``l2_gnt`` transfer, and holds at most ``UPG_DEPTH`` upgrades
-(set to 24). It never takes an upgrade without a free entry.
-``l2_req_ready`` is a register set from the count of free entries a cycle
-ahead, so it can be low while up to two entries are free.
+ownership (AcquireUnique). The gateway keeps it in its upgrade table and holds
+at most ``UPG_DEPTH`` upgrades, a parameter whose value is given in the block
+plan. It never takes an upgrade without a free entry. ``l2_req_ready`` is a
+register set a cycle ahead from the free entries, the upgrade in the pin
+register and the one that may transfer at this edge, so it can be low while
+one entry is still free.
 
 For an upgrade that does not meet another request to its line (see Requests
 that meet), the gateway looks the line up in its bank and chooses a way in the
@@ -300,33 +302,49 @@ line's set:
   (each bank's rotating pointer names the way tried first and moves past the
   victim).
 
-If both ways of the set are reserved by other upgrades, the upgrade is retried.
-Otherwise it sends AcquireShared or AcquireUnique on ``lnk_req`` with an
-upgrade ID, made of the table index in [49:44] and a generation bit in [50]
-that flips on every use of the entry. When the host's grant arrives on
-``lnk_gnt``, the gateway writes the line into the reserved way with the
-granted state and then sends ``l2_gnt`` with that state.
+The upgrade is retried if both ways of the set are reserved by other upgrades,
+or if its line is found in a way that another upgrade has reserved. Otherwise
+it sends AcquireShared or AcquireUnique on ``lnk_req`` with an upgrade ID, made
+of the table index in [49:44] and a generation bit in [50] that flips on every
+use of the entry. A request counts as sent from the edge at which it is taken
+into the ``lnk_req`` output stage. Once taken it is always transferred, and its
+entry waits for the grant. When the host's grant arrives on ``lnk_gnt``, the
+gateway sends ``l2_gnt`` with the granted state and writes the line into the
+reserved way with that state. The ``l2_gnt`` may leave before the tag is
+written.
 
-A bank starts an upgrade lookup only when it has no other upgrade lookup in
-flight, its own internal tracker entry is free (there is one for each bank),
-and no tracker entry holds a line of the same set. An upgrade may therefore
-wait for the L2 to answer a snoop or a BackInvalidate in its set.
+Lookups follow these rules:
 
-A victim is set to I in the tags when it is chosen and sent as a
-BackInvalidate on ``l2_snp``, with a buffer line reserved when its tag state
-was E or M. A dirty answer is written to the host as a WriteBack on
-``lnk_req``, with the address rebuilt with the gateway ID, and its data on
-``lnk_dat``. WriteBacks go ahead of waiting acquires on ``lnk_req``. The
-upgrade does not wait for its victim, so the order between the BackInvalidate
-and the upgrade's ``lnk_req`` and ``l2_gnt`` is free.
+* Two lookups of one set are never in flight together. A bank holds up to two
+  upgrade lookups, of different sets.
+* A lookup waits while any tracker entry holds a line of its set, so an
+  upgrade may wait for the L2 to answer a snoop or a BackInvalidate in its set.
+* Each bank has one internal tracker entry for back-invalidations, and one
+  lookup of the bank at a time holds the right to it. A lookup that needs a
+  victim without that right is put back to wait with no tag change, and is
+  looked up again once the internal entry is free.
+* Waiting upgrades are tried every cycle, so an upgrade that can start goes
+  ahead of older ones that are blocked.
+
+A victim is set to I in the tags when it is chosen and sent as a BackInvalidate
+on ``l2_snp``, with a buffer line reserved when its tag state was E or M. The
+victim marks lost every other upgrade of its line that has no grant yet, as a
+host snoop does (see Requests that meet). A dirty answer is written to the host
+as a WriteBack on ``lnk_req``, with the address rebuilt with the gateway ID,
+and its data on ``lnk_dat``. WriteBacks go ahead of waiting acquires on
+``lnk_req``. The upgrade does not wait for its victim, so the order between the
+BackInvalidate and the upgrade's ``lnk_req`` and ``l2_gnt`` is free.
 
 Without contention and without a victim, the upgrade's request is transferred
-on ``lnk_req`` 8 cycles after its ``l2_req`` transfer, and its ``l2_gnt`` 7
-cycles after the grant's ``lnk_gnt`` transfer. An entry is therefore held for
-about 17 cycles plus the host's round trip (from the ``lnk_req`` transfer to
-the ``lnk_gnt`` transfer). The gateway accepts one upgrade a cycle when that
-round trip is at most 7 cycles, and ``UPG_DEPTH`` upgrades per entry lifetime
-otherwise.
+on ``lnk_req`` 8 cycles after its ``l2_req`` transfer, and its ``l2_gnt`` 3
+cycles after the grant's ``lnk_gnt`` transfer. The entry is freed at the later
+of the second edge after its ``l2_gnt`` transfer and the edge at which its bank
+reads the row for its tag update. An entry is therefore held for about 13
+cycles plus the host's round trip (from the ``lnk_req`` transfer to the
+``lnk_gnt`` transfer). With a host that grants within 2 cycles of sampling
+``lnk_req`` the gateway must accept one upgrade a cycle, which the
+``workload`` run checks. The block plan derives the rate at longer round
+trips.
 
 Dirty data
 ----------
@@ -342,14 +360,19 @@ in which their beat 0 arrived on ``l2_dat`` and are never interleaved. A beat
 reaches ``lnk_dat`` at the earliest three cycles after its ``l2_dat``
 transfer.
 
-A buffer line is reused only after both its second beat has been passed to the
-``lnk_dat`` output and the ``lnk_rsp`` or WriteBack naming it has been
-transferred. The message for a use of a buffer line is therefore transferred
-before the message for its next use, and the line for a use is sent on
-``lnk_dat`` before the line for the next use. The link layer pairs them in
-that order: the n-th message that names a buffer line goes with the n-th line
-sent on ``lnk_dat`` with that ID. A message may be transferred before or after
-its data.
+A buffer line is reused only after both its second beat and the ``lnk_rsp`` or
+WriteBack naming it have been transferred at the pins. The message for a use
+of a buffer line is therefore transferred before the message for its next use,
+and the line for a use is sent on ``lnk_dat`` before the line for the next use.
+The link layer pairs them in that order: the n-th message that names a buffer
+line goes with the n-th line sent on ``lnk_dat`` with that ID. A message may be
+transferred before or after its data.
+
+The buffer has 64 lines, but at most 24 are in use at once, because each of the
+24 tracker entries keeps its line until its message and data have left at the
+pins. The 64 lines remain because the plan sized the buffer pair for them and
+the range flush of the final revision fetches dirty lines through the same
+buffer.
 
 Order toward the host
 ---------------------
@@ -406,14 +429,15 @@ credit is not counted anywhere.
 
 ERR_INFO holds, right-aligned with the upper bits 0:
 
-============================== =============================================
-Error                          ERR_INFO
-============================== =============================================
-tag parity                     [10:8] bank, [7:0] set
-snoop without credit           [7:0] snoop ID
-stale or malformed grant       [8:0] ``lnk_gnt_data[8:0]``
-L2 protocol error              [4:0] tracker index or [5:0] buffer line
-============================== =============================================
+================================= =============================================
+Error                             ERR_INFO
+================================= =============================================
+tag parity                        [10:8] bank, [7:0] set
+snoop without credit              [7:0] snoop ID
+stale or malformed grant          [8:0] ``lnk_gnt_data[8:0]``
+L2 protocol error on ``l2_rsp``   [4:0] tracker index
+L2 protocol error on ``l2_dat``   [5:0] buffer line
+================================= =============================================
 
 ERR_INFO is written only when an error is logged and ERR is 0 after that
 cycle's clear. When several errors are logged in one cycle, ERR_INFO takes the
@@ -464,9 +488,10 @@ line can only add a wait or a Retry, never change a response or a tag.
 Snoop and upgrade to one line
 -----------------------------
 
-An upgrade is live from the edge the table takes it until the second edge
-after its ``l2_gnt`` transfer. A snoop is in flight from the edge it leaves
-the queue until its response and any data have been transferred.
+An upgrade is live from the edge the table takes it until its entry is freed
+(see Upgrades). It is granted from the edge at which the table takes its
+grant. A snoop is in flight from the edge it leaves the queue until its
+response and any data have been transferred.
 
 * An upgrade is retried when the table takes it while a snoop to its line is
   in flight, or at the edge at which such a snoop leaves the queue.
@@ -479,13 +504,17 @@ the queue until its response and any data have been transferred.
   until that upgrade is no longer live, and is then looked up in the tags as
   the grant left them. The L2 sees the grant first, even while
   ``l2_gnt_ready`` is held low (DR-2).
+* A snoop to a line whose upgrade was lost does not wait for that upgrade,
+  even after its grant has arrived and while its Retry waits on ``l2_gnt``,
+  because a Retry installs nothing at the L2.
 
-A lost upgrade writes no tag and ends with ``l2_gnt`` Retry. If its request
-had not yet been passed to the ``lnk_req`` output, it sends none and the Retry
-follows at once. Otherwise the request is sent, and the Retry follows the
-grant. After the grant of a lost upgrade the host may record the line in a
-state that the tags do not hold. A later snoop is answered from the tags (I
-when they do not hold the line), as after a silent drop.
+A lost upgrade writes no tag, holds no way and ends with ``l2_gnt`` Retry. If
+its request had not yet been sent (taken into the ``lnk_req`` output stage),
+it sends none and the Retry follows at once. Otherwise the request is
+transferred, and the Retry follows the grant. After the grant of a lost
+upgrade the host may record the line in a state that the tags do not hold. A
+later snoop is answered from the tags (I when they do not hold the line), as
+after a silent drop.
 
 For a snoop and an upgrade to one line, with an empty queue, this gives:
 
@@ -496,7 +525,7 @@ snoop and upgrade in one cycle             upgrade retried
 snoop one cycle before the upgrade         upgrade retried (same edge in the table)
 upgrade one cycle before the snoop         upgrade retried
 snoop two or more cycles before upgrade    upgrade retried while the snoop is in flight
-grant in the snoop's cycle or earlier      snoop waits for ``l2_gnt`` and sees the grant
+grant in the snoop's cycle or earlier      snoop waits until the upgrade ends, then sees the grant
 grant one cycle after the snoop            upgrade retried (same edge in the table)
 grant two or more cycles after the snoop   upgrade retried
 ========================================== =============================================
@@ -516,8 +545,14 @@ Two upgrades to one line or one set
   both lines are recorded whatever the order (DR-1). A snoop that changes the
   other way between an upgrade's lookup and its grant keeps its effect.
 * A third upgrade to a set whose two ways are both reserved is retried.
+* An upgrade whose line is found in a way that another upgrade has reserved is
+  retried.
 * An upgrade taken while another upgrade's lookup in its set is in flight, and
   not yet looked up itself, is retried if that lookup chooses a valid victim.
+  So is an upgrade taken at the edge at which a victim in its set is chosen.
+* A victim marks lost every upgrade of its line that has no grant yet,
+  including aliases of the line, apart from the upgrade that chose it. A lost
+  upgrade releases its way.
 * Lookups in one set are made one at a time, and a lookup waits while the
   set's victim is being back-invalidated, so two upgrades that need victims in
   one set take them one after the other.
@@ -546,8 +581,9 @@ Snoop to a line in the tracker
 A host snoop to a line that is in any tracker entry, host or internal, waits
 at the queue head until that entry is freed. Snoops behind it in the queue
 wait too, so order between snoops to one line is kept. A snoop also waits
-while an upgrade lookup in its set is between its start and its decision,
-which takes a few cycles.
+while an upgrade lookup in its set is in flight, from the edge at which the
+lookup is chosen for issue until its decision is recorded, which takes a few
+cycles.
 
 Buffer RAM write and read
 -------------------------
@@ -564,7 +600,8 @@ Stale or malformed grant
 
 A grant whose upgrade ID names no entry waiting for a grant with that
 generation, or whose granted state is 0, is taken, dropped and logged
-(ERR[2]). A malformed grant leaves its upgrade waiting for a proper grant.
+(ERR[2]). An index of ``UPG_DEPTH`` or more names no entry. A malformed grant
+leaves its upgrade waiting for a proper grant.
 
 Snoop without a credit
 ----------------------
@@ -585,7 +622,8 @@ parity inverted and the bit clears itself.
 L2 protocol errors
 ------------------
 
-Each of these is logged (ERR[3]) with its tracker index or buffer line:
+Each of these is logged (ERR[3]), an ``l2_rsp`` error with its tracker index
+and an ``l2_dat`` error with its buffer line:
 
 * an ``l2_rsp`` for a tracker index that is not waiting for one, which is
   dropped;
@@ -602,7 +640,10 @@ Core reset alone
 
 The core enters reset at the second ``clk_core`` edge after ``rst_core_n``
 falls, and leaves it at the second edge after it rises. ``rst_core_n`` is held
-low for at least 4 ``clk_core`` cycles.
+low for at least 4 ``clk_core`` cycles. RSTAT[0] is set only when the core's
+reset is seen at two ``clk_reg`` edges through the register domain's
+synchronizer, so a core reset that software must see is held for at least
+20 ns plus two ``clk_core`` cycles.
 
 * Every ready is low from the second edge after ``rst_core_n`` falls, so no
   transfer is taken while the core is in reset. Transfers taken before that
@@ -619,7 +660,7 @@ low for at least 4 ``clk_core`` cycles.
   grants in flight to it, and treats it as holding no line. The L2 drops its
   open upgrades and the host lines of this gateway's range, and sends nothing
   on ``l2_rsp`` or ``l2_dat`` for work from before the reset.
-* RSTAT[0] is set.
+* RSTAT[0] is set, if the reset is long enough (see above).
 
 A register access to the core that is in progress when the core reset starts
 ends in one of two ways. If the core has already done the access and raised
@@ -632,10 +673,21 @@ answers RSTAT throughout.
 Register reset alone
 --------------------
 
-While ``rst_reg_n`` is low and for two ``clk_reg`` edges after it rises,
-``reg_ack`` is low and no access is taken. RSTAT is cleared, and RSTAT[0] is
-set again at once if the core is in reset. An access in progress ends without
-an acknowledge and may or may not have taken effect. A request still held when
-the reset ends is served as a new access. The core finishes its side of the
-handshake on its own and keeps running with its registers and counters
-unchanged.
+The register domain enters reset at the second ``clk_reg`` edge after
+``rst_reg_n`` falls, and leaves it at the second edge after it rises.
+``reg_ack`` can still be high before that second edge, and is low from it until
+the second edge after ``rst_reg_n`` rises. No access is taken in that time.
+RSTAT is cleared, and RSTAT[0] is set again at once if the core is in reset.
+The core ignores ``reg_req`` while it sees ``rst_reg_n`` low through a two-flop
+synchronizer in ``clk_core``. An access in progress ends without an acknowledge
+and may or may not have taken effect. A request still held when the reset ends
+is served as a new access. The core finishes its side of the handshake on its
+own and keeps running with its registers and counters unchanged.
+
+Power-up
+--------
+
+At power-up both resets are asserted together, with the clocks running.
+``rst_reg_n`` is held low for at least three ``clk_reg`` edges, and
+``rst_core_n`` for at least as long as a core reset above. The core takes no
+register access while ``rst_reg_n`` is low.

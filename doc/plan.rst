@@ -91,16 +91,20 @@ e6    ``lnk_rsp`` pin register                                   north band, eas
 
 The bank's snoop input holds two snoops, so a snoop can leave the queue while
 the one before it waits in the arbiter. The host samples the response at e7, so
-the miss latency is 7 cycles against a bound of 8. The spare edge may be used once for a wire stage on the longest
-crossing (e2 or e5), and the run record must say so.
+the miss latency is 7 cycles against a bound of 8. The spare edge may be used
+once for a wire stage on the longest crossing (e2 or e5), and the run record
+must say so.
 
 Each bank serves four requesters in fixed priority: snoop lookup, grant
 update, upgrade lookup and, in the final revision, the flush walk. An upgrade
 that has been passed over 8 times takes the next slot. Owed writes go in a cycle
 without a lookup, or ahead of lookups when the owed queue is full. A lookup to a
 set with a read in flight or an owed write pending stalls in the arbiter. These
-are the only stalls and bypasses in the tag path. The snoop, upgrade and
-grant-update buses are separate, so three banks can start work in one cycle.
+are the only stalls and bypasses in the tag path. Once a grant update has
+read its row, every later lookup of that set waits for its write. The snoop,
+upgrade and grant-update buses are separate, so three banks can start work in
+one cycle. A bank's upgrade input holds two lookups, which are always of
+different sets.
 
 Each bank keeps its result in its own holding register, which is written into
 the snoop's response slot by index. A merge of bank results by OR would mix two
@@ -135,20 +139,34 @@ write, which leaves room for the set stalls. DR-5 records how the first plan
 needed 1.25 tag writes a cycle on a shared bus.
 
 One upgrade a cycle also needs enough table entries for the time each upgrade
-is held. Without contention, ``l2_req`` to ``lnk_req`` takes 8 cycles and
-``lnk_gnt`` to ``l2_gnt`` 7, and the entry is freed 2 cycles after the
-``l2_gnt`` transfer. An entry is therefore held for about 17 cycles plus the
-host's grant round trip. With ``UPG_DEPTH`` at 24, one upgrade a cycle needs a
-round trip of at most 7 cycles, and a longer round trip lowers the rate to 24
-upgrades per entry lifetime (0.6 a cycle at a 23-cycle round trip). The
-``workload`` run uses a host with a short enough round trip.
+is held. Without contention, ``l2_req`` to ``lnk_req`` takes 8 cycles at the
+pins and ``lnk_gnt`` to ``l2_gnt`` 3. The ``l2_gnt`` leaves once the grant is
+taken, and the tag write follows under the set interlock. The entry is freed at
+the second edge after the ``l2_gnt`` transfer, or later if its bank has not yet
+read the row for its tag update. Counting the cycle in the ``l2_req`` pin
+register, an entry is held for about 13 cycles plus the host's grant round trip
+RTT, from the ``lnk_req`` transfer to the ``lnk_gnt`` transfer.
+``l2_req_ready`` is set a cycle ahead and keeps about one entry back, so the
+upgrade rate is
+
+   rate = min(1, (UPG_DEPTH - 1) / (13 + RTT)) upgrades a cycle
+
+and one upgrade a cycle needs RTT to be at most UPG_DEPTH - 14 cycles. The
+formula uses the entry time without contention. Lookups that wait for their
+bank or set lengthen some entries, so the ``workload`` run is the check, and
+its host grants 1 to 2 cycles after it samples ``lnk_req``. Rates at longer
+round trips are listed under Size and table depth.
 
 Upgrades that need a victim are limited by the back-invalidation as well. Each
-bank has one internal tracker entry and starts no upgrade lookup while it is
-busy, so a bank takes one upgrade per back-invalidation, which lasts from the
-lookup to the L2's answer and, for a dirty victim, to the WriteBack and its
-data. With every upgrade needing a victim and the upgrades spread over the
-eight banks, one a cycle needs that time to stay within 8 cycles.
+bank has one internal tracker entry, and one lookup of a bank at a time holds
+the right to it. Lookups without that right still go ahead and are decided as
+usual when they find their line or a free way. One that needs a victim is put
+back to wait, with no change to the tags, and is issued again when the entry is
+free (DR-18). A bank therefore takes one victim per back-invalidation, which
+lasts from the lookup to the L2's answer and, for a dirty victim, until the
+WriteBack and its data have left at the pins. With every upgrade needing a
+victim and the upgrades spread over the eight banks, one a cycle needs that
+time to stay within 8 cycles.
 
 Credit loop
 ===========
@@ -183,11 +201,21 @@ never gives a wrong answer. Full compares would cost about 4,300 more cells.
 
 The table records the set and the way reserved for each upgrade, and victim
 choice skips reserved ways. An upgrade whose set has both ways reserved is
-retried. A bank has at most one upgrade lookup in flight. A lookup starts only
-when the bank's internal tracker entry is free and no tracker entry holds a
-line of the same set, so a victim is never a line that is still waiting on the
-L2. Upgrade IDs on the link carry a generation bit, so a grant for an entry
-that has been freed and reused is recognized as stale.
+retried, and so is one that finds its line in a way that another upgrade
+holds. A lost upgrade holds no way. A chosen victim is compared against the
+table as a leaving snoop is, and marks lost every upgrade of its line that has
+no grant yet, aliases included, apart from the upgrade that chose it (DR-15).
+
+Lookups leave the table one a cycle through an issue register, to any bank
+whose upgrade input has room. Every waiting entry is tried in each cycle, so an
+eligible entry goes ahead of older ones that are blocked (DR-20). Two lookups
+of one set are never in flight together. A lookup is put back to wait while a
+tracker entry holds a line of its set, so a victim is never a line that is
+still waiting on the L2. The head snoop waits while a lookup of its set is in
+the issue register or in its bank, so a snoop to that set never leaves in the
+cycle a lookup starts (DR-19), and an RTL assertion checks this. Upgrade IDs on
+the link carry a generation bit, so a grant for an entry that has been freed
+and reused is recognized as stale.
 
 Clocks and resets
 =================
@@ -200,9 +228,9 @@ Clock             Period    Use
 ================= ========= ============================================
 
 The clocks are asynchronous. The only crossings are the register handshake
-(request level into the core, acknowledge level back) and the core reset status
-into ``clk_reg``, each through a two-flop synchronizer with address and data
-held stable while the request is high.
+(request level into the core, acknowledge level back), the core reset status
+into ``clk_reg`` and ``rst_reg_n`` into the core, each through a two-flop
+synchronizer, with address and data held stable while the request is high.
 
 ``clk_core`` enters on the west edge at mid-height. The tree builder builds it
 from that pin, with the clock wire's RC set for M5 and a double-width,
@@ -219,8 +247,14 @@ it is asserted, so no port takes a transfer at the edge at which the core's
 registers clear. After a core reset a clear
 sequencer writes zero rows to all 256 sets of the eight banks in parallel, in
 256 cycles (DR-6). Every ready and credit stays low until the clear is done and
-software has written the gateway ID and set the enable bit (DR-7). The reset
-behaviour seen at the ports is specified in the interface specification.
+software has written the gateway ID and set the enable bit (DR-7).
+
+At power-up both resets are asserted together. The core ignores the register
+request while ``rst_reg_n``, seen through its synchronizer in ``clk_core``, is
+low, because the request flops of a register domain that has not been reset
+are unknown and would reach the parity injection. The reset behaviour seen at
+the ports, with the minimum reset lengths, is specified in the interface
+specification.
 
 Test
 ====
@@ -237,6 +271,9 @@ The design has full scan in 16 chains and clock gating throughout:
   of their own. No chain ends on the first stage of a synchronizer.
 * Scan shift runs both clocks at 100 MHz. With the 10,831 flops of the trial
   synthesis at depth 24, each of the 15 core chains holds about 720 flops.
+* The RTL assertions are held off while the raw reset pin of their domain is
+  low or its synchronized reset is asserted, because registers that the reset
+  has not reached yet hold unknown values.
 
 Floorplan
 =========
@@ -391,10 +428,11 @@ and the decision then have about 900 ps.
 The conflict check has one cycle. Under the 5% derate the period holds about
 1,190 ps of path delay, and uncertainty and the flops' own delay leave about
 1,090 ps. The check fans the 19-bit compare key of the allocated upgrade out to
-50 comparators (24 table entries, 24 tracker entries, the leaving snoop and
-the victim chosen in the same cycle) and the key of the head snoop to 49 (24
-table entries, 24 tracker entries and the allocated upgrade). It then matches,
-decides the retry and writes the entry. We estimated it at about 900 ps. The
+every table entry, the 24 tracker entries, the leaving snoop and a victim
+chosen in its set in the same cycle. The key of the head snoop goes to every
+table entry, the 24 tracker entries and the allocated upgrade, and each bank's
+victim key to the table entries of that bank. The check then matches, decides
+the retry and writes the entry. We estimated it at about 900 ps. The
 trial placement at depth 24 ended 18.9 ps short at the slow corner, with ideal
 clocks and estimated wires, and the routed runs give the final figure.
 
@@ -433,10 +471,28 @@ UPG_DEPTH   Synthesized   Flops   Placed        Factor
 
 Placed counts exclude tap cells and macros, and the clock tree, hold repair and
 scan stitching add more after placement. Each entry costs about 500
-synthesized cells. Depth 24 lands nearest 48,000, so ``UPG_DEPTH`` is 24. The
-flop table above is the plan's estimate at depth 32, and the trial synthesis
-counts 10,831 flops at depth 24. With 24 entries one upgrade a cycle needs a
-host round trip of at most 7 cycles (see Throughput).
+synthesized cells. The flop table above is the plan's estimate at depth 32,
+and the trial synthesis counts 10,831 flops at depth 24. The trial RTL already
+compared lines by 19 bits, so the figures include that saving (DR-22).
+
+Depth 24 lands nearest 48,000 placed cells, but it does not hold one upgrade a
+cycle (DR-17). When the table was changed to free its entries sooner, a
+workload with a host that grants within 2 cycles gave 0.995 upgrades a cycle
+at depth 24 and one a cycle from depth 28 on, so ``UPG_DEPTH`` is 28, the
+smallest depth that met the target. The project's ``workload`` run measures
+0.999 at this depth and is listed as failing until the cause is found or the
+depth is raised. By the trial's 500 cells an entry and factor of 1.10, the
+base lands near 51,700 placed cells, which is an estimate until the chosen
+depth is placed. The rate formula under Throughput gives, at
+longer host round trips:
+
+=========== ======== ======== ======== ======== ========
+UPG_DEPTH   RTT 8    RTT 12   RTT 16   RTT 20   RTT 40
+=========== ======== ======== ======== ======== ========
+24          1.00     0.92     0.79     0.70     0.43
+28          1.00     1.00     0.93     0.82     0.51
+32          1.00     1.00     1.00     0.94     0.58
+=========== ======== ======== ======== ======== ========
 
 Protocol models
 ===============
@@ -482,12 +538,20 @@ banks finishing in one cycle, DR-4, is left to the ``bank_stall`` run), the
 upgrade starvation count and the queue behind its head, and its L2 takes one
 snoop at a time. These are covered by the testbench runs.
 
+The models were written before the changes that DR-15 to DR-20 asked for. The
+pipeline model still has one upgrade lookup in flight per bank and sends
+``l2_gnt`` only after the tag write is queued, and neither model has a second
+upgrade entry, which a victim's loss of another upgrade (DR-15) needs. The
+RTL's rules that differ are covered by the testbench runs and the RTL
+assertions, not by the models.
+
 The models decided these rules, which the interface specification states:
 
 * a lost upgrade writes no tag and ends with ``l2_gnt`` Retry, so the home must
   accept I for a line it gave out;
-* a snoop to a granted upgrade waits until the tag is written and ``l2_gnt`` is
-  transferred, and the L2 applies ``l2_gnt`` and ``l2_snp`` in order;
+* a snoop to a granted upgrade waits until the upgrade's entry is freed, after
+  its ``l2_gnt`` transfer and its tag update, and the L2 applies ``l2_gnt`` and
+  ``l2_snp`` in order;
 * a victim is never a line with a tracker entry, and the victim stays covered
   until its WriteBack and data have been transferred;
 * the home takes the gateway's messages for one line in order and never holds
