@@ -31,6 +31,8 @@ module dirty_buffer
   input  logic [BUF_W-1:0]  rsp_done_buf,
   input  logic              req_done_valid,
   input  logic [BUF_W-1:0]  req_done_buf,
+  input  logic              dat_done_valid, // last beat taken at the link pins
+  input  logic [BUF_W-1:0]  dat_done_buf,
 
   // EVENTS
   output logic              event_dirty_line,
@@ -43,7 +45,7 @@ module dirty_buffer
   logic [BUF_LINES-1:0] free_mask;
   logic [BUF_LINES-1:0] beat0_seen;
   logic [BUF_LINES-1:0] beat1_seen;
-  logic [BUF_LINES-1:0] data_done;          // last beat in the output stage
+  logic [BUF_LINES-1:0] data_done;          // last beat taken at the pin
   logic [BUF_LINES-1:0] msg_done;           // its message has left the pin
   logic [BUF_W-1:0]     order_line [BUF_LINES];
   logic [BUF_W-1:0]     tail_ptr;           // next order slot to fill
@@ -219,18 +221,20 @@ module dirty_buffer
   end
 
   // LINE RELEASE
-  // A dirty line is freed once its last beat is in the output stage and the
-  // message that names it has been taken at the pin, in either order.
+  // A dirty line is freed once its last beat and the message that names it
+  // have both been taken at the pins, in either order. The tracker entry that
+  // names the line is freed on the same edge, so the allocator never offers a
+  // line that an entry still holds.
   always_comb begin
     for (int line = 0; line < BUF_LINES; line++) begin
-      data_now[line] = line_out & (cur_line == BUF_W'(line));
+      data_now[line] = dat_done_valid & (dat_done_buf == BUF_W'(line));
       msg_now[line] = (rsp_done_valid & (rsp_done_buf == BUF_W'(line))) | (req_done_valid & (req_done_buf == BUF_W'(line)));
       release_line[line] = (data_done[line] | data_now[line]) & (msg_done[line] | msg_now[line]) & ~free_mask[line];
     end
   end
 
   // LINE STATE
-  assign seen_load = wr_ok | line_out | rsp_done_valid | req_done_valid;
+  assign seen_load = wr_ok | dat_done_valid | rsp_done_valid | req_done_valid;
 
   clock_gate u_seen_gate (
     .clk     (clk),
@@ -291,7 +295,7 @@ module dirty_buffer
     end
   end
 
-  assign mask_load = take | free_ok | line_out | rsp_done_valid | req_done_valid;
+  assign mask_load = take | free_ok | dat_done_valid | rsp_done_valid | req_done_valid;
 
   clock_gate u_mask_gate (
     .clk     (clk),

@@ -2,7 +2,7 @@
 module kudu_sgw
   import kudu_pkg::*;
 #(
-  parameter int UPG_DEPTH = 28
+  parameter int UPG_DEPTH = 32
 ) (
   // CLOCKS AND RESETS
   input  logic                clk_core,
@@ -397,6 +397,8 @@ module kudu_sgw
     .rsp_done_buf     (rsp_done_buf),
     .req_done_valid   (req_done_valid),
     .req_done_buf     (req_done_buf),
+    .dat_done_valid   (dat_done_valid),
+    .dat_done_buf     (dat_done_buf),
     .event_dirty_line (event_dirty),
     .err_protocol     (buf_err_protocol),
     .err_line         (buf_err_line)
@@ -418,6 +420,7 @@ module kudu_sgw
   snp_ingress u_snp_ingress (
     .clk           (clk_core),
     .reset         (core_reset),
+    .rst_core_n    (rst_core_n),
     .scan_en       (scan_en),
     .snp_valid     (snp_valid),
     .snp_data      (snp_data),
@@ -479,6 +482,7 @@ module kudu_sgw
     tag_bank u_tag_bank (
       .clk           (clk_core),
       .reset         (core_reset),
+      .rst_core_n    (rst_core_n),
       .scan_en       (scan_en),
       .snp_load      (snp_load[b]),
       .snp_tag       (line_tag(head_line)),
@@ -556,6 +560,7 @@ module kudu_sgw
   ) u_upg_table (
     .clk               (clk_core),
     .reset             (core_reset),
+    .rst_core_n        (rst_core_n),
     .scan_en           (scan_en),
     .gateway_id        (gateway_id),
     .req_valid         (l2req_valid),
@@ -627,6 +632,7 @@ module kudu_sgw
   snp_tracker u_snp_tracker (
     .clk               (clk_core),
     .reset             (core_reset),
+    .rst_core_n        (rst_core_n),
     .scan_en           (scan_en),
     .gateway_id        (gateway_id),
     .head_line         (head_line),
@@ -684,6 +690,7 @@ module kudu_sgw
   rsp_builder u_rsp_builder (
     .clk             (clk_core),
     .reset           (core_reset),
+    .rst_core_n      (rst_core_n),
     .scan_en         (scan_en),
     .alloc_valid     (head_leave),
     .alloc_index     (host_index),

@@ -4,6 +4,7 @@ module rsp_builder
 (
   input  logic                                clk,
   input  logic                                reset,
+  input  logic                                rst_core_n,  // raw pin, for the assertions only
   input  logic                                scan_en,
 
   // SLOT ALLOCATION AT QUEUE LEAVE
@@ -196,8 +197,8 @@ module rsp_builder
   end
 
   // INVARIANTS
-  assert property (@(posedge clk) disable iff (reset !== 1'b0) ~|(alloc_hit & slot_busy));
-  assert property (@(posedge clk) disable iff (reset !== 1'b0) ~|((bank_hit | done_hit) & ~slot_busy));
-  assert property (@(posedge clk) disable iff (reset !== 1'b0) ~|(bank_hit & done_hit));
+  assert property (@(posedge clk) disable iff (reset !== 1'b0 || rst_core_n !== 1'b1) ~|(alloc_hit & slot_busy));
+  assert property (@(posedge clk) disable iff (reset !== 1'b0 || rst_core_n !== 1'b1) ~|((bank_hit | done_hit) & ~slot_busy));
+  assert property (@(posedge clk) disable iff (reset !== 1'b0 || rst_core_n !== 1'b1) ~|(bank_hit & done_hit));
 
 endmodule

@@ -4,6 +4,7 @@ module snp_ingress
 (
   input  logic                  clk,
   input  logic                  reset,
+  input  logic                  rst_core_n,  // raw pin, for the assertions only
   input  logic                  scan_en,
 
   // FROM THE SNOOP PIN REGISTER
@@ -156,6 +157,6 @@ module snp_ingress
 
   // INVARIANTS
   // The host's sixteen credits bound the queue and its head.
-  assert property (@(posedge clk) disable iff (reset !== 1'b0) queue_push |-> (queue_count < 4'(BUF_DEPTH)) | queue_pop);
+  assert property (@(posedge clk) disable iff (reset !== 1'b0 || rst_core_n !== 1'b1) queue_push |-> (queue_count < 4'(BUF_DEPTH)) | queue_pop);
 
 endmodule

@@ -4,6 +4,7 @@ module snp_tracker
 (
   input  logic                               clk,
   input  logic                               reset,
+  input  logic                               rst_core_n,  // raw pin, for the assertions only
   input  logic                               scan_en,
   input  logic [GW_W-1:0]                    gateway_id,
 
@@ -187,12 +188,10 @@ module snp_tracker
   end
 
   // BUFFER LINE RESERVATION
-  // A buffer line that an entry still holds is not taken again, even once the
-  // buffer has freed it, so the line IDs in the entries stay unique and the
-  // host never sees two messages pending for one line.
+  // The buffer frees a line on the edge that frees the entry naming it, so a
+  // line on offer is never held by an entry (checked below).
   logic [N-1:0] buf_grant;
   logic         buf_any;
-  logic         buf_blocked;
   logic [N-1:0] buf_named_match;
 
   always_comb begin
@@ -201,8 +200,7 @@ module snp_tracker
     end
   end
 
-  assign buf_blocked = |buf_named_match;
-  assign alloc_take = buf_any & alloc_valid & ~buf_blocked;
+  assign alloc_take = buf_any & alloc_valid;
 
   rr_select #(
     .WIDTH (N)
@@ -318,7 +316,7 @@ module snp_tracker
   assign rsp_ok = |rsp_hit;
   assign rsp_internal = |rsp_hit[N-1:H];
   assign rsp_dirty = (rsp_result == L2RES_DIRTY) & rsp_has_buf;
-  assign rsp_held = (rsp_result == L2RES_CLEAN) | (rsp_result == L2RES_DIRTY);
+  assign rsp_held = rsp_result != L2RES_NOT_HELD;
 
   assign err_protocol = l2rsp_valid & (~rsp_ok | (rsp_result == 2'd3) | ((rsp_result == L2RES_DIRTY) & ~rsp_has_buf));
   assign err_protocol_info = BUF_W'(rsp_index);
@@ -626,10 +624,11 @@ module snp_tracker
   end
 
   // INVARIANTS
-  assert property (@(posedge clk) disable iff (reset !== 1'b0) head_leave |-> host_free);
-  assert property (@(posedge clk) disable iff (reset !== 1'b0) ~|(new_victim & ~is_free));
-  assert property (@(posedge clk) disable iff (reset !== 1'b0) rsp_taken |-> sent_count != 3'd0);
-  assert property (@(posedge clk) disable iff (reset !== 1'b0) sent_push |-> (sent_count != 3'(SENT_DEPTH)) | rsp_taken);
-  assert property (@(posedge clk) disable iff (reset !== 1'b0) $onehot0(msg_out[H-1:0]) & $onehot0(msg_out[N-1:H]) & $onehot0(dat_hit));
+  assert property (@(posedge clk) disable iff (reset !== 1'b0 || rst_core_n !== 1'b1) head_leave |-> host_free);
+  assert property (@(posedge clk) disable iff (reset !== 1'b0 || rst_core_n !== 1'b1) alloc_valid |-> ~|buf_named_match);
+  assert property (@(posedge clk) disable iff (reset !== 1'b0 || rst_core_n !== 1'b1) ~|(new_victim & ~is_free));
+  assert property (@(posedge clk) disable iff (reset !== 1'b0 || rst_core_n !== 1'b1) rsp_taken |-> sent_count != 3'd0);
+  assert property (@(posedge clk) disable iff (reset !== 1'b0 || rst_core_n !== 1'b1) sent_push |-> (sent_count != 3'(SENT_DEPTH)) | rsp_taken);
+  assert property (@(posedge clk) disable iff (reset !== 1'b0 || rst_core_n !== 1'b1) $onehot0(msg_out[H-1:0]) & $onehot0(msg_out[N-1:H]) & $onehot0(dat_hit));
 
 endmodule

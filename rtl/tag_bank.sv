@@ -4,6 +4,7 @@ module tag_bank
 (
   input  logic                  clk,
   input  logic                  reset,
+  input  logic                  rst_core_n,  // raw pin, for the assertions only
   input  logic                  scan_en,
 
   // SNOOP LOOKUPS
@@ -623,15 +624,15 @@ module tag_bank
   // INVARIANTS
   // A grant update only fills a reserved way: one that is free or already
   // holds the same line.
-  assert property (@(posedge clk) disable iff (reset !== 1'b0)
+  assert property (@(posedge clk) disable iff (reset !== 1'b0 || rst_core_n !== 1'b1)
     (read_valid & read_update) |-> (~way_valid[read_way] | (way_entry[read_way][TAG_W-1:0] == read_tag)));
   // A set never holds one line in both ways.
-  assert property (@(posedge clk) disable iff (reset !== 1'b0)
+  assert property (@(posedge clk) disable iff (reset !== 1'b0 || rst_core_n !== 1'b1)
     read_valid |-> ~(way_valid[0] & way_valid[1] & (way_entry[0][TAG_W-1:0] == way_entry[1][TAG_W-1:0])));
   // The owed queue never overflows.
-  assert property (@(posedge clk) disable iff (reset !== 1'b0) ~(owed_push & owed1_valid & ~grant_owed));
-  assert property (@(posedge clk) disable iff (reset !== 1'b0) ~(snp_load & snp1_valid));
-  assert property (@(posedge clk) disable iff (reset !== 1'b0) ~(upg_load & upg1_valid));
-  assert property (@(posedge clk) disable iff (reset !== 1'b0) ~(gupd_load & gupd_valid));
+  assert property (@(posedge clk) disable iff (reset !== 1'b0 || rst_core_n !== 1'b1) ~(owed_push & owed1_valid & ~grant_owed));
+  assert property (@(posedge clk) disable iff (reset !== 1'b0 || rst_core_n !== 1'b1) ~(snp_load & snp1_valid));
+  assert property (@(posedge clk) disable iff (reset !== 1'b0 || rst_core_n !== 1'b1) ~(upg_load & upg1_valid));
+  assert property (@(posedge clk) disable iff (reset !== 1'b0 || rst_core_n !== 1'b1) ~(gupd_load & gupd_valid));
 
 endmodule

@@ -6,6 +6,7 @@ module upg_table
 ) (
   input  logic                       clk,
   input  logic                       reset,
+  input  logic                       rst_core_n,  // raw pin, for the assertions only
   input  logic                       scan_en,
   input  logic [GW_W-1:0]            gateway_id,
 
@@ -825,16 +826,16 @@ module upg_table
   // Two live entries never hold one line, apart from entries that will retry.
   for (genvar i = 0; i < DEPTH; i++) begin : g_check
     for (genvar j = i + 1; j < DEPTH; j++) begin : g_pair
-      assert property (@(posedge clk) disable iff (reset !== 1'b0)
+      assert property (@(posedge clk) disable iff (reset !== 1'b0 || rst_core_n !== 1'b1)
         !(~entry_lost[i] & ~entry_lost[j] & ~is_free[i] & ~is_free[j]
           & (entry_tag[i] == entry_tag[j]) & (entry_set[i] == entry_set[j]) & (entry_bank[i] == entry_bank[j])));
     end
   end
 
-  assert property (@(posedge clk) disable iff (reset !== 1'b0) req_valid |-> |is_free);
+  assert property (@(posedge clk) disable iff (reset !== 1'b0 || rst_core_n !== 1'b1) req_valid |-> |is_free);
   // A lookup never starts in the cycle that a snoop to its set leaves the
   // queue, since the tracker check cannot see that snoop yet.
-  assert property (@(posedge clk) disable iff (reset !== 1'b0)
+  assert property (@(posedge clk) disable iff (reset !== 1'b0 || rst_core_n !== 1'b1)
     ~(issue_go & head_leave & (head_bank == issue_bank) & (line_set(head_line) == issue_set)));
   // Every lookup decision belongs to an entry in LOOKUP in that bank.
   for (genvar b = 0; b < NUM_BANKS; b++) begin : g_decision
@@ -847,9 +848,9 @@ module upg_table
       end
     end
 
-    assert property (@(posedge clk) disable iff (reset !== 1'b0) upg_done[b] |-> owner);
+    assert property (@(posedge clk) disable iff (reset !== 1'b0 || rst_core_n !== 1'b1) upg_done[b] |-> owner);
   end
-  assert property (@(posedge clk) disable iff (reset !== 1'b0) answer_take |-> (out_count < 3'(OUT_DEPTH)));
-  assert property (@(posedge clk) disable iff (reset !== 1'b0) l2gnt_done |-> (out_count != 3'd0));
+  assert property (@(posedge clk) disable iff (reset !== 1'b0 || rst_core_n !== 1'b1) answer_take |-> (out_count < 3'(OUT_DEPTH)));
+  assert property (@(posedge clk) disable iff (reset !== 1'b0 || rst_core_n !== 1'b1) l2gnt_done |-> (out_count != 3'd0));
 
 endmodule

@@ -125,7 +125,7 @@ module kudu_sgw_tb;
   localparam bit [15:0] A_RSTAT       = 16'h0800;
 
   // UPGRADE TABLE DEPTH (the default of UPG_DEPTH, which the bench does not override)
-  localparam int TABLE_DEPTH = 28;
+  localparam int TABLE_DEPTH = 32;
 
   // CHANNEL INDICES FOR READY CONTROL
   localparam int R_LNK_RSP = 0;
@@ -204,6 +204,7 @@ module kudu_sgw_tb;
   // directed observations
   int     backinv_seen = 0;
   longint last_backinv_line = -1;
+  int     backinv_lines[longint];
   longint watch_line = -1;
   longint watch_l2_snp_cycle = -1;
   longint watch_l2_gnt_cycle = -1;
@@ -429,6 +430,7 @@ module kudu_sgw_tb;
       if (l2_snp_data[50:49] == L2SNP_BACKINV) begin
         backinv_seen++;
         last_backinv_line = longint'(l2_snp_data[43:0]);
+        backinv_lines[last_backinv_line] = 1;
       end
       if (watch_line >= 0 && longint'(l2_snp_data[43:0]) == watch_line) watch_l2_snp_cycle = cycle;
       model.on_l2_snp(l2_snp_data);
@@ -536,8 +538,8 @@ module kudu_sgw_tb;
       end
     end
     if (!rst_reg_n) begin
-      // the synchronized reset clears reg_ack from the third edge after the fall
-      if (reg_cycle >= reg_fall_cycle + 4 && reg_ack !== 1'b0) model.fail("reg_ack not low during register reset");
+      // reg_ack is low from the second clk_reg edge after the fall
+      if (reg_cycle >= reg_fall_cycle + 3 && reg_ack !== 1'b0) model.fail("reg_ack not low during register reset");
     end else if (reg_cycle > 3 && reg_cycle <= reg_rise_cycle + 2) begin
       if (reg_ack !== 1'b0) model.fail("reg_ack high within two edges after register reset");
     end else if (reg_cycle > 3) begin
@@ -874,6 +876,33 @@ module kudu_sgw_tb;
              model.cnt_snoop, model.cnt_upgrade, model.cnt_retry, model.cnt_grants, model.cnt_backinv, model.cnt_dirty, model.buffer_peak);
   endtask
 
+  // The same traffic with a host that grants `delay` cycles after it samples
+  // lnk_req. Prints the upgrade rate and the round trip it met, and fails nothing.
+  task automatic slow_host_phase(int delay, int warm, int length);
+    int upgrades_before;
+    longint cycles_before;
+    real rate;
+    real round_trip;
+    model.mode = MODE_WORKLOAD;
+    model.grant_delay_min = delay;
+    model.grant_delay_max = delay;
+    model.round_trip_sum = 0;
+    model.round_trip_count = 0;
+    model.workload_set_limit = 2;
+    wait_core(warm);
+    upgrades_before = window_upgrades;
+    cycles_before = window_cycles;
+    window_open = 1;
+    wait_core(length);
+    window_open = 0;
+    model.mode = MODE_DIRECTED;
+    drain(2000);
+    rate = real'(window_upgrades - upgrades_before) / real'(window_cycles - cycles_before);
+    round_trip = real'(model.round_trip_sum) / real'(model.round_trip_count > 0 ? model.round_trip_count : 1);
+    $display("workload: host grant delay %0d cycles, lnk_req to lnk_gnt round trip %0.1f cycles", delay, round_trip);
+    $display("workload: upgrades a cycle %0.3f over %0d cycles at that round trip", rate, window_cycles - cycles_before);
+  endtask
+
   task automatic test_workload();
     real gbps;
     real snoops_per_cycle;
@@ -908,6 +937,9 @@ module kudu_sgw_tb;
     $display("workload: l2_req to lnk_req %0d to %0d cycles, lnk_gnt to l2_gnt %0d to %0d cycles",
              model.acquire_latency_min, model.acquire_latency_max, model.grant_latency_min, model.grant_latency_max);
 
+    // upgrade rate against the host round trip, for information only
+    slow_host_phase(8, 150, 600);
+
     // the latency figure is taken without contention
     for (int i = 0; i < 8; i++) begin
       snoop_item_t item;
@@ -926,7 +958,7 @@ module kudu_sgw_tb;
     end
     drain(500);
 
-    // an upgrade alone: request 8 cycles after l2_req, l2_gnt 7 after the grant
+    // an upgrade alone: request 8 cycles after l2_req, l2_gnt 3 after the grant
     for (int i = 0; i < 4; i++) begin
       longint line;
       line = model.make_line(i, 250, 29'(29'h6f00 + i));
@@ -940,8 +972,8 @@ module kudu_sgw_tb;
       wait_core(10);
       if (model.acquire_latency_max != 8 || model.acquire_latency_min != 8)
         model.fail($sformatf("lone upgrade: lnk_req %0d cycles after l2_req, expected 8", model.acquire_latency_max));
-      if (model.grant_latency_max != 7 || model.grant_latency_min != 7)
-        model.fail($sformatf("lone upgrade: l2_gnt %0d cycles after lnk_gnt, expected 7", model.grant_latency_max));
+      if (model.grant_latency_max != 3 || model.grant_latency_min != 3)
+        model.fail($sformatf("lone upgrade: l2_gnt %0d cycles after lnk_gnt, expected 3", model.grant_latency_max));
     end
     sweep_held();
     check_counters("workload");
@@ -1070,8 +1102,8 @@ module kudu_sgw_tb;
     reg_expect(A_ERR, 32'hf, 32'h0, "ERR after core reset");
     reg_expect(A_ERR_INFO, 32'hffffffff, 32'h0, "ERR_INFO after core reset");
     check_counters("after core reset");
-    // a reset shorter than two clk_reg cycles may pass the register domain unseen
-    if (length >= 40) reg_expect(A_RSTAT, 32'h3, 32'h1, "RSTAT after core reset");
+    // a reset shorter than 20 ns plus two core cycles may pass the register domain unseen
+    if (real'(length) * period_ns >= 20.0 + 2.0 * period_ns) reg_expect(A_RSTAT, 32'h3, 32'h1, "RSTAT after core reset");
     reg_write(A_RSTAT, 32'h1);
     reg_expect(A_RSTAT, 32'h3, 32'h0, "RSTAT after clearing");
 
@@ -1088,7 +1120,7 @@ module kudu_sgw_tb;
     if (first_credit_cycle != first_ready_cycle + 1)
       model.fail($sformatf("first credit at %0d, inputs open at %0d", first_credit_cycle, first_ready_cycle));
     reg_expect(A_ERR, 32'hf, 32'h4, "ERR after the stale grant");
-    reg_expect(A_ERR_INFO, 32'h1ff, stale_raw, "ERR_INFO of the stale grant");
+    reg_expect(A_ERR_INFO, 32'hffffffff, stale_raw, "ERR_INFO of the stale grant");
     reg_write(A_ERR, 32'hf);
 
     // the L2 answers the first snoop that reaches it in the first cycle it can
@@ -1359,9 +1391,265 @@ module kudu_sgw_tb;
     // back-invalidation against a host snoop to the victim
     backinv_then_snoop();
     snoop_then_backinv();
+
+    // DR-15: a victim takes the line of a waiting upgrade
+    begin
+      int taken;
+      int hit;
+      taken = 0;
+      for (int gap = 0; gap < 3; gap++) begin
+        victim_takes_waiting_upgrade(gap, gap, hit);
+        taken += hit;
+      end
+      if (taken == 0) model.fail("DR-15: no variant chose the line of a waiting upgrade as its victim");
+      victim_takes_alias_upgrade(3);
+    end
+
+    // DR-16: lnk_req_ready rises around the edge at which a snoop makes the upgrade lost
+    for (int offset = -1; offset <= 1; offset++) request_ready_at_loss(offset + 1, offset);
+
+    // a snoop does not wait for the Retry of a lost upgrade whose grant is in
+    lost_upgrade_snoop_no_wait(3);
+
+    // DR-24: a snoop and an upgrade to lines that alias
+    alias_snoop_loses_upgrade(0);
+    alias_snoop_waits_for_grant(1);
+    alias_upgrade_meets_snoop(2);
+
     drain(1000);
     sweep_held();
     check_counters("races");
+  endtask
+
+  // Two lines differing above tag[7:0] compare equal in the table.
+  function automatic longint alias_of(longint line);
+    bit [43:0] l;
+    l = 44'(line);
+    return model.make_line(model.bank_of(line), model.set_of(line), l[43:15] ^ 29'h400);
+  endfunction
+
+  // V and W in S in one set, W reserved by its own upgrade. Upgrade X to a new
+  // line and upgrade UV of V follow gap cycles apart. If X's lookup comes first
+  // it takes V as its victim and UV must end in Retry, with no Acquire or with
+  // its Retry after the host grant; if UV's comes first X finds both ways
+  // reserved. The model fails a grant of UV after V's BackInvalidate.
+  task automatic victim_takes_waiting_upgrade(int index, int gap, output int taken);
+    longint v;
+    longint w;
+    longint x;
+    int uv;
+    bit uv_requested;
+    v = model.make_line(2, 8'h41 + index, 29'(29'h6100 + 4 * index));
+    w = model.make_line(2, 8'h41 + index, 29'(29'h6101 + 4 * index));
+    x = model.make_line(2, 8'h41 + index, 29'(29'h6102 + 4 * index));
+    prepare_line(v, ST_S);
+    prepare_line(w, ST_S);
+    drain(200);
+    model.hold_grants = 1;
+    model.forced_grant_state[w] = ST_E;
+    model.forced_grant_state[x] = ST_E;
+    model.forced_grant_state[v] = ST_M;
+    upgrade(w, ACQ_UNIQUE, EXPECT_GRANT);
+    wait_line_requested(w, 200);
+    backinv_lines.delete();
+    @(negedge clk_core);
+    upgrade(x, ACQ_UNIQUE, EXPECT_ANY);
+    repeat (gap) @(negedge clk_core);
+    upgrade(v, ACQ_UNIQUE, EXPECT_ANY);
+    wait_core(40);
+    uv = model.upg_id_of(v);
+    uv_requested = uv >= 0 && model.upg[uv < 0 ? 0 : uv].req_seen;
+    taken = backinv_lines.exists(v) ? 1 : 0;
+    $display("races: DR-15 gap %0d: victim %s, upgrade of V %s", gap,
+             taken ? "V" : (backinv_lines.size() > 0 ? "another line" : "none"),
+             uv < 0 ? "ended" : (uv_requested ? "sent to the host" : "waiting"));
+    model.hold_grants = 0;
+    model.release_all_grants();
+    wait_upgrades(300);
+    drain(300);
+    snoop(v, SNP_SHARED, -1, VIA_ANY);
+    snoop(w, SNP_SHARED, -1, VIA_ANY);
+    snoop(x, SNP_SHARED, -1, VIA_ANY);
+    wait_snoops(300);
+    drain(300);
+  endtask
+
+  // V in S with the other way free. An upgrade of an alias of V reserves the
+  // free way and waits for its grant. Upgrade X then takes V as its victim,
+  // which makes the alias upgrade lost: it ends in Retry after its grant.
+  task automatic victim_takes_alias_upgrade(int index);
+    longint v;
+    longint other;
+    longint x;
+    longint start;
+    v = model.make_line(2, 8'h41 + index, 29'(29'h6100 + 4 * index));
+    x = model.make_line(2, 8'h41 + index, 29'(29'h6102 + 4 * index));
+    other = alias_of(v);
+    prepare_line(v, ST_S);
+    drain(200);
+    model.hold_grants = 1;
+    model.forced_grant_state[other] = ST_E;
+    model.forced_grant_state[x] = ST_E;
+    upgrade(other, ACQ_UNIQUE, EXPECT_RETRY);
+    wait_line_requested(other, 200);
+    backinv_lines.delete();
+    upgrade(x, ACQ_UNIQUE, EXPECT_GRANT);
+    start = cycle;
+    while (!backinv_lines.exists(v) && cycle - start < 200) @(core_tick);
+    if (!backinv_lines.exists(v)) model.fail("DR-15: V was not taken as the victim");
+    wait_core(10);
+    model.hold_grants = 0;
+    model.release_all_grants();
+    wait_upgrades(300);
+    drain(300);
+    snoop(x, SNP_SHARED, RES_S, VIA_L2);
+    snoop(v, SNP_SHARED, RES_I, VIA_DIRECT);
+    wait_snoops(300);
+    drain(300);
+  endtask
+
+  // The upgrade's Acquire waits in the lnk_req output stage, and a snoop makes
+  // the upgrade lost. lnk_req_ready rises so that the Acquire is transferred one
+  // edge before, at or after the edge at which the snoop leaves the queue. The
+  // Acquire counts as sent, so the upgrade ends in Retry after its grant and
+  // its entry takes no stale grant.
+  task automatic request_ready_at_loss(int index, int offset);
+    longint line;
+    longint start;
+    int u;
+    int id;
+    line = model.make_line(3, 200 + index, 29'(29'h6a00 + index));
+    prepare_line(line, ST_S);
+    drain(200);
+    ready_force[R_LNK_REQ] = 0;
+    model.forced_grant_state[line] = ST_E;
+    upgrade(line, ACQ_UNIQUE, EXPECT_RETRY);
+    start = cycle;
+    while (!s_lnk_req_valid && cycle - start < 100) @(core_tick);
+    wait_core(2);
+    // offered at the next edge, transferred at the one after, leaves two edges later
+    snoop(line, SNP_SHARED, RES_S, VIA_DIRECT);
+    repeat (2 + offset) @(core_tick);
+    ready_force[R_LNK_REQ] = 1;
+    wait_core(4);
+    ready_force[R_LNK_REQ] = -1;
+    u = model.upg_id_of(line);
+    id = model.snp_id_of(line);
+    if (u >= 0 && model.upg[u].req_seen && id >= 0 && model.snp[id].sent) begin
+      if (model.upg[u].req_cycle - model.snp[id].sent_cycle != 2 + offset)
+        model.fail($sformatf("bench: DR-16 Acquire %0d cycles after the snoop, wanted %0d",
+                             model.upg[u].req_cycle - model.snp[id].sent_cycle, 2 + offset));
+    end else if (u >= 0 && !model.upg[u].req_seen) begin
+      model.fail("DR-16: the Acquire in the output stage was not transferred when lnk_req_ready rose");
+    end
+    wait_snoops(200);
+    wait_upgrades(300);
+    reg_expect(A_ERR, 32'hf, 32'h0, "DR-16: no stale grant");
+    snoop(line, SNP_INVALID, RES_I, VIA_L2);
+    wait_snoops(200);
+  endtask
+
+  // A snoop makes an upgrade lost, the host then grants it and its Retry is held
+  // on l2_gnt. A second snoop to the line is answered from the tags at once.
+  task automatic lost_upgrade_snoop_no_wait(int index);
+    longint x;
+    longint start;
+    x = model.make_line(1, 220 + index, 29'(29'h6f00 + index));
+    prepare_line(x, ST_S);
+    drain(200);
+    model.hold_grants = 1;
+    model.forced_grant_state[x] = ST_E;
+    upgrade(x, ACQ_UNIQUE, EXPECT_RETRY);
+    wait_line_requested(x, 200);
+    ready_force[R_L2_GNT] = 0;
+    snoop(x, SNP_SHARED, RES_S, VIA_DIRECT);
+    wait_snoops(200);
+    model.hold_grants = 0;
+    model.release_grant(x);
+    start = cycle;
+    while (!model.upgrade_granted(x) && cycle - start < 200) @(core_tick);
+    wait_core(3);
+    snoop(x, SNP_SHARED, RES_S, VIA_DIRECT);
+    wait_core(30);
+    if (model.upg_id_of(x) < 0) model.fail("bench: the Retry of the lost upgrade was not held");
+    else if (model.live_snoops != 0) model.fail("a snoop waited for the Retry of a lost upgrade whose grant had arrived");
+    ready_force[R_L2_GNT] = -1;
+    wait_snoops(200);
+    wait_upgrades(200);
+  endtask
+
+  // An upgrade waits for its grant and a snoop to an alias leaves the queue:
+  // the upgrade is lost and ends in Retry after its grant, and the alias is
+  // answered from its own tag state.
+  task automatic alias_snoop_loses_upgrade(int index);
+    longint x;
+    longint other;
+    x = model.make_line(0, 220 + index, 29'(29'h6c00 + index));
+    other = alias_of(x);
+    prepare_line(x, ST_S);
+    drain(200);
+    model.hold_grants = 1;
+    model.forced_grant_state[x] = ST_E;
+    upgrade(x, ACQ_UNIQUE, EXPECT_RETRY);
+    wait_line_requested(x, 200);
+    snoop(other, SNP_INVALID, RES_I, VIA_DIRECT);
+    wait_snoops(200);
+    model.hold_grants = 0;
+    model.release_grant(x);
+    wait_upgrades(300);
+    snoop(x, SNP_SHARED, RES_S, VIA_DIRECT);
+    wait_snoops(200);
+  endtask
+
+  // A granted upgrade waits on l2_gnt and a snoop to an alias arrives: the
+  // snoop waits until the upgrade ends, and is then answered from its own line.
+  task automatic alias_snoop_waits_for_grant(int index);
+    longint x;
+    longint other;
+    longint start;
+    x = model.make_line(5, 220 + index, 29'(29'h6d00 + index));
+    other = alias_of(x);
+    prepare_line(other, ST_S);
+    drain(200);
+    model.forced_grant_state[x] = ST_M;
+    ready_force[R_L2_GNT] = 0;
+    upgrade(x, ACQ_UNIQUE, EXPECT_GRANT);
+    start = cycle;
+    while (!model.upgrade_granted(x) && cycle - start < 200) @(core_tick);
+    wait_core(3);
+    snoop(other, SNP_SHARED, RES_S, VIA_DIRECT);
+    wait_core(40);
+    if (model.live_snoops == 0) model.fail("DR-24: a snoop to an alias was answered while the granted upgrade waited on l2_gnt");
+    ready_force[R_L2_GNT] = -1;
+    wait_snoops(200);
+    wait_upgrades(200);
+    snoop(x, SNP_SHARED, RES_S_DATA, VIA_L2);
+    wait_snoops(200);
+  endtask
+
+  // A snoop to a dirty line waits on the L2 and an upgrade to an alias that the
+  // tags also hold arrives: the upgrade is retried and both tags keep their state.
+  task automatic alias_upgrade_meets_snoop(int index);
+    longint x;
+    longint other;
+    longint start;
+    x = model.make_line(6, 220 + index, 29'(29'h6e00 + index));
+    other = alias_of(x);
+    prepare_line(x, ST_S);
+    prepare_line(other, ST_M);
+    drain(200);
+    ready_force[R_L2_SNP] = 0;
+    snoop(other, SNP_SHARED, RES_S_DATA, VIA_L2);
+    start = cycle;
+    while (!(s_l2_snp_valid && s_l2_snp_data[43:0] == 44'(other)) && cycle - start < 100) @(core_tick);
+    upgrade(x, ACQ_UNIQUE, EXPECT_RETRY);
+    wait_core(20);
+    ready_force[R_L2_SNP] = -1;
+    wait_snoops(200);
+    wait_upgrades(200);
+    snoop(x, SNP_SHARED, RES_S, VIA_DIRECT);
+    snoop(other, SNP_INVALID, RES_I, VIA_L2);
+    wait_snoops(200);
   endtask
 
   // Grant, then a snoop to the line gap cycles later (0: both in one cycle, which
@@ -1757,7 +2045,7 @@ module kudu_sgw_tb;
     reg_expect(A_ERR, 32'hf, 32'h1, "ERR after a parity error");
     reg_write_old(A_ERR, 32'h0, 32'hf, 32'h1, "ERR");
     reg_expect(A_ERR, 32'hf, 32'h1, "ERR after writing 0");
-    reg_expect(A_ERR_INFO, 32'h7ff, {21'h0, 3'(model.bank_of(p)), 8'(model.set_of(p))}, "ERR_INFO of the parity error");
+    reg_expect(A_ERR_INFO, 32'hffffffff, {21'h0, 3'(model.bank_of(p)), 8'(model.set_of(p))}, "ERR_INFO of the parity error");
     clear_errors();
     // the bad way was rewritten as zero, so the set has room without a victim
     count_before = backinv_seen;
@@ -1808,14 +2096,14 @@ module kudu_sgw_tb;
     wait_snoops(400);
     drain(500);
     reg_expect(A_ERR, 32'hf, 32'h2, "ERR after a snoop without credit");
-    reg_expect(A_ERR_INFO, 32'hff, 32'(last_nocredit_id), "ERR_INFO of the snoop without credit");
+    reg_expect(A_ERR_INFO, 32'hffffffff, 32'(last_nocredit_id), "ERR_INFO of the snoop without credit");
     clear_errors();
 
-    // stale grant with nothing outstanding
-    model.inject_grant({23'h0, 2'b10, 7'h3f});
+    // stale grant with nothing outstanding; its unused bits are ignored
+    model.inject_grant({23'h5a5a5, 2'b10, 7'h3f});
     wait_core(20);
     reg_expect(A_ERR, 32'hf, 32'h4, "ERR after a stale grant");
-    reg_expect(A_ERR_INFO, 32'h1ff, {23'h0, 2'b10, 7'h3f}, "ERR_INFO of a stale grant");
+    reg_expect(A_ERR_INFO, 32'hffffffff, {23'h0, 2'b10, 7'h3f}, "ERR_INFO of a stale grant");
     clear_errors();
 
     // malformed and wrong-generation grants leave the upgrade waiting
@@ -1828,12 +2116,12 @@ module kudu_sgw_tb;
     model.inject_grant({23'h0, 2'b00, 7'(u)});
     wait_core(20);
     reg_expect(A_ERR, 32'hf, 32'h4, "ERR after a malformed grant");
-    reg_expect(A_ERR_INFO, 32'h1ff, {23'h0, 2'b00, 7'(u)}, "ERR_INFO of a malformed grant");
+    reg_expect(A_ERR_INFO, 32'hffffffff, {23'h0, 2'b00, 7'(u)}, "ERR_INFO of a malformed grant");
     clear_errors();
     model.inject_grant({23'h0, 2'b11, 7'(u) ^ 7'h40});
     wait_core(20);
     reg_expect(A_ERR, 32'hf, 32'h4, "ERR after a grant of the wrong generation");
-    reg_expect(A_ERR_INFO, 32'h1ff, {23'h0, 2'b11, 7'(u) ^ 7'h40}, "ERR_INFO of a grant of the wrong generation");
+    reg_expect(A_ERR_INFO, 32'hffffffff, {23'h0, 2'b11, 7'(u) ^ 7'h40}, "ERR_INFO of a grant of the wrong generation");
     clear_errors();
     if (!model.upg_by_line.exists(r)) model.fail("upgrade ended on a malformed or stale grant");
     model.hold_grants = 0;
@@ -1856,7 +2144,7 @@ module kudu_sgw_tb;
     end
     wait_core(20);
     reg_expect(A_ERR, 32'hf, 32'h8, "ERR after a stray l2_rsp");
-    reg_expect(A_ERR_INFO, 32'h3f, 32'h5, "ERR_INFO of a stray l2_rsp");
+    reg_expect(A_ERR_INFO, 32'hffffffff, 32'h5, "ERR_INFO of a stray l2_rsp (tracker index)");
     clear_errors();
     for (int beat = 0; beat < 2; beat++) begin
       l2_dat_item_t item;
@@ -1869,7 +2157,7 @@ module kudu_sgw_tb;
     end
     wait_core(30);
     reg_expect(A_ERR, 32'hf, 32'h8, "ERR after a stray l2_dat line");
-    reg_expect(A_ERR_INFO, 32'h3f, 32'h9, "ERR_INFO of a stray l2_dat line");
+    reg_expect(A_ERR_INFO, 32'hffffffff, 32'h9, "ERR_INFO of a stray l2_dat line (buffer line)");
     clear_errors();
 
     // a dirty answer to a snoop without data allowed is taken as clean
@@ -1880,7 +2168,7 @@ module kudu_sgw_tb;
     wait_snoops(200);
     if (model.l2_force_dirty) model.fail("bench: no snoop without data allowed reached the L2");
     reg_expect(A_ERR, 32'hf, 32'h8, "ERR after a dirty answer without data allowed");
-    reg_expect(A_ERR_INFO, 32'h1f, 32'(model.last_forced_trk), "ERR_INFO of a dirty answer without data allowed");
+    reg_expect(A_ERR_INFO, 32'hffffffff, 32'(model.last_forced_trk), "ERR_INFO of a dirty answer without data allowed (tracker index)");
     clear_errors();
 
     // an answer with result 3 is taken as clean
@@ -1892,7 +2180,7 @@ module kudu_sgw_tb;
     drain(300);
     if (model.l2_force_res3) model.fail("bench: no snoop reached the L2 for the result 3 case");
     reg_expect(A_ERR, 32'hf, 32'h8, "ERR after an l2_rsp with result 3");
-    reg_expect(A_ERR_INFO, 32'h1f, 32'(model.last_forced_trk), "ERR_INFO of an l2_rsp with result 3");
+    reg_expect(A_ERR_INFO, 32'hffffffff, 32'(model.last_forced_trk), "ERR_INFO of an l2_rsp with result 3 (tracker index)");
     clear_errors();
 
     // a second beat 0 for a reserved line is dropped
@@ -1903,7 +2191,7 @@ module kudu_sgw_tb;
     wait_snoops(200);
     drain(300);
     reg_expect(A_ERR, 32'hf, 32'h8, "ERR after a second beat 0");
-    reg_expect(A_ERR_INFO, 32'h3f, 32'(model.last_dup_buf), "ERR_INFO of a second beat 0");
+    reg_expect(A_ERR_INFO, 32'hffffffff, 32'(model.last_dup_buf), "ERR_INFO of a second beat 0 (buffer line)");
     clear_errors();
 
     // disable and enable again with work in flight
