@@ -476,14 +476,19 @@ and the trial synthesis counts 10,831 flops at depth 24. The trial RTL already
 compared lines by 19 bits, so the figures include that saving (DR-22).
 
 Depth 24 lands nearest 48,000 placed cells, but it does not hold one upgrade a
-cycle (DR-17). When the table was changed to free its entries sooner, a
-workload with a host that grants within 2 cycles gave 0.995 upgrades a cycle
-at depth 24 and one a cycle from depth 28 on, so ``UPG_DEPTH`` is 28, the
-smallest depth that met the target. The project's ``workload`` run measures
-0.999 at this depth and is listed as failing until the cause is found or the
-depth is raised. By the trial's 500 cells an entry and factor of 1.10, the
-base lands near 51,700 placed cells, which is an estimate until the chosen
-depth is placed. The rate formula under Throughput gives, at
+cycle (DR-17). The table issues one lookup a cycle for all banks, which is
+exactly the offered rate in the ``workload`` run. Each lookup that is cancelled
+because the tracker holds a snoop to its set, and each early cycle with no
+eligible entry, leaves one more entry waiting, and the backlog drains only in
+a cycle with no ``l2_req``. The depth therefore decides how long the table
+absorbs the backlog before ``l2_req_ready`` drops, not whether it builds up.
+With a host that grants within 2 cycles, depth 28 gave 0.998 to 1.000 upgrades
+a cycle over seeds 1 to 5 of the ``workload`` run, and 32 gave 1.000 on all
+five, with up to 31 entries live. ``UPG_DEPTH`` is 32, the plan's starting
+value. Over a longer window with the same cancel rate the rate would fall
+below one; a second issue slot would remove that limit and is not built. The
+base at this depth lands above the planned 48,000 cells (the run records give
+the placed count). The rate formula under Throughput gives, at
 longer host round trips:
 
 =========== ======== ======== ======== ======== ========

@@ -106,5 +106,35 @@ The worst path at depth 28 was the conflict check (``bank_q`` of an entry to
 with a 214 ps slew. Setup repair at placement (sizing and buffering,
 commit f872066) brought it to WNS 0 in 11 s.
 
+Depth 32
+--------
+
+The project's ``workload`` run, once it held the upgrade lifetime of the
+specification, measured 0.999 upgrades a cycle at depth 28 (RTL 77ef0d2's
+parent), with ``l2_req_ready`` low for one cycle near cycle 1886. A trace
+showed why: the table issues exactly one lookup a cycle, and each lookup
+cancelled by a tracker conflict on its set (cycles 755, 986, 1085, 1236 and
+1729 of seed 1), or a cycle with no eligible entry, adds one entry to a
+backlog that drains only when ``l2_req`` is idle. The backlog reached 9 and
+filled the table near cycle 1630.
+
+.. list-table::
+   :header-rows: 1
+
+   * - UPG_DEPTH
+     - upgrades a cycle, workload seeds 1 to 5
+   * - 28
+     - 0.998, 0.999, 1.000, 1.000, 0.998
+   * - 31
+     - seed 3: 0.999
+   * - 32
+     - 1.000 on all five, up to 31 entries live
+   * - 33
+     - 1.000 on all five
+
+We set ``UPG_DEPTH`` to 32 (commit 77ef0d2), the plan's starting value. The
+margin is one entry over this window; the limit is the single issue slot,
+which we have not doubled.
+
 What was not run: no routing, no extracted parasitics, no fast corner. The
 worst holds are before the clock tree and carry no meaning yet.
