@@ -23,6 +23,7 @@ include tools/sim.mk
 include model/model.mk
 include tools/route.mk
 include tools/scan.mk
+include tools/handoff.mk
 
 # SIGN-OFF GROUPS RUN IN CI
 ci-function:
