@@ -89,3 +89,26 @@ input_ns = [0.0, 4.5]
 output_ns = [0.0, 4.5]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
+
+# CLOCK-DOMAIN CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_reg_n"]
+modes = ["func"]
+reason = "each reset pin enters two-flop synchronizers, and the synchronized reset is used as a synchronous reset"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n", "rst_reg_n"]
+modes = ["shift"]
+reason = "in scan shift the reset synchronizers are chain members like any flop, and shift data is not a crossing"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core_reset_sync.sync_out", "u_reg_port.req_level", "u_reg_file.ack_level"]
+reason = "the core reset state, the register request level and the core acknowledge level each enter a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_port.we", "u_reg_port.addr", "u_reg_port.wdata", "u_reg_file.rdata"]
+reason = "write enable, address and write data are held while the synchronized request is high, and read data while the synchronized acknowledge is high"
