@@ -42,6 +42,7 @@ package kudu_tb_pkg;
     bit        op;
     longint    sent_cycle;
     bit        req_seen;
+    longint    req_cycle;    // lnk_req transfer
     int        upgrade_id;
     longint    grant_cycle;  // host grant transfer, -1 before
     bit [1:0]  host_state;
@@ -186,13 +187,15 @@ package kudu_tb_pkg;
     int     set_victims[2048];
     bit     lost_record[longint];
     int     workload_set_busy[2048];
+    int     workload_set_limit;      // workload lines a set may take, at most 2 so no victim is needed
 
     // TRACKERS AND BUFFER
     int     trk_owner[24];
     longint trk_line[24];
     int     trk_buf[24];
     bit     l2_open[longint];        // line with an l2_snp not yet answered
-    longint upg_end[longint];        // line -> l2_gnt transfer of its last upgrade
+    longint upg_end[longint];        // alias key -> l2_gnt transfer of its last upgrade
+    int     entry_slack;             // cycles after l2_gnt within which the entry may still wait for its tag update read
     longint victim_open[longint];    // victim line -> cycle its BackInvalidate went out
     longint victim_closed[longint];  // victim line -> cycle its internal entry finished
     bit     wb_owed[longint];        // dirty victim whose WriteBack has not been seen
@@ -216,6 +219,8 @@ package kudu_tb_pkg;
     int     cnt_responses;
     int     cnt_stale_sent;
     int     no_credit_cycles;
+    longint round_trip_sum;          // lnk_req transfer to lnk_gnt transfer
+    int     round_trip_count;
     int     acquire_latency_min;
     int     acquire_latency_max;
     int     grant_latency_min;
@@ -247,6 +252,8 @@ package kudu_tb_pkg;
       l2_interleave_pct = 0;
       dirty_snoop_pct = 30;
       dirty_share = 0;
+      entry_slack = 12;
+      workload_set_limit = 1;
       reset_agents();
     endfunction
 
@@ -308,6 +315,24 @@ package kudu_tb_pkg;
 
     function int bankset(longint line);
       return bank_of(line) * 256 + set_of(line);
+    endfunction
+
+    // Lines equal in bank, set and tag[7:0] count as one line for waits and Retry.
+    function int alias_key(longint line);
+      bit [43:0] l;
+      l = 44'(line);
+      return bankset(line) * 256 + int'(l[22:15]);
+    endfunction
+
+    function bit is_alias(longint a, longint b);
+      return a != b && alias_key(a) == alias_key(b);
+    endfunction
+
+    // An open, transferred host snoop to an alias of the line.
+    function bit alias_snoop_open(longint line);
+      for (int i = 0; i < 256; i++) if (snp[i].live && snp[i].sent && is_alias(snp[i].line, line)) return 1;
+      foreach (snoop_tail[other]) if (is_alias(other, line)) return 1;
+      return 0;
     endfunction
 
     // Lookups that never insert a key (a read of a missing key may create it).
@@ -517,15 +542,16 @@ package kudu_tb_pkg;
     // A host snoop's flight has ended: upgrades to its line that the table
     // took while it was in flight lose.
     function void snoop_done(longint line, longint sent);
-      int u;
-      u = upg_id_of(line);
-      if (u < 0) return;
-      if (upg[u].sent && upg[u].sent_cycle >= sent) begin
-        if (now >= upg[u].sent_cycle + 2) begin
-          upg[u].must_retry = 1;
-          upg[u].why = $sformatf("snoop to the line sent at %0d in flight until %0d, upgrade sent at %0d", sent, now, upg[u].sent_cycle);
-        end else begin
-          upg[u].touched = 1;
+      for (int u = 0; u < 256; u++) begin
+        if (!upg[u].live || !upg[u].sent || alias_key(upg[u].line) != alias_key(line)) continue;
+        if (upg[u].sent_cycle >= sent) begin
+          if (now >= upg[u].sent_cycle + 2) begin
+            upg[u].must_retry = 1;
+            upg[u].why = $sformatf("snoop to %s sent at %0d in flight until %0d, upgrade sent at %0d",
+                                   upg[u].line == line ? "the line" : "an alias", sent, now, upg[u].sent_cycle);
+          end else begin
+            upg[u].touched = 1;
+          end
         end
       end
     endfunction
@@ -560,7 +586,12 @@ package kudu_tb_pkg;
         // one draw a statement, so every simulator makes the same lines
         bank = urange(0, 7);
         set = urange(0, 255);
-        tag = {5'h1f, 16'(rand32()), 8'hff};
+        // tag[7:6] = 2 and tag[0] = 1 keep a miss from aliasing the pool and
+        // workload lines (tag[0] 0) and the directed lines of the tests, while
+        // misses to one set alias each other only one time in 32
+        tag = {5'h1f, 24'(rand32())};
+        tag[7:6] = 2'b10;
+        tag[0] = 1'b1;
         line = make_line(bank, set, tag);
         if (!tag_state.exists(line) && !l2_state.exists(line) && !snp_by_line.exists(line)) return line;
       end
@@ -684,17 +715,16 @@ package kudu_tb_pkg;
       snp[id].seen = '0;
       snp[id].seen[tag_of(line)] = 1'b1;
       if (lost_record.exists(line)) snp[id].seen[ST_I] = 1'b1;
-      // an upgrade to the line that the host has not granted yet loses
-      if (upg_by_line.exists(line)) begin
-        int u;
-        u = upg_by_line[line];
-        if (upg[u].sent) begin
-          if (upg[u].grant_cycle < 0 || upg[u].grant_cycle > now) begin
-            upg[u].must_retry = 1;
-            upg[u].why = $sformatf("snoop %0d sent at %0d, upgrade sent at %0d and not granted", id, now, upg[u].sent_cycle);
-          end else begin
-            snp[id].wait_upgrade = u;
-          end
+      // an upgrade to the line or an alias that the host has not granted yet
+      // loses; a lost upgrade is not waited for, even once its grant is in
+      for (int u = 0; u < 256; u++) begin
+        if (!upg[u].live || !upg[u].sent || alias_key(upg[u].line) != alias_key(line)) continue;
+        if (upg[u].grant_cycle < 0 || upg[u].grant_cycle > now) begin
+          upg[u].must_retry = 1;
+          upg[u].why = $sformatf("snoop %0d to %s sent at %0d, upgrade sent at %0d and not granted",
+                                 id, upg[u].line == line ? "the line" : "an alias", now, upg[u].sent_cycle);
+        end else if (!upg[u].must_retry) begin
+          snp[id].wait_upgrade = u;
         end
       end
     endfunction
@@ -721,7 +751,7 @@ package kudu_tb_pkg;
       end
       line = snp[id].line;
       data_use = -1;
-      if (snp[id].wait_upgrade >= 0 && upg[snp[id].wait_upgrade].live && upg[snp[id].wait_upgrade].line == line)
+      if (snp[id].wait_upgrade >= 0 && upg[snp[id].wait_upgrade].live && alias_key(upg[snp[id].wait_upgrade].line) == alias_key(line))
         upg[snp[id].wait_upgrade].overtaken = 1;
       if (dirty_pending(line, snp[id].to_l2 && snp[id].data_ok ? last_use(snp[id].buf_line) : -1))
         fail($sformatf("response to snoop %0d for %s ahead of an earlier dirty line's message or data", id, line_str(line)));
@@ -860,6 +890,7 @@ package kudu_tb_pkg;
         if (upgrade_id[5:0] >= 48) fail($sformatf("upgrade index %0d out of range", upgrade_id[5:0]));
         id_owner[upgrade_id[5:0]] = u;
         upg[u].req_seen = 1;
+        upg[u].req_cycle = now;
         if (now - upg[u].sent_cycle > acquire_latency_max) acquire_latency_max = int'(now - upg[u].sent_cycle);
         if (now - upg[u].sent_cycle < acquire_latency_min) acquire_latency_min = int'(now - upg[u].sent_cycle);
         upg[u].upgrade_id = upgrade_id;
@@ -947,6 +978,8 @@ package kudu_tb_pkg;
       end
       upg[g.l2_id].grant_cycle = now;
       upg[g.l2_id].host_state = g.state;
+      round_trip_sum += now - upg[g.l2_id].req_cycle;
+      round_trip_count++;
       if (snp_id_of(g.line) >= 0 && !g.bypass) begin
         if (snp[snp_id_of(g.line)].sent && snp[snp_id_of(g.line)].sent_cycle < now)
           fail("bench: grant sent while a snoop to the line is open");
@@ -1031,10 +1064,13 @@ package kudu_tb_pkg;
         bank = urange(0, 7);
         if (bank == avoid_bank) continue;
         set = urange(0, 255);
-        if (workload_set_busy[bank * 256 + set] != 0) continue;
-        workload_set_busy[bank * 256 + set] = 1;
+        // set 250 is kept for the lone-upgrade probes
+        if (set == 250 || workload_set_busy[bank * 256 + set] >= workload_set_limit) continue;
         tag[28:7] = {5'h0a, 17'(rand32())};
         tag[6:0] = 7'(rand32());
+        // tag[1] is the line's place in its set, so the two lines of a set never alias
+        tag[1:0] = {workload_set_busy[bank * 256 + set] == 1, 1'b0};
+        workload_set_busy[bank * 256 + set]++;
         return make_line(bank, set, tag);
       end
       return -1;
@@ -1078,6 +1114,7 @@ package kudu_tb_pkg;
       upg[id].line = line;
       upg[id].op = op;
       upg[id].req_seen = 0;
+      upg[id].req_cycle = -1;
       upg[id].upgrade_id = -1;
       upg[id].grant_cycle = -1;
       upg[id].host_state = 0;
@@ -1129,13 +1166,16 @@ package kudu_tb_pkg;
       snoop_open = snp_id_of(line) >= 0;
       if (snoop_open) snoop_open = snp[snp_id_of(line)].sent;
       if (snoop_tail.exists(line)) snoop_open = 1;
+      if (alias_snoop_open(line)) snoop_open = 1;
       if (res == L2GNT_RETRY) begin
         cnt_retry++;
         last_retry_l2_id = u;
         if (upg[u].outcome == EXPECT_GRANT) fail($sformatf("upgrade %0d to %s retried, test expects a grant", u, line_str(line)));
         if (upg[u].req_seen && upg[u].grant_cycle < 0) fail($sformatf("upgrade %0d to %s retried before the host granted it", u, line_str(line)));
+        // an earlier upgrade of the line stays live to the second edge after its
+        // l2_gnt, or later until its bank reads the row for its tag update
         if (!upg[u].touched && !upg[u].must_retry && !upg[u].company && !snoop_open && !victim_met(line, upg[u].sent_cycle) &&
-            !(upg_end.exists(line) && upg_end[line] + 2 >= upg[u].sent_cycle + 1))
+            !(upg_end.exists(alias_key(line)) && upg_end[alias_key(line)] + 2 + entry_slack >= upg[u].sent_cycle + 1))
           fail($sformatf("upgrade %0d to %s retried, but no snoop or other upgrade to its set met it", u, line_str(line)));
       end else begin
         cnt_grants++;
@@ -1177,7 +1217,7 @@ package kudu_tb_pkg;
         if (lost_record.exists(line)) lost_record.delete(line);
       end
       if (upg[u].req_seen && upg[u].upgrade_id >= 0) id_owner[upg[u].upgrade_id[5:0]] = -1;
-      upg_end[line] = now;
+      upg_end[alias_key(line)] = now;
       upg[u].live = 0;
       upg_by_line.delete(line);
       live_upgrades--;
@@ -1221,7 +1261,7 @@ package kudu_tb_pkg;
           fail($sformatf("second l2_snp for host snoop %0d", id));
           return;
         end
-        if (snp[id].wait_upgrade >= 0 && upg[snp[id].wait_upgrade].live && upg[snp[id].wait_upgrade].line == line)
+        if (snp[id].wait_upgrade >= 0 && upg[snp[id].wait_upgrade].live && alias_key(upg[snp[id].wait_upgrade].line) == alias_key(line))
           upg[snp[id].wait_upgrade].overtaken = 1;
         if (op != (snp[id].op == SNP_SHARED ? L2SNP_SHARED : L2SNP_INVALID))
           fail($sformatf("l2_snp op %0d for host op %0d", op, snp[id].op));
@@ -1258,6 +1298,16 @@ package kudu_tb_pkg;
         if (upg_id_of(line) >= 0 && upg[upg_id_of(line) < 0 ? 0 : upg_id_of(line)].req_seen &&
             !upg[upg_id_of(line) < 0 ? 0 : upg_id_of(line)].must_retry && !upg[upg_id_of(line) < 0 ? 0 : upg_id_of(line)].touched)
           fail($sformatf("victim %s is reserved by its own live upgrade", line_str(line)));
+        // the victim marks lost every upgrade of its line without a grant (DR-15)
+        for (int u = 0; u < 256; u++) begin
+          if (!upg[u].live || !upg[u].sent || alias_key(upg[u].line) != alias_key(line)) continue;
+          if (upg[u].line == line) begin
+            upg[u].must_retry = 1;
+            upg[u].why = $sformatf("its line was chosen as a victim, BackInvalidate at %0d", now);
+          end else begin
+            upg[u].touched = 1;
+          end
+        end
         trk_owner[trk] = 1000;
         trk_line[trk] = line;
         victim_open[line] = now;
@@ -1394,8 +1444,9 @@ package kudu_tb_pkg;
     endfunction
 
     function bit victim_met(longint line, longint since);
-      if (victim_open.exists(line)) return 1;
-      if (victim_closed.exists(line)) return victim_closed[line] + 2 >= since;
+      foreach (victim_open[other]) if (alias_key(other) == alias_key(line)) return 1;
+      foreach (victim_closed[other])
+        if (alias_key(other) == alias_key(line) && victim_closed[other] + 2 >= since) return 1;
       return 0;
     endfunction
 

@@ -1439,6 +1439,8 @@ module kudu_sgw_tb;
     longint x;
     int uv;
     bit uv_requested;
+    string victim_name;
+    string upgrade_state;
     v = model.make_line(2, 8'h41 + index, 29'(29'h6100 + 4 * index));
     w = model.make_line(2, 8'h41 + index, 29'(29'h6101 + 4 * index));
     x = model.make_line(2, 8'h41 + index, 29'(29'h6102 + 4 * index));
@@ -1460,9 +1462,9 @@ module kudu_sgw_tb;
     uv = model.upg_id_of(v);
     uv_requested = uv >= 0 && model.upg[uv < 0 ? 0 : uv].req_seen;
     taken = backinv_lines.exists(v) ? 1 : 0;
-    $display("races: DR-15 gap %0d: victim %s, upgrade of V %s", gap,
-             taken ? "V" : (backinv_lines.size() > 0 ? "another line" : "none"),
-             uv < 0 ? "ended" : (uv_requested ? "sent to the host" : "waiting"));
+    victim_name = taken ? "V" : (backinv_lines.size() > 0 ? "another line" : "none");
+    upgrade_state = uv < 0 ? "ended" : (uv_requested ? "sent to the host" : "waiting");
+    $display("races: DR-15 gap %0d: victim %s, upgrade of V %s", gap, victim_name, upgrade_state);
     model.hold_grants = 0;
     model.release_all_grants();
     wait_upgrades(300);
