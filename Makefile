@@ -28,7 +28,7 @@ include tools/handoff.mk
 # SIGN-OFF GROUPS RUN IN CI
 ci-function:
 	signoff lock
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench,mutants --out build/signoff/ci-function
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
 
 ci-early: $(BUILD)/5_place.def
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --early $(BUILD)/5_place.def --out build/signoff/ci-early
