@@ -134,35 +134,48 @@ all).
 Hand-off views
 ==============
 
-``make handoff`` will build these views for each level from a clean
-checkout, into ``build/kudu_sgw_base/handoff/`` for the base revision. The
-target and the views do not exist yet.
+``make handoff`` builds these views from the routed database into
+``build/kudu_sgw_base/handoff/`` and reads the abstract and the timing models
+back against the pin order:
 
-=============== =============================================================
-View            Contents
-=============== =============================================================
-GDS             full layout, standard cells and SRAMs merged
-LEF             abstract with outline, pin positions and obstructions
-Liberty         timing model of the ports, slow and fast corners
-netlist         routed Verilog netlist with the scan chains stitched
-SPEF            parasitics of the routed block, per corner
-SDC             the block's constraints for functional and shift modes
-=============== =============================================================
+=================== =============================================================
+View                Contents
+=================== =============================================================
+GDS                 ``kudu_sgw.gds``, standard cells merged; the SRAMs are in it
+                    as their LEF outlines and pins, since the kit ships no layout
+                    for them
+LEF                 ``kudu_sgw.lef``, outline, pins on M4 and M5, supply pins on
+                    M9, M1 to M7 closed over the outline, M8 and M9 closed over
+                    the straps
+Liberty             ``kudu_sgw_slow.lib``, ``_typical.lib``, ``_fast.lib``, the
+                    functional mode, each written in a session of its own from an
+                    SDC without the driving cell; they carry the block's 5%
+                    derates
+netlist             ``kudu_sgw.v``, the routed netlist with the scan chains
+SPEF                ``kudu_sgw_slow.spef`` and the other corners (ASAP7 has one
+                    set of extraction rules, so the wires are the same)
+SDC                 ``func.sdc`` and ``shift.sdc``; they source the sign-off
+                    command's helper ``/opt/signoff/sdc.tcl``
+pin order           ``pin_order.txt``, each pin with direction, edge, layer and
+                    centre
+=================== =============================================================
 
-The sign-off results of each level go with the views. The build so far has
-these targets, with outputs under ``build/kudu_sgw_base/``:
+The sign-off results of each level go with the views. The build has these
+targets, with outputs under ``build/kudu_sgw_base/``:
 
 =================== ==========================================================
 Target              Output
 =================== ==========================================================
 ``make synth``      synthesized netlist ``synth/kudu_sgw.v``
-``make place``      placed design ``5_place.def``
+``make place``      placed design ``5_place.def``, scan chains stitched
+``make final``      ``final.def``, ``final.v``, and ``make gds`` ``final.gds``
+``make handoff``    the views above
 ``make ci``         the checks run on every landing, including the floorplan
                     check
 ``make model``      the protocol models and their variants (outside CI)
 ``make sim TEST=x`` one testbench run
-``make signoff``    every level from a clean checkout through sign-off, with
-                    ``final.def`` and ``final.gds`` (not in place yet)
+``make signoff``    the whole flow, the project's own checks, the views and the
+                    sign-off command
 =================== ==========================================================
 
 ``LEVEL`` selects the level and defaults to ``kudu_sgw_base``.
