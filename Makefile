@@ -12,6 +12,8 @@ all: place
 help:
 	@echo "make synth        synthesis of $(LEVEL) into $(BUILD)/synth"
 	@echo "make place        floorplan, scan flops, power grid and placement"
+	@echo "make final        clock trees, routing, ECO and the final database; make gds"
+	@echo "make handoff      GDS, netlist, abstract, timing models, SPEF, SDC, pin order"
 	@echo "make ci           the checks that CI runs on every landing"
 	@echo "make sim TEST=x   one testbench run in the simulator"
 	@echo "make model        the protocol models (outside CI)"
