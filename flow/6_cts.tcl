@@ -1,5 +1,6 @@
 source $::env(FLOW_DIR)/corners.tcl
 source $::env(FLOW_DIR)/clock_network.tcl
+source $::env(FLOW_DIR)/route_checks.tcl
 read_db $::env(RESULTS_DIR)/5_place.odb
 read_sdc $::env(SDC_FILE)
 source $::env(FLOW_DIR)/parasitics.tcl
@@ -183,12 +184,22 @@ estimate_parasitics -placement
 # covers the scan paths that shift mode times.
 unset_case_analysis [get_ports scan_en]
 
+# WIRES FOR REPAIR
+# Repair works on global routes, not on placement estimates. Clock nets that
+# detour round the crowded bands came up to 30 ps later on their routes at the
+# fast corner, and the scan hops behind them then needed a second round of
+# hold cells in the global-route stage.
+global_route_adjustments
+global_route -allow_congestion
+estimate_parasitics -global_routing
+
 # REPAIR
-# Hold is repaired at both corners with a small margin for the wires to come.
-# The delay cells, which placement keeps barred, are free for hold repair
-# from here on.
+# Hold is repaired at both corners. The margin covers what placing the new
+# cells and routing again change, so that the global-route stage has little
+# left to mend. The delay cells, which placement keeps barred, are free for
+# hold repair from here on.
 unset_dont_use {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
-set hold_margin 8
+set hold_margin 5
 repair_timing -setup -hold -hold_margin $hold_margin
 set repaired [clock seconds]
 

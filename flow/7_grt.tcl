@@ -16,24 +16,10 @@ unset_case_analysis [get_ports scan_en]
 
 set start [clock seconds]
 
-# LAYER ADJUSTMENTS
-# The macros block M1 to M4, so east-west nets climb to M6 at the west edge
-# of the buffer pair. At the stock 25% on every layer the column beside it
-# overflowed by a track an edge over its whole height, and at 15% on M4 to M7
-# still by 38 tracks. M4 and M6 carry the east-west traffic across the macro
-# row, have no cell pins and are filled closer by the router, so they keep
-# 10% and 5%. One M2 edge at the south-west corner of the buffer pair stayed a
-# track over at 25%, so M2 keeps 20%, and M3 the stock share.
-set_global_routing_layer_adjustment M2 0.20
-set_global_routing_layer_adjustment M3 0.25
-set_global_routing_layer_adjustment M4 0.10
-set_global_routing_layer_adjustment M5 0.15
-set_global_routing_layer_adjustment M6 0.05
-set_global_routing_layer_adjustment M7 0.15
-
 # GLOBAL ROUTE
 set congestion $::env(RESULTS_DIR)/7_grt_congestion.rpt
 file delete $congestion
+global_route_adjustments
 global_route -congestion_report_file $congestion -verbose
 set routed [clock seconds]
 
@@ -45,9 +31,18 @@ report_worst_slack -min
 report_tns
 
 # REPAIR
-set hold_margin 8
+# The clock-tree stage repaired on global routes with a margin, so this round
+# mends only the ends that routing pushed below zero. At a margin of zero or
+# more the repair also pads ends that meet hold narrowly, which cost about
+# 1,900 hold cells for two failing ends, and a margin just under zero stops
+# that. Setup repair keeps the threshold flavors, so that flops swapped to
+# LVT do not launch their scan hops faster.
+set hold_margin -0.01
 global_route -start_incremental
-repair_timing -setup -hold -hold_margin $hold_margin
+if {[worst_slack max] < 0} {
+  repair_timing -setup -skip_vt_swap
+}
+repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 file delete $congestion
 global_route -end_incremental -congestion_report_file $congestion

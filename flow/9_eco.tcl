@@ -17,12 +17,6 @@ unset_case_analysis [get_ports scan_en]
 set start [clock seconds]
 set rules $platform_dir/rcx_patterns.rules
 
-proc worst_slack {side} {
-  with_output_to_variable text {report_worst_slack -$side -digits 2}
-  regexp {worst slack \S+ (-?[0-9.]+)} $text -> slack
-  return $slack
-}
-
 proc limit_violations {} {
   with_output_to_variable text {report_check_types -max_slew -max_capacitance -max_fanout -violators}
   return [regexp -all -line {\(VIOLATED\)} $text]
@@ -53,7 +47,11 @@ report_state before
 # database with nothing to mend goes on unchanged.
 file copy -force $::env(RESULTS_DIR)/8_route.odb $::env(RESULTS_DIR)/9_eco.odb
 file mtime $::env(RESULTS_DIR)/9_eco.odb [clock seconds]
-set hold_margin 3
+# A margin of zero or more also pads ends that already pass: at 1 ps one round
+# added 1,427 hold cells for a worst hold of -0.46 ps. The flow's extraction
+# gave the same fast-corner hold as sign-off's, so the round mends only ends
+# that fail.
+set hold_margin -0.01
 set rounds 0
 while {$rounds < 2 && ([worst_slack max] < 0 || [worst_slack min] < 0 || [limit_violations] > 0)} {
   incr rounds

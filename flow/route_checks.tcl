@@ -25,3 +25,24 @@ proc congestion_violations {report} {
   close $channel
   return $count
 }
+
+# WORST SLACK
+proc worst_slack {side} {
+  with_output_to_variable text {report_worst_slack -$side -digits 2}
+  regexp {worst slack \S+ (-?[0-9.]+)} $text -> slack
+  return $slack
+}
+
+# GLOBAL ROUTING CAPACITY
+# The macros block M1 to M4, so east-west nets climb to M6 at the edges of the
+# buffer pair, and the edges that overflow lie along those macro edges on
+# every layer from M3 to M7. M6 keeps its whole capacity and the others a
+# small share, since the router has filled this die without a violation.
+proc global_route_adjustments {} {
+  set_global_routing_layer_adjustment M2 0.15
+  set_global_routing_layer_adjustment M3 0.20
+  set_global_routing_layer_adjustment M4 0.05
+  set_global_routing_layer_adjustment M5 0.10
+  set_global_routing_layer_adjustment M6 0.00
+  set_global_routing_layer_adjustment M7 0.10
+}

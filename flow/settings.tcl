@@ -90,4 +90,6 @@ set signal_layer_max M7
 set clock_layer_min M4
 
 # PLACEMENT
-set place_density 0.62
+# At 0.62 the bands beside the buffer pair filled up, and after the clock tree
+# and its repairs global routing overflowed at the macros' edges.
+set place_density 0.55
