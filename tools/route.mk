@@ -24,8 +24,10 @@ $(LAYOUT_DIR)/6_cts.odb: flow/6_cts.tcl flow/clock_network.tcl $(ROUTE_SCRIPTS) 
 	$(call route_stage,6_cts,$(ROUTE_THREADS))
 	@grep -E "^(sram clock|cts):" $(LAYOUT_DIR)/6_cts.log
 
+# Overflow accepted at global route; 0 unless a run record names another count.
+GRT_OVERFLOW_LIMIT ?= 0
 $(LAYOUT_DIR)/7_grt.odb: flow/7_grt.tcl $(ROUTE_SCRIPTS) $(LAYOUT_DIR)/6_cts.odb
-	$(call route_stage,7_grt,$(ROUTE_THREADS))
+	GRT_OVERFLOW_LIMIT=$(GRT_OVERFLOW_LIMIT) $(call route_stage,7_grt,$(ROUTE_THREADS))
 	@grep -E "^grt:|^worst slack|GRT-9010" $(LAYOUT_DIR)/7_grt.log
 
 $(LAYOUT_DIR)/8_route.odb: flow/8_route.tcl $(ROUTE_SCRIPTS) $(LAYOUT_DIR)/7_grt.odb
