@@ -51,10 +51,16 @@ estimate_parasitics -global_routing
 set repaired [clock seconds]
 
 # OVERFLOW CHECK
-# Detailed routing starts only from a global route without overflow.
+# Detailed routing starts only from a global route without overflow. A run
+# taken on to find the remaining sign-off misses may name the count it accepts
+# in GRT_OVERFLOW_LIMIT, and its run record gives that count.
 set overflow [congestion_violations $congestion]
-puts "grt: $overflow gcell edges over capacity"
-if {$overflow > 0} {
+set overflow_limit 0
+if {[info exists ::env(GRT_OVERFLOW_LIMIT)] && $::env(GRT_OVERFLOW_LIMIT) ne ""} {
+  set overflow_limit $::env(GRT_OVERFLOW_LIMIT)
+}
+puts "grt: $overflow gcell edges over capacity, $overflow_limit accepted"
+if {$overflow > $overflow_limit} {
   error "global route ends with $overflow gcell edges over capacity, listed in $congestion"
 }
 

@@ -118,7 +118,7 @@ proc scan_units {members} {
   return $units
 }
 
-# Units of one region, column by column, up one column and down the next.
+# Units in a box, column by column, up one column and down the next.
 # The column width balances the climb in each column against the sideways
 # steps between neighbours.
 proc serpentine {units} {
@@ -146,10 +146,63 @@ proc serpentine {units} {
   return $ordered
 }
 
+# CLOCK GROUPS
+# Units are grouped by the net on their clock pin, which before the tree is
+# built is the output of their clock gate or the clock port itself. The tree
+# builder gives each gate a subtree of its own, so a hop between two groups
+# sees clock paths that split far up the tree, and the derate on the split
+# costs hold buffers on the scan input. The ungated flops share no more than
+# a leaf buffer, so they are cut into slices as wide as one chain's share of
+# the core rather than walked as one group along the whole strip.
+proc clock_groups {units slice_width} {
+  set groups [dict create]
+  foreach unit $units {
+    lassign $unit x y members
+    set net [[[lindex $members 0] findITerm CLK] getNet]
+    set key [$net getName]
+    if {[llength [$net getBTerms]] > 0} {
+      append key " [expr {int($x / $slice_width)}]"
+    }
+    dict lappend groups $key $unit
+  }
+  set centred {}
+  dict for {key members} $groups {
+    set x [expr {[tcl::mathop::+ {*}[lmap unit $members {lindex $unit 0}]] / double([llength $members])}]
+    set y [expr {[tcl::mathop::+ {*}[lmap unit $members {lindex $unit 1}]] / double([llength $members])}]
+    lappend centred [list $x $y $members]
+  }
+  return $centred
+}
+
+proc hop_length {from to} {
+  lassign [centre $from] x0 y0
+  lassign [centre $to] x1 y1
+  return [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+}
+
+# Groups follow each other in location order, and each group is walked
+# whole, from whichever of its two ends lies nearer the previous flop.
+proc chain_order {units slice_width} {
+  set order {}
+  foreach group [serpentine [clock_groups $units $slice_width]] {
+    set run [lmap unit [serpentine [lindex $group 2]] {lindex $unit 2}]
+    if {[llength $order] > 0} {
+      set last [lindex $order end end]
+      if {[hop_length $last [lindex $run end 0]] < [hop_length $last [lindex $run 0 0]]} {
+        set run [lreverse $run]
+      }
+    }
+    lappend order {*}$run
+  }
+  return $order
+}
+
 # CHAIN ORDER
-# clk_core flops are cut into equal runs from west to east, one chain each.
+# clk_core units in group order are cut into equal runs, one chain each.
 # clk_reg flops form the last chain.
-set core_units [lsort -integer -index 0 [scan_units $flops(clk_core)]]
+set core [$block getCoreArea]
+set slice_width [expr {([$core xMax] - [$core xMin]) / double($core_chains)}]
+set core_units [chain_order [scan_units $flops(clk_core)] $slice_width]
 set core_total [llength $flops(clk_core)]
 set chain_units {}
 set taken 0
@@ -158,13 +211,13 @@ for {set chain 0} {$chain < $core_chains} {incr chain} {
   set target [expr {round(($chain + 1) * $core_total / double($core_chains))}]
   set end $first_unit
   while {$end < [llength $core_units] && ($taken < $target || $chain == $core_chains - 1)} {
-    incr taken [llength [lindex $core_units $end 2]]
+    incr taken [llength [lindex $core_units $end]]
     incr end
   }
   lappend chain_units [lrange $core_units $first_unit [expr {$end - 1}]]
   set first_unit $end
 }
-lappend chain_units [scan_units $flops(clk_reg)]
+lappend chain_units [chain_order [scan_units $flops(clk_reg)] $slice_width]
 
 # STITCHING
 proc port_net {name} {
@@ -179,21 +232,27 @@ proc port_net {name} {
 }
 
 set record [open $::env(RESULTS_DIR)/scan_chains.tsv w]
-puts $record "chain\tclock\tlength\twire_um\tfirst\tlast"
+puts $record "chain\tclock\tlength\twire_um\tfirst\tlast\tclock_changes"
 set longest 0
 set shortest 1000000
+set total_wire 0
+set total_changes 0
 for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
   set clock [expr {$chain < $core_chains ? "clk_core" : "clk_reg"}]
-  set order {}
-  foreach unit [serpentine [lindex $chain_units $chain]] {
-    lappend order {*}[lindex $unit 2]
-  }
+  set order [concat {*}[lindex $chain_units $chain]]
   if {[llength $order] == 0} { error "scan chain $chain has no flops" }
 
   set previous [port_net "scan_in\[$chain\]"]
   set last_point [centre [lindex [[$block findBTerm "scan_in\[$chain\]"] getBPins] 0]]
   set wire 0
+  set clock_changes 0
+  set previous_clock ""
   foreach flop $order {
+    set clock_net [[$flop findITerm CLK] getNet]
+    if {$previous_clock ne "" && $clock_net ne $previous_clock} {
+      incr clock_changes
+    }
+    set previous_clock $clock_net
     set si [$flop findITerm SI]
     if {[$si getNet] ne "NULL"} { error "SI of [$flop getName] is already connected" }
     $si connect $previous
@@ -235,8 +294,10 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
     set longest [expr {max($longest, $length)}]
     set shortest [expr {min($shortest, $length)}]
   }
-  puts $record [format "%d\t%s\t%d\t%.0f\t%s\t%s" $chain $clock $length [expr {double($wire) / $dbu}] \
-    [[lindex $order 0] getName] [$last getName]]
+  puts $record [format "%d\t%s\t%d\t%.0f\t%s\t%s\t%d" $chain $clock $length [expr {double($wire) / $dbu}] \
+    [[lindex $order 0] getName] [$last getName] $clock_changes]
+  incr total_wire $wire
+  incr total_changes $clock_changes
 }
 close $record
 
@@ -255,3 +316,4 @@ foreach inst [$block getInsts] {
 
 puts [format "scan: %d chains, %d clk_core flops in chains of %d to %d, %d clk_reg flops in chain %d, %d synchronizer pairs kept together" \
   $scan_chain_count $core_total $shortest $longest [llength $flops(clk_reg)] $core_chains [llength $first_stages]]
+puts [format "scan: %.0f um of chain wire, %d hops between clock nets" [expr {double($total_wire) / $dbu}] $total_changes]
