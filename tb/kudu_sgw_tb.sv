@@ -1416,9 +1416,74 @@ module kudu_sgw_tb;
     alias_snoop_waits_for_grant(1);
     alias_upgrade_meets_snoop(2);
 
+    // lines told apart by bank alone
+    for (int round = 0; round < 2; round++) same_set_other_bank(round);
+
+    // a tracker entry outlasts its response until its data has left
+    for (int index = 0; index < 16; index++) response_before_data(index);
+    for (int bank = 0; bank < 8; bank++) writeback_before_data(bank);
+
     drain(1000);
     sweep_held();
     check_counters("races");
+  endtask
+
+  // Lines with one set and one tag in two banks are different lines, so
+  // neither upgrade is retried for the other. In the second round the first
+  // lines take the upper half of the table.
+  task automatic same_set_other_bank(int round);
+    longint line;
+    drain(300);
+    model.hold_grants = 1;
+    if (round == 1) begin
+      for (int j = 0; j < 16; j++) begin
+        line = model.make_line(0, 200 + j, 29'(29'h9f00 + j));
+        model.forced_grant_state[line] = ST_E;
+        upgrade(line, ACQ_UNIQUE, EXPECT_GRANT);
+      end
+    end
+    for (int j = 0; j < 16; j++) begin
+      line = model.make_line(1, 200 + 16 * round + j, 29'(29'h9e00 + 16 * round + j));
+      model.forced_grant_state[line] = ST_E;
+      upgrade(line, ACQ_UNIQUE, EXPECT_GRANT);
+    end
+    wait_line_requested(line, 400);
+    if (round == 1) begin
+      for (int j = 0; j < 16; j++) model.release_grant(model.make_line(0, 200 + j, 29'(29'h9f00 + j)));
+      wait_core(100);
+    end
+    for (int j = 0; j < 16; j++) begin
+      line = model.make_line(4, 200 + 16 * round + j, 29'(29'h9e00 + 16 * round + j));
+      model.forced_grant_state[line] = ST_E;
+      upgrade(line, ACQ_UNIQUE, EXPECT_GRANT);
+    end
+    wait_line_requested(line, 400);
+    model.hold_grants = 0;
+    model.release_all_grants();
+    wait_upgrades(600);
+  endtask
+
+  // A dirty snoop whose response leaves while lnk_dat is held: a later snoop
+  // to the line waits until the data has left, so its response comes after.
+  // Misses ahead of it, held on lnk_rsp, move it up the tracker.
+  task automatic response_before_data(int index);
+    longint line;
+    line = model.make_line(3, 152 + index, 29'(29'h4180 + index));
+    prepare_line(line, ST_M);
+    drain(300);
+    ready_force[R_LNK_RSP] = 0;
+    ready_force[R_LNK_DAT] = 0;
+    @(negedge clk_core);
+    for (int i = 0; i < index; i++) snoop(model.fresh_miss_line(), SNP_SHARED, RES_I, VIA_DIRECT);
+    snoop(line, SNP_INVALID, RES_I_DATA, VIA_L2);
+    snoop(line, SNP_SHARED, RES_I, VIA_DIRECT, 1'b1);
+    wait_core(40 + index);
+    ready_force[R_LNK_RSP] = 1;
+    wait_core(40);
+    ready_force[R_LNK_DAT] = 1;
+    wait_snoops(300);
+    ready_force[R_LNK_RSP] = -1;
+    ready_force[R_LNK_DAT] = -1;
   endtask
 
   // Two lines differing above tag[7:0] compare equal in the table.
@@ -1870,6 +1935,45 @@ module kudu_sgw_tb;
     drain(500);
   endtask
 
+  // A dirty victim whose WriteBack leaves while lnk_dat is held: a host
+  // snoop to it waits until the data has left, so its response comes after.
+  task automatic writeback_before_data(int bank);
+    longint v1;
+    longint v2;
+    longint z;
+    longint victim;
+    longint start;
+    v1 = model.make_line(bank, 253, 29'(29'h5a00 + 4 * bank));
+    v2 = model.make_line(bank, 253, 29'(29'h5a01 + 4 * bank));
+    z = model.make_line(bank, 253, 29'(29'h5a02 + 4 * bank));
+    prepare_line(v1, ST_M);
+    prepare_line(v2, ST_M);
+    drain(300);
+    ready_force[R_LNK_REQ] = 0;
+    ready_force[R_LNK_DAT] = 0;
+    upgrade(z, ACQ_UNIQUE, EXPECT_GRANT);
+    start = cycle;
+    while (!(s_l2_snp_valid && s_l2_snp_data[50:49] == L2SNP_BACKINV) && cycle - start < 200) @(core_tick);
+    if (!s_l2_snp_valid) begin
+      model.fail("held WriteBack: no BackInvalidate offered");
+      ready_force[R_LNK_REQ] = -1;
+      ready_force[R_LNK_DAT] = -1;
+      return;
+    end
+    victim = longint'(s_l2_snp_data[43:0]);
+    @(negedge clk_core);
+    snoop(victim, SNP_SHARED, RES_I, VIA_DIRECT);
+    wait_core(40);
+    ready_force[R_LNK_REQ] = 1;
+    wait_core(40);
+    ready_force[R_LNK_DAT] = 1;
+    wait_snoops(300);
+    wait_upgrades(300);
+    ready_force[R_LNK_REQ] = -1;
+    ready_force[R_LNK_DAT] = -1;
+    drain(500);
+  endtask
+
   task automatic snoop_then_backinv();
     longint w1;
     longint w2;
@@ -1945,8 +2049,51 @@ module kudu_sgw_tb;
     wait_upgrades(4000);
     drain(2000);
     $display("full_table: %0d retries, %0d back-invalidations, %0d writebacks", model.cnt_retry - retries_before, model.cnt_backinv, model.cnt_writebacks);
+    fill_with_answers_held();
     sweep_held();
     check_counters("full_table");
+  endtask
+
+  // Entries whose tag update is written while their l2_gnt is held stay in
+  // the table, so the table still fills at its depth.
+  task automatic fill_with_answers_held();
+    longint start;
+    int full_run;
+    directed_knobs();
+    drain(1000);
+    ready_force[R_L2_GNT] = 0;
+    for (int i = 0; i < TABLE_DEPTH; i++) begin
+      longint line;
+      line = model.make_line(i % 8, 240 + i / 8, 29'(29'ha600 + i));
+      model.forced_grant_state[line] = ST_E;
+      upgrade(line, ACQ_UNIQUE, EXPECT_GRANT);
+    end
+    wait_core(200);
+    ready_force[R_L2_GNT] = -1;
+    wait_upgrades(1000);
+    drain(1000);
+    model.hold_grants = 1;
+    for (int i = 0; i < 40; i++) begin
+      longint line;
+      line = model.make_line(i % 8, 245 + i / 8, 29'(29'ha700 + i));
+      model.forced_grant_state[line] = ST_E;
+      upgrade(line, ACQ_UNIQUE, EXPECT_GRANT);
+    end
+    start = cycle;
+    full_run = 0;
+    while (full_run < 40 && cycle - start < 600) begin
+      @(core_tick);
+      if (req_v && s_lnk_snp_ready && !s_l2_req_ready) full_run++;
+      else full_run = 0;
+    end
+    if (full_run < 40) model.fail("answers held: upgrade table never filled with l2_req held valid");
+    if (max_live_upgrades > TABLE_DEPTH)
+      model.fail($sformatf("answers held: %0d upgrades held for a depth of %0d", max_live_upgrades, TABLE_DEPTH));
+    ready_force[R_L2_GNT] = -1;
+    model.hold_grants = 0;
+    model.release_all_grants();
+    wait_upgrades(3000);
+    drain(2000);
   endtask
 
   // ------------------------------------------------------------------
@@ -1957,6 +2104,7 @@ module kudu_sgw_tb;
     longint a;
     longint b;
     longint c;
+    max_cycles = 60000;
     directed_knobs();
     model.l2_delay_min = 1;
     model.l2_delay_max = 1;
@@ -1984,9 +2132,154 @@ module kudu_sgw_tb;
         wait_snoops(200);
       end
     end
+    // upgrades and grant updates against a stream of snoops
+    upgrade_among_snoops(6);
+    upgrade_among_snoops(1);
+    for (int index = 0; index < TABLE_DEPTH; index++) update_behind_snoops(index);
+
+    // a lookup put back for want of the internal entry
+    for (int index = 0; index < TABLE_DEPTH; index++) victim_lookup_put_back(3, index);
+
     drain(500);
     sweep_held();
     check_counters("bank_stall");
+  endtask
+
+  // Misses to one bank, one a cycle, in sets 160 to 191.
+  function automatic void snoop_stream(int bank, int count, int tag_base);
+    for (int i = 0; i < count; i++)
+      snoop(model.make_line(bank, 160 + i % 32, 29'(tag_base + i)), 2'(i % 2), RES_I, VIA_DIRECT);
+  endfunction
+
+  // An upgrade lookup passed over by a snoop in every cycle takes the slot
+  // after its eighth skip, long before the stream ends.
+  task automatic upgrade_among_snoops(int bank);
+    longint line;
+    line = model.make_line(bank, 230, 29'(29'h9a00 + bank));
+    model.forced_grant_state[line] = ST_E;
+    drain(300);
+    @(negedge clk_core);
+    snoop_stream(bank, 64, 29'h9b00 + 29'(bank * 64));
+    wait_core(12);
+    model.acquire_latency_max = 0;
+    upgrade(line, ACQ_UNIQUE, EXPECT_GRANT);
+    wait_upgrades(400);
+    if (model.acquire_latency_max > 8 + 9 + 4)
+      model.fail($sformatf("upgrade among snoops to bank %0d: lnk_req %0d cycles after l2_req", bank, model.acquire_latency_max));
+    wait_snoops(400);
+  endtask
+
+  // Upgrades to bank 7 held before their grant, so that the next upgrade
+  // takes table index `count`. A snoop to each line later makes it lost.
+  task automatic hold_low_entries(int count);
+    longint line;
+    model.hold_grants = 1;
+    for (int j = 0; j < count; j++) upgrade(model.make_line(7, j, 29'(29'hb000 + j)), ACQ_UNIQUE, EXPECT_ANY);
+    if (count > 0) wait_line_requested(model.make_line(7, count - 1, 29'(29'hb000 + count - 1)), 400);
+  endtask
+
+  task automatic release_low_entries(int count);
+    for (int j = 0; j < count; j++) snoop(model.make_line(7, j, 29'(29'hb000 + j)), SNP_SHARED, RES_I, VIA_DIRECT);
+    wait_snoops(400);
+    model.hold_grants = 0;
+    model.release_all_grants();
+    wait_upgrades(600);
+  endtask
+
+  // A grant update waits in bank 2 behind a stream of snoops while the other
+  // banks write their own updates. A snoop to the first line at the end of
+  // the stream still waits for that update and sees the granted state.
+  task automatic update_behind_snoops(int index);
+    longint held;
+    longint others[$];
+    int banks[7] = '{0, 1, 3, 4, 5, 6, 7};
+    held = model.make_line(2, 232, 29'(29'h9c00 + index));
+    model.forced_grant_state[held] = ST_E;
+    for (int j = 0; j < 7 && index + 1 + j < TABLE_DEPTH; j++) begin
+      others.push_back(model.make_line(banks[j], 232, 29'(29'h9c40 + 8 * index + j)));
+      model.forced_grant_state[others[j]] = ST_E;
+    end
+    drain(300);
+    hold_low_entries(index);
+    upgrade(held, ACQ_UNIQUE, EXPECT_GRANT);
+    foreach (others[j]) upgrade(others[j], ACQ_UNIQUE, EXPECT_GRANT);
+    wait_line_requested(held, 200);
+    foreach (others[j]) wait_line_requested(others[j], 200);
+    @(negedge clk_core);
+    snoop_stream(2, 40, 29'h9d00 + 29'(index * 64));
+    snoop(held, SNP_SHARED, RES_S, VIA_L2);
+    wait_core(6);
+    model.release_grant(held);
+    foreach (others[j]) begin
+      wait_core(2);
+      model.release_grant(others[j]);
+    end
+    wait_snoops(400);
+    release_low_entries(index);
+  endtask
+
+  // A lookup that needs a victim while its bank's internal entry is busy is
+  // put back and not tried again until the entry is free. Until then misses
+  // to its set meet no lookup and keep the uncontended latency.
+  task automatic victim_lookup_put_back(int bank, int index);
+    longint first;
+    longint second;
+    longint start;
+    for (int w = 0; w < 2; w++) begin
+      prepare_line(model.make_line(bank, 240, 29'(29'ha100 + 2 * index + w)), ST_S);
+      prepare_line(model.make_line(bank, 241, 29'(29'ha200 + 2 * index + w)), ST_S);
+    end
+    first = model.make_line(bank, 240, 29'(29'ha300 + index));
+    second = model.make_line(bank, 241, 29'(29'ha400 + index));
+    model.forced_grant_state[first] = ST_E;
+    model.forced_grant_state[second] = ST_E;
+    drain(300);
+    hold_low_entries(index);
+    model.hold_grants = 0;
+    ready_force[R_L2_SNP] = 0;
+    @(negedge clk_core);
+    upgrade(first, ACQ_UNIQUE, EXPECT_GRANT);
+    if (index == TABLE_DEPTH - 1) begin
+      // the first held entry is freed, so the second upgrade takes index 0
+      wait_line_requested(first, 200);
+      snoop(model.make_line(7, 0, 29'hb000), SNP_SHARED, RES_I, VIA_DIRECT);
+      wait_snoops(200);
+      model.release_grant(model.make_line(7, 0, 29'hb000));
+      start = cycle;
+      while (model.upg_id_of(model.make_line(7, 0, 29'hb000)) >= 0 && cycle - start < 200) @(negedge clk_core);
+    end
+    upgrade(second, ACQ_UNIQUE, EXPECT_GRANT);
+    start = cycle;
+    while (!(s_l2_snp_valid && s_l2_snp_data[50:49] == L2SNP_BACKINV) && cycle - start < 100) @(negedge clk_core);
+    if (!s_l2_snp_valid) model.fail("put back: no BackInvalidate for the first upgrade");
+    // the second lookup is put back within a few cycles
+    wait_core(20);
+    for (int i = 0; i < 6; i++) begin
+      snoop_item_t item;
+      item.line = model.make_line(bank, 241, 29'(29'ha540 + 29'h100 * i + index));
+      item.op = 2'(i % 2);
+      item.exp_res = RES_I;
+      item.exp_via = VIA_DIRECT;
+      item.probe = 1;
+      item.no_credit = 0;
+      item.same_line = 0;
+      model.probe_latency_max = 0;
+      model.host_snoop_q.push_back(item);
+      wait_snoops(100);
+      if (model.probe_latency_max > 7)
+        model.fail($sformatf("put back: miss to the waiting lookup's set answered in %0d cycles", model.probe_latency_max));
+      repeat (i % 3) @(negedge clk_core);
+    end
+    ready_force[R_L2_SNP] = -1;
+    start = cycle;
+    while (model.upg_id_of(first) >= 0 || model.upg_id_of(second) >= 0) begin
+      @(core_tick);
+      if (cycle - start > 600) begin
+        model.fail("put back: upgrades not answered after 600 cycles");
+        break;
+      end
+    end
+    release_low_entries(index);
   endtask
 
   // ------------------------------------------------------------------
