@@ -46,7 +46,10 @@ $(LAYOUT_DIR)/final.def: flow/10_final.tcl $(ROUTE_SCRIPTS) $(LAYOUT_DIR)/9_eco.
 
 # GDS
 # The kit ships no layout for the fakeram macros, so they keep their LEF view.
+# The cells' LEFs give their sizes, without which a flipped cell lands one
+# row off in the GDS.
 MERGE_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+	$(foreach flavor,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavor)_1x_220121a.lef) \
 	$(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeram7_64x256.lef
 MERGE_GDS = $(foreach flavor,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavor)_220121a.gds)
 
