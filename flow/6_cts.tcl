@@ -42,6 +42,13 @@ foreach bterm [$block getBTerms] {
     [$buffer findITerm A] connect $net
     [$buffer findITerm Y] connect $port_net
   }
+
+  # The net on the pin keeps the port's name. A netlist names a port's net
+  # after the port, so an inner net of that name would join the pin to the
+  # buffer's far side and short the buffer.
+  set port_name [$net getName]
+  $net rename port_core_$port_buffers
+  $port_net rename $port_name
   set box [$bterm getBBox]
   set core [$block getCoreArea]
   set width [[$buffer getMaster] getWidth]
