@@ -98,12 +98,6 @@ modes = ["func"]
 reason = "each reset pin enters two-flop synchronizers, and the synchronized reset is used as a synchronous reset"
 
 [[crossing]]
-scheme = "other"
-from = ["rst_core_n", "rst_reg_n"]
-modes = ["shift"]
-reason = "in scan shift the reset synchronizers are chain members like any flop, and shift data is not a crossing"
-
-[[crossing]]
 scheme = "synchroniser"
 from = ["u_core_reset_sync.sync_out", "u_reg_port.req_level", "u_reg_file.ack_level"]
 reason = "the core reset state, the register request level and the core acknowledge level each enter a two-flop synchronizer"
