@@ -106,3 +106,51 @@ reason = "the core reset state, the register request level and the core acknowle
 scheme = "qualified"
 from = ["u_reg_port.we", "u_reg_port.addr", "u_reg_port.wdata", "u_reg_file.rdata"]
 reason = "write enable, address and write data are held while the synchronized request is high, and read data while the synchronized acknowledge is high"
+
+# PORT BITS THAT NOTHING READS
+[[allow]]
+what = "unread_input"
+names = [
+  "test_mode",
+]
+reason = "the clock gates take their test enable from scan_en and every reset is synchronous, so no logic needs a separate test-mode control; the pin stays for the chip's test controller"
+
+[[allow]]
+what = "unread_input"
+names = [
+  "l2_req_data[0]", "l2_req_data[1]", "l2_req_data[2]", "l2_req_data[3]", "lnk_snp_data[0]", "lnk_snp_data[1]", "lnk_snp_data[2]", "lnk_snp_data[3]",
+]
+reason = "line[3:0] selects the gateway upstream and is rebuilt from the gateway ID register where the gateway sends an address"
+
+[[allow]]
+what = "unread_input"
+names = [
+  "l2_req_data[53]", "l2_req_data[54]", "l2_req_data[55]", "l2_req_data[56]", "l2_req_data[57]", "l2_req_data[58]", "l2_req_data[59]", "l2_req_data[60]",
+  "l2_req_data[61]", "l2_req_data[62]", "l2_req_data[63]", "l2_req_data[64]", "l2_req_data[65]", "l2_req_data[66]", "l2_req_data[67]", "l2_req_data[68]",
+  "l2_req_data[69]", "l2_req_data[70]", "l2_req_data[71]", "l2_req_data[72]", "l2_req_data[73]", "l2_req_data[74]", "l2_req_data[75]", "l2_req_data[76]",
+  "l2_req_data[77]", "l2_req_data[78]", "l2_req_data[79]", "l2_req_data[80]", "l2_req_data[81]", "l2_req_data[82]", "l2_req_data[83]", "l2_req_data[84]",
+  "l2_req_data[85]", "l2_req_data[86]", "l2_req_data[87]", "l2_req_data[88]", "l2_req_data[89]", "l2_req_data[90]", "l2_req_data[91]", "l2_req_data[92]",
+  "l2_req_data[93]", "l2_req_data[94]", "l2_req_data[95]", "lnk_snp_data[54]", "lnk_snp_data[55]", "lnk_snp_data[56]", "lnk_snp_data[57]", "lnk_snp_data[58]",
+  "lnk_snp_data[59]", "lnk_snp_data[60]", "lnk_snp_data[61]", "lnk_snp_data[62]", "lnk_snp_data[63]", "lnk_snp_data[64]", "lnk_snp_data[65]", "lnk_snp_data[66]",
+  "lnk_snp_data[67]", "lnk_snp_data[68]", "lnk_snp_data[69]", "lnk_snp_data[70]", "lnk_snp_data[71]", "lnk_snp_data[72]", "lnk_snp_data[73]", "lnk_snp_data[74]",
+  "lnk_snp_data[75]", "lnk_snp_data[76]", "lnk_snp_data[77]", "lnk_snp_data[78]", "lnk_snp_data[79]", "lnk_snp_data[80]", "lnk_snp_data[81]", "lnk_snp_data[82]",
+  "lnk_snp_data[83]", "lnk_snp_data[84]", "lnk_snp_data[85]", "lnk_snp_data[86]", "lnk_snp_data[87]", "lnk_snp_data[88]", "lnk_snp_data[89]", "lnk_snp_data[90]",
+  "lnk_snp_data[91]", "lnk_snp_data[92]", "lnk_snp_data[93]", "lnk_snp_data[94]", "lnk_snp_data[95]", "l2_rsp_data[7]", "l2_rsp_data[8]", "l2_rsp_data[9]",
+  "l2_rsp_data[10]", "l2_rsp_data[11]", "l2_rsp_data[12]", "l2_rsp_data[13]", "l2_rsp_data[14]", "l2_rsp_data[15]", "l2_rsp_data[16]", "l2_rsp_data[17]",
+  "l2_rsp_data[18]", "l2_rsp_data[19]", "l2_rsp_data[20]", "l2_rsp_data[21]", "l2_rsp_data[22]", "l2_rsp_data[23]", "l2_rsp_data[24]", "l2_rsp_data[25]",
+  "l2_rsp_data[26]", "l2_rsp_data[27]", "l2_rsp_data[28]", "l2_rsp_data[29]", "l2_rsp_data[30]", "l2_rsp_data[31]", "lnk_gnt_data[9]", "lnk_gnt_data[10]",
+  "lnk_gnt_data[11]", "lnk_gnt_data[12]", "lnk_gnt_data[13]", "lnk_gnt_data[14]", "lnk_gnt_data[15]", "lnk_gnt_data[16]", "lnk_gnt_data[17]", "lnk_gnt_data[18]",
+  "lnk_gnt_data[19]", "lnk_gnt_data[20]", "lnk_gnt_data[21]", "lnk_gnt_data[22]", "lnk_gnt_data[23]", "lnk_gnt_data[24]", "lnk_gnt_data[25]", "lnk_gnt_data[26]",
+  "lnk_gnt_data[27]", "lnk_gnt_data[28]", "lnk_gnt_data[29]", "lnk_gnt_data[30]", "lnk_gnt_data[31]",
+]
+reason = "reserved message bits, which the interface says are ignored on receipt"
+
+[[allow]]
+what = "unread_input"
+names = [
+  "reg_wdata[8]", "reg_wdata[9]", "reg_wdata[10]", "reg_wdata[11]", "reg_wdata[12]", "reg_wdata[13]", "reg_wdata[14]", "reg_wdata[15]",
+  "reg_wdata[16]", "reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]", "reg_wdata[20]", "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]",
+  "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]",
+]
+reason = "no register of the base revision has a writable bit above bit 7; the final revision's flush registers use them"
+
