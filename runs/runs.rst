@@ -97,4 +97,34 @@ a sign-off run is named. Area is the placed standard-cell area without taps.
      - 45 edges
      - n/a
      - n/a
-     - (next record)
+     - route_hold.rst
+   * - depth 28, tree repair on global routes
+     - d7bdb1c
+     - final (overflow check bypassed)
+     - +71.1 (sign-off +78)
+     - 0
+     - +6.9 (sign-off +7.6)
+     - 6 edges
+     - 0
+     - 72,361
+     - route_hold.rst
+   * - depth 32, placement
+     - 77ef0d2
+     - placement
+     - 0.0
+     - 0
+     - -9.0 (ideal clock)
+     - n/a
+     - n/a
+     - 65,140
+     - trial_depth.rst
+   * - depth 32, chains within clock-gating groups
+     - 77ef0d2
+     - final, GDS (1 edge accepted)
+     - +53.5 (sign-off +65.1)
+     - 0
+     - +4.8 (sign-off +4.4)
+     - 1 edge
+     - 0
+     - 73,108
+     - signoff_first.rst

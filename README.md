@@ -1,0 +1,148 @@
+# Kudu-SGW
+
+Kudu-SGW is the snoop gateway between a GPU's coherent chip-to-chip link and
+two of its L2 slices. The host is home for every line that the L2 caches over
+the link, and the gateway keeps an inclusive record of the host lines that its
+two slices hold, in eight 256x64 SRAM tag banks (4,096 lines). A host snoop to
+a line that the L2 does not hold is answered at the gateway; snoops that hit
+go to the L2, and dirty data comes back through a 64-line buffer (two 64x256
+SRAMs) to the link. Ownership upgrades from the L2 are held in a flop table
+that is checked against every snoop in one cycle. The block is built in ASAP7
+at 800 MHz from SystemVerilog RTL to GDS, as one flat level, in two
+revisions: the base (`kudu_sgw_base`, this work) and the final with range
+flush in the same outline and pins (`kudu_sgw_final`, not started).
+
+**The base revision is not signed off.** Its open items are listed below and
+in `signoff/pending`.
+
+![Base revision, placed: tag RAMs in facing pairs at both ends, the buffer pair in the middle, pins on the long edges](doc/images/kudu_sgw_base.png)
+
+The picture is the placed database of the routed run below, drawn by
+`scripts/layout_picture.tcl` from `build/kudu_sgw_base/5_place.def`
+(`make layout-picture`, then copied at 0.25 um a pixel).
+
+## Targets and results
+
+Figures are from the RTL of commit 77ef0d2 (frozen) and the flow of commit
+0c74254 and later, on the routed database built with one global-route edge
+accepted over capacity (see Status). "Sign-off" means the installed `signoff`
+command: the full run on the routed database before the port-net fix, and a
+second run of structure, equivalence, RTL match, crossings, LVS and DRC on the
+fixed database (runs/signoff_first.rst).
+
+| target | limit | measured | from |
+|---|---|---|---|
+| core clock, setup at SS 0.63 V 100 C | 800 MHz, slack >= 0 | +65 ps (func), +488 ps (shift) | sign-off slack, both modes |
+| hold at FF (and SS) | slack >= 0 | +4.4 ps at FF, +24.4 ps at SS, both modes | sign-off slack |
+| register-port clock | 100 MHz, asynchronous | met; crossings bounded at 1.25 ns | sign-off slack, crossings |
+| uncertainty | setup 30 ps, hold 10 ps | in the SDC | sign-off sdc |
+| link, L2 and register port budgets | 500/560, 680/625, 4,500/4,500 ps | met | sign-off sdc and slack |
+| port-register skew | 5% or 30 ps | 12.8 ps slow, 6.5 ps fast | `make clock-report` |
+| SLVT share | at most 32% of cells | 0.0% | `make check-vt` |
+| static IR drop per rail | at most 2% | VDD PASS; VSS 5.51% (38.6 mV) at the east tag RAM | sign-off ir, **missed** |
+| snoop miss latency | at most 8 cycles | 7 | testbench `workload` |
+| snoop lookups per cycle | at least 1.0 | 1.000 | testbench `workload` |
+| upgrades per cycle | at least 1.0 | 1.000 (seeds 1 to 5); 0.997 with an 8-cycle host | testbench `workload` |
+| dirty data | at least 12.8 GB/s | 14.29 GB/s | testbench `workload` |
+| cells as placed | about 48,000 planned | 73,108 after routing (65,140 after placement) | final DEF, **over** |
+| utilization, plan's definition | 50% to start | 52.2% at placement | `make check-floorplan` |
+| scan | 16 chains, clock gating | 15 x 794 or 795 clk_core flops, 1 x 69 clk_reg flops; 242 clock gates | scan stitch, `make scan-sim` |
+| routing layers | signals M1 to M7, M8 and M9 power | signals M2 to M7, supply pins on M9 | floorplan check, sign-off routing |
+| DRC, LVS | clean | DRC not yet judged on the fixed GDS (the first GDS had misplaced cells); LVS 7 of 7 | sign-off |
+
+## Status
+
+RTL freeze: the RTL is frozen at commit 77ef0d2. Later RTL changes need a
+reason from a report, a review or a failing test. The outline at freeze is a
+die of 347.868 x 88.830 um (30,901 um2) with a core of 345.71 x 86.67 um
+(29,963 um2), 52.2% utilized by the plan's definition after placement.
+
+Closed:
+
+- Specification, interface, design review (DR-1 to DR-26) and integration
+  notes in `doc/`; the two protocol models pass and each of their eight
+  variants fails (`make model`).
+- RTL of every unit at full size, `UPG_DEPTH` 32 (runs/trial_depth.rst).
+- Testbench: all ten runs pass in Verilator and in the four-state simulator;
+  coverage 99.6% of lines and 99.4% of branches; mutants pass their bars.
+- Flow from synthesis to GDS, one script a stage; placement meets timing at
+  the slow corner (WNS 0 with setup repair); routed with no router violation.
+- Own checks, each seen to fail on its bad input: floorplan, flow (unmatched
+  constraints, unconstrained endpoints, illegal macros, open supplies),
+  placed-netlist equivalence, scan shift through all 16 chains, four-state
+  reset, SLVT share, clock skew at port registers and SRAM pins, hand-off
+  views.
+- CI: `make ci` on a clean checkout.
+
+Open (also in `signoff/pending`):
+
+- Static IR drop on VSS is 5.51% at the east tag RAM against 2%; VDD passes.
+- Global route ends with one gcell edge one track over the reserved share at
+  the west edge of B1. The routed run accepted it; the flow's default stops
+  there. An M5 strap 0.35 um from the macro edge is the likely cause.
+- DRC on the fixed GDS had not finished when this was written; the first run
+  failed on the misplaced cells of the first GDS (runs/signoff_first.rst).
+- The cell count is 73,108 as placed and routed against the planned 48,000
+  (hold and repair buffers, scan, a table of 32 entries); the plan's estimate
+  does not hold for this RTL.
+- One upgrade a cycle holds over the workload's window with one entry to
+  spare: the table issues one lookup a cycle, and each lookup cancelled by a
+  tracker conflict leaves a lasting backlog. A second issue slot is not built.
+- Three mutants survive the bench (a RAM read that no output uses, and two
+  narrow table cases); their better tests are still to write.
+- Review findings still open: DR-21 (the final revision's walk and the
+  per-bank internal entries).
+- The final revision (range flush) is not started.
+- The sign-off command's full run was made on the database before the port
+  and GDS fixes; the checks those fixes touch were rerun on the fixed
+  database (runs/signoff_first.rst), the rest were not.
+
+## Using the repository
+
+The test command, which CI runs through `.ci/run`, is
+
+    make ci
+
+It runs the sign-off command's lock, design, bench, coverage and mutant
+checks; the flow through placement with the flow checks and the equivalence
+proof of the placed netlist; the early sign-off run on the placed DEF; the
+floorplan check; and the scan-shift, four-state and Vt-share checks. Every
+step runs even when an earlier one fails, and the last line counts passed and
+failed steps. It takes about 35 minutes on 15 cores.
+
+| target | what it does |
+|---|---|
+| `make synth` | synthesis into `build/kudu_sgw_base/synth/` |
+| `make place` | floorplan, scan flops, power grid, placement with scan stitching |
+| `make final gds` | clock trees, routing, ECO, final database, netlist and GDS |
+| `make handoff` | GDS, netlist, abstract, timing models, SPEF, SDC and pin order |
+| `make signoff` | all of the above from the sources, the project's own checks, and the sign-off command |
+| `make sim TEST=races` | one testbench run in the four-state simulator |
+| `make model` | the two protocol models and their failing variants (outside CI) |
+
+`build/` is scratch and is never committed; a team member links it to a
+folder under `/var/cache`.
+
+Required tools: the sign-off command `signoff`, which judges every result
+(only SIGNOFF PASS is signed off); the synthesis, layout, simulation and
+equivalence tools listed with their versions in
+[tools/README.rst](tools/README.rst); OpenROAD, KLayout and Verilator; and
+Debian's `rumur` for `make model`. The ASAP7 platform is read from
+`$FLOW_HOME/platforms/asap7`.
+
+## Repository
+
+| folder | contents |
+|---|---|
+| `rtl/` | the RTL, one module per file; `rtl/cells/` holds the clock-gate, synchronizer and SRAM wrappers |
+| `sim/models/` | simulation models of the SRAMs and of the kit's clock gate |
+| `tb/` | the self-checking testbench, its reference model and `tb/pending` |
+| `model/` | the Murphi protocol models |
+| `constraints/` | SDC by mode (`func`, `shift`) |
+| `flow/` | one layout script per stage, with `flow/settings.tcl` |
+| `tools/` | everything that names the tools: make rules, synthesis script, equivalence job |
+| `scripts/` | the project's own checks and the GDS merge and picture scripts |
+| `designs/`, `signoff/` | the design file, the sign-off configuration, the locked limits and `signoff/pending` |
+| `doc/` | the plan (the specification), the interface, the design review, integration notes |
+| `runs/` | the table of runs and a record of each run that decided something |
+| `tests/cases/` | bad inputs on which each own check must fail |
