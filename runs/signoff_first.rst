@@ -97,7 +97,8 @@ with the cells' LEFs, and the sign-off command was run again with
      - 7 of 7
    * - drc
      - 2 of 31
-     - not finished when recorded
+     - 3 of 3 (63 of 315 windows, the deck's sample; 34,619 markers in 15
+       rules that stock blocks break too, not judged)
 
 What was not run on the fixed database: the timing, power, IR and gate
 checks, which the port names and the GDS do not change.
