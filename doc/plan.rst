@@ -388,14 +388,21 @@ west edge.
 Power grid
 ==========
 
-The grid has M1 and M2 rails on the cell rows, sparse M5 and M6 straps, and an
-M8 and M9 mesh with the block's power pins on M9. The SRAMs have M4 power rails,
-which their own grids reach from M5. Signals stay on M1 to M7.
+The grid has M1 and M2 rails on the cell rows and straps of each net every
+10.8 um on M5 to M9, with the block's power pins on M9. The SRAMs have M4
+power rails, which their own grids reach with M5 straps every 2.7 um. Signals
+stay on M1 to M7, and the M7 straps take about a tenth of its tracks.
 
-Static IR drop is held within 2% per rail, which is 12.6 mV at 0.63 V, taking
-3 mW per tag SRAM and 5 mW per buffer SRAM (34 mW, 54 mA in all). The limit is
-the block's own share from its M9 pins, and the chip's grid above it has a
-share of its own.
+Static IR drop is held within 2% per rail, which is 14 mV at the 0.7 V of the
+typical corner that the sign-off analysis uses, with the power of the
+``workload`` run. The limit is the block's own share from its M9 pins, and the
+chip's grid above it has a share of its own. The SRAMs draw most of the
+current (about 5.3 mW per tag SRAM and 7.3 mW per buffer SRAM in the first
+sign-off run, 68 mW in all), so every SRAM must have straps of both nets on M7
+to M9 above it. At a 21.6 um pitch above M6 the strap of one net missed some
+SRAMs, and the far end of the row dropped 38.6 mV on VSS (``runs/ir_drop.rst``).
+The rows in the 12 um channel between the buffer SRAMs reach the grid through
+one M5 strap of each net, which the grid stage checks.
 
 Budgets
 =======

@@ -2,45 +2,43 @@ source $::env(FLOW_DIR)/load.tcl
 read_db $::env(RESULTS_DIR)/3_scan.odb
 source $::env(FLOW_DIR)/parasitics.tcl
 
-# SUPPLY NETS
-add_global_connection -net VDD -pin_pattern {^VDD$} -power
-add_global_connection -net VSS -pin_pattern {^VSS$} -ground
-global_connect
-set_voltage_domain -name CORE -power VDD -ground VSS
-
-# CORE GRID
-# M7 straps only join the M6 straps to the mesh above, which runs parallel to them.
-define_pdn_grid -name core -voltage_domains CORE -pins $power_pin_layer
-add_pdn_stripe -grid core -layer M1 -width $rail_width -pitch $rail_pitch -offset 0 -followpins
-add_pdn_stripe -grid core -layer M2 -width $rail_width -pitch $rail_pitch -offset 0 -followpins
-foreach layer {M5 M6 M7 M8 M9} {
-  lassign [set strap_[string tolower $layer]] width pitch offset
-  add_pdn_stripe -grid core -layer $layer -width $width -pitch $pitch -offset $offset -extend_to_core_ring
-}
-add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M5}
-add_pdn_connect -grid core -layers {M5 M6}
-add_pdn_connect -grid core -layers {M6 M7} -cut_pitch [list $cut_pitch_v6 $cut_pitch_v6]
-add_pdn_connect -grid core -layers {M7 M8} -cut_pitch [list $cut_pitch_v7 $cut_pitch_v7]
-add_pdn_connect -grid core -layers {M8 M9} -cut_pitch [list $cut_pitch_v8 $cut_pitch_v8]
-
-# MACRO GRIDS
-# The SRAMs have their rails on M4 across the whole macro, and dense M5 straps
-# take them up to the core grid's M6. The grid's halo is half the placement
-# halo, so that the core straps still reach the first rail beside a macro.
-lassign $macro_strap_m5 width pitch offset
-set grid_halo [expr {$macro_halo / 2.0}]
-define_pdn_grid -name sram -voltage_domains CORE -macro -cells [list $tag_master $buffer_master] \
-  -halo [list $grid_halo $grid_halo $grid_halo $grid_halo]
-add_pdn_stripe -grid sram -layer M5 -width $width -pitch $pitch -offset $offset
-add_pdn_connect -grid sram -layers {M4 M5}
-add_pdn_connect -grid sram -layers {M5 M6}
-
-pdngen
+source $::env(FLOW_DIR)/pdn_grid.tcl
 
 # GRID CHECK
 foreach net {VDD VSS} {
   check_power_grid -net $net
+}
+
+# Both nets need an M5 strap in the channel between the buffer pair, across
+# the macro row, or the channel's rails hang on M6 alone.
+set block [ord::get_db_block]
+set buffers {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $buffer_master} {
+    lappend buffers [$inst getBBox]
+  }
+}
+set buffers [lsort -command {apply {{a b} {expr {[$a xMin] - [$b xMin]}}}} $buffers]
+set channel_west [[lindex $buffers 0] xMax]
+set channel_east [[lindex $buffers 1] xMin]
+set row_south [[lindex $buffers 0] yMin]
+set row_north [[lindex $buffers 0] yMax]
+foreach net {VDD VSS} {
+  set found 0
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [[$box getTechLayer] getName] ne "M5"} continue
+      if {[$box xMin] > $channel_west && [$box xMax] < $channel_east &&
+          [$box getDX] >= [ord::microns_to_dbu [lindex $strap_m5 0]] &&
+          [$box yMin] <= $row_south && [$box yMax] >= $row_north} {
+        incr found
+      }
+    }
+  }
+  if {$found == 0} {
+    error "no full M5 strap of $net in the buffer channel"
+  }
+  puts "pdn: $found M5 straps of $net in the buffer channel"
 }
 
 write_db $::env(RESULTS_DIR)/4_pdn.odb

@@ -72,11 +72,15 @@ set scan_chain_count 16
 # POWER GRID
 set rail_width 0.018
 set rail_pitch 0.54
-set strap_m5 {0.12 10.8 0.300}          ;# width pitch offset
+# The M5 offset puts a strap of each net in the channel between the buffer
+# pair, whose rows would otherwise reach VDD only through M6 (checked after
+# the grid is built). At a 21.6 um pitch above M6, a tag RAM that no strap of
+# a net crossed dropped 38 mV on that net (runs/ir_drop.rst).
+set strap_m5 {0.12 10.8 3.0}            ;# width pitch offset
 set strap_m6 {0.288 10.8 0.513}
-set strap_m7 {0.544 21.6 2.0}
-set strap_m8 {1.6 21.6 4.0}
-set strap_m9 {1.6 21.6 8.0}
+set strap_m7 {0.544 10.8 2.0}
+set strap_m8 {1.6 10.8 4.0}
+set strap_m9 {1.6 10.8 8.0}
 set macro_strap_m5 {0.12 2.7 1.0}
 # V6 and V7 cuts want 45 nm of space and V8 57, which pdngen's default arrays miss.
 set cut_pitch_v6 0.078
