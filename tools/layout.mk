@@ -29,17 +29,41 @@ $(LAYOUT_DIR)/2_floorplan.def: $(LAYOUT_DIR)/2_floorplan.odb
 $(LAYOUT_DIR)/4_pdn.def: $(LAYOUT_DIR)/4_pdn.odb
 $(LAYOUT_DIR)/5_place.def: $(LAYOUT_DIR)/5_place.odb
 
-$(LAYOUT_DIR)/2_floorplan.odb: flow/2_floorplan.tcl $(FLOW_SETTINGS) $(LAYOUT_NETLIST)
+# STAGE INPUT HASHES
+# Each stage has a file of digests of its scripts, settings and constraints,
+# with the hash file of the stage before it. The file is rewritten only when
+# that content changes, so a stage is redone for changed content and never
+# for a date alone.
+.PHONY: stage-hash-check
+stage-hash-check:
+
+# stage_hash NAME, FILES, UPSTREAM, SETTINGS: SETTINGS are make values that
+# the stage reads from its environment.
+define stage_hash
+$(LAYOUT_DIR)/$(1).inputs: stage-hash-check $(3)
+	@mkdir -p $$(@D)
+	@{ sha256sum $(2) $(3) && echo "$(4)"; } > $$@.new || { rm -f $$@.new; exit 1; }
+	@if cmp -s $$@.new $$@; then rm -f $$@.new; else mv $$@.new $$@; echo "$(1): inputs changed"; fi
+endef
+
+$(eval $(call stage_hash,2_floorplan,flow/2_floorplan.tcl $(FLOW_SETTINGS) $(LAYOUT_NETLIST)))
+$(LAYOUT_DIR)/2_floorplan.inputs: | $(LAYOUT_NETLIST)
+$(eval $(call stage_hash,3_scan,flow/3_scan.tcl $(FLOW_SETTINGS),$(LAYOUT_DIR)/2_floorplan.inputs))
+$(eval $(call stage_hash,4_pdn,flow/4_pdn.tcl flow/pdn_grid.tcl flow/parasitics.tcl $(FLOW_SETTINGS),$(LAYOUT_DIR)/3_scan.inputs))
+$(eval $(call stage_hash,5_place,flow/5_place.tcl flow/scan_stitch.tcl flow/parasitics.tcl $(FLOW_SETTINGS) $(LAYOUT_SDC),$(LAYOUT_DIR)/4_pdn.inputs))
+
+$(LAYOUT_DIR)/2_floorplan.odb: $(LAYOUT_DIR)/2_floorplan.inputs | $(LAYOUT_NETLIST)
 	@mkdir -p $(LAYOUT_DIR)
 	$(RUN_STAGE) -log $(LAYOUT_DIR)/2_floorplan.log flow/2_floorplan.tcl > /dev/null
 
-$(LAYOUT_DIR)/3_scan.odb: flow/3_scan.tcl $(FLOW_SETTINGS) $(LAYOUT_DIR)/2_floorplan.odb
+$(LAYOUT_DIR)/3_scan.odb: $(LAYOUT_DIR)/3_scan.inputs | $(LAYOUT_DIR)/2_floorplan.odb
 	$(RUN_STAGE) -log $(LAYOUT_DIR)/3_scan.log flow/3_scan.tcl > /dev/null
 
-$(LAYOUT_DIR)/4_pdn.odb: flow/4_pdn.tcl flow/parasitics.tcl $(FLOW_SETTINGS) $(LAYOUT_DIR)/3_scan.odb
+$(LAYOUT_DIR)/4_pdn.odb: $(LAYOUT_DIR)/4_pdn.inputs | $(LAYOUT_DIR)/3_scan.odb
 	$(RUN_STAGE) -log $(LAYOUT_DIR)/4_pdn.log flow/4_pdn.tcl > /dev/null
+	@grep "^pdn:" $(LAYOUT_DIR)/4_pdn.log
 
-$(LAYOUT_DIR)/5_place.odb: flow/5_place.tcl flow/parasitics.tcl $(FLOW_SETTINGS) $(LAYOUT_SDC) $(LAYOUT_DIR)/4_pdn.odb
+$(LAYOUT_DIR)/5_place.odb: $(LAYOUT_DIR)/5_place.inputs | $(LAYOUT_DIR)/4_pdn.odb
 	$(RUN_STAGE) -log $(LAYOUT_DIR)/5_place.log flow/5_place.tcl > /dev/null
 	@grep "^place:" $(LAYOUT_DIR)/5_place.log
 

@@ -20,27 +20,37 @@ gds: $(LAYOUT_DIR)/final.gds
 route-picture: $(LAYOUT_DIR)/final.png
 $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.v: $(LAYOUT_DIR)/final.def
 
-$(LAYOUT_DIR)/6_cts.odb: flow/6_cts.tcl flow/clock_network.tcl $(ROUTE_SCRIPTS) $(LAYOUT_DIR)/5_place.odb
-	$(call route_stage,6_cts,$(ROUTE_THREADS))
-	@grep -E "^(sram clock|cts):" $(LAYOUT_DIR)/6_cts.log
-
-# Overflow accepted at global route; 0 unless a run record names another count.
-GRT_OVERFLOW_LIMIT ?= 0
-$(LAYOUT_DIR)/7_grt.odb: flow/7_grt.tcl $(ROUTE_SCRIPTS) $(LAYOUT_DIR)/6_cts.odb
-	GRT_OVERFLOW_LIMIT=$(GRT_OVERFLOW_LIMIT) $(call route_stage,7_grt,$(ROUTE_THREADS))
-	@grep -E "^grt:|^worst slack|GRT-9010" $(LAYOUT_DIR)/7_grt.log
-
-$(LAYOUT_DIR)/8_route.odb: flow/8_route.tcl $(ROUTE_SCRIPTS) $(LAYOUT_DIR)/7_grt.odb
-	$(call route_stage,8_route,$(DETAIL_ROUTE_THREADS))
-	@grep -E "^route:|^worst slack" $(LAYOUT_DIR)/8_route.log
+# Overflow accepted at global route: 0 unless a run record names another
+# count. Three edges at the buffer pair's band crossings, each one track over
+# the reserved share with free raw tracks (runs/ir_drop.rst).
+GRT_OVERFLOW_LIMIT ?= 3
 
 # ECO_SPEF_DIR names a sign-off run's parasitics of the routed database.
 ECO_SPEF_DIR ?=
-$(LAYOUT_DIR)/9_eco.odb: flow/9_eco.tcl $(ROUTE_SCRIPTS) $(LAYOUT_DIR)/8_route.odb
+
+$(eval $(call stage_hash,6_cts,flow/6_cts.tcl flow/clock_network.tcl $(ROUTE_SCRIPTS),$(LAYOUT_DIR)/5_place.inputs))
+$(eval $(call stage_hash,7_grt,flow/7_grt.tcl $(ROUTE_SCRIPTS),$(LAYOUT_DIR)/6_cts.inputs,GRT_OVERFLOW_LIMIT=$(GRT_OVERFLOW_LIMIT)))
+$(eval $(call stage_hash,8_route,flow/8_route.tcl $(ROUTE_SCRIPTS),$(LAYOUT_DIR)/7_grt.inputs))
+$(eval $(call stage_hash,9_eco,flow/9_eco.tcl $(ROUTE_SCRIPTS),$(LAYOUT_DIR)/8_route.inputs,ECO_SPEF_DIR=$(ECO_SPEF_DIR)))
+$(eval $(call stage_hash,10_final,flow/10_final.tcl $(ROUTE_SCRIPTS),$(LAYOUT_DIR)/9_eco.inputs))
+
+$(LAYOUT_DIR)/6_cts.odb: $(LAYOUT_DIR)/6_cts.inputs | $(LAYOUT_DIR)/5_place.odb
+	$(call route_stage,6_cts,$(ROUTE_THREADS))
+	@grep -E "^(sram clock|cts):" $(LAYOUT_DIR)/6_cts.log
+
+$(LAYOUT_DIR)/7_grt.odb: $(LAYOUT_DIR)/7_grt.inputs | $(LAYOUT_DIR)/6_cts.odb
+	GRT_OVERFLOW_LIMIT=$(GRT_OVERFLOW_LIMIT) $(call route_stage,7_grt,$(ROUTE_THREADS))
+	@grep -E "^grt:|^worst slack|GRT-9010" $(LAYOUT_DIR)/7_grt.log
+
+$(LAYOUT_DIR)/8_route.odb: $(LAYOUT_DIR)/8_route.inputs | $(LAYOUT_DIR)/7_grt.odb
+	$(call route_stage,8_route,$(DETAIL_ROUTE_THREADS))
+	@grep -E "^route:|^worst slack" $(LAYOUT_DIR)/8_route.log
+
+$(LAYOUT_DIR)/9_eco.odb: $(LAYOUT_DIR)/9_eco.inputs | $(LAYOUT_DIR)/8_route.odb
 	ECO_SPEF_DIR=$(ECO_SPEF_DIR) $(call route_stage,9_eco,$(DETAIL_ROUTE_THREADS))
 	@grep "^eco:" $(LAYOUT_DIR)/9_eco.log
 
-$(LAYOUT_DIR)/final.def: flow/10_final.tcl $(ROUTE_SCRIPTS) $(LAYOUT_DIR)/9_eco.odb
+$(LAYOUT_DIR)/final.def: $(LAYOUT_DIR)/10_final.inputs | $(LAYOUT_DIR)/9_eco.odb
 	$(call route_stage,10_final,$(ROUTE_THREADS))
 	@grep -E "^final:|^worst slack" $(LAYOUT_DIR)/10_final.log
 

@@ -6,7 +6,6 @@
 # SCAN STITCHING
 # The placement stage sources the stitching script and records the chains.
 SCAN_CHAINS = $(LAYOUT_DIR)/scan_chains.tsv
-$(LAYOUT_DIR)/5_place.odb: flow/scan_stitch.tcl
 $(SCAN_CHAINS): $(LAYOUT_DIR)/5_place.odb
 
 scan-chains: $(SCAN_CHAINS)
