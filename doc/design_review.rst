@@ -271,3 +271,80 @@ a fault.
      - none
      - None needed.
      - ``workload``
+
+Cases from a later reading of the plan
+======================================
+
+A later reading of the plan and the requirements, with nothing run, raised the
+five cases below. Each holds against the plan as written, which left the rule
+open. Four were already settled in the interface specification and the RTL,
+and the fifth only in part. Each now has a port check that runs in every
+testbench run and a directed case, and each check fails on a patched copy of
+the RTL or the bench (``make bench-bad``, cases in ``tests/cases/bench_*``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 33 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-27
+     - A host snoop to V leaves the queue and waits at its bank while upgrade
+       X of the same set looks up. X picks the modified V as its victim, and
+       the snoop is answered I from the tags or from a second L2 snoop while
+       the data is still in the L2 or the buffer.
+     - serious
+     - Holds as built. A snoop holds its tracker entry from the edge at which
+       it leaves the queue, and a lookup is put back while any tracker entry
+       holds a line of its set, so V cannot be chosen. A snoop to the set
+       waits at the head while a lookup of the set is in the issue register
+       or in its bank (DR-19).
+     - ``races`` (snoop to V against X, offsets -8 to +8, SnpShared and
+       SnpInvalid); coherence and two-open-snoops checks in every run
+   * - DR-28
+     - With a one-bit generation, an entry that loses twice and is reused
+       within one host round trip takes the late grant of its first request
+       and writes ownership of another line.
+     - serious
+     - Holds as built. An entry that loses after its request was sent waits
+       for the host's grant before it answers Retry and frees, so an index
+       returns to ``lnk_req`` only after its previous grant. The host answers
+       every Acquire exactly once. The interface states both.
+     - ``races`` (two losses and a reuse with grants delayed 120 to 200
+       cycles); index-reuse and granted-line checks in every run
+   * - DR-29
+     - A dirty victim's WriteBack waits on ``lnk_req`` while the host holds
+       ``lnk_req`` until its snoop to the victim is answered, and the snoop
+       waits for the victim's tracker entry: a deadlock.
+     - serious
+     - Holds as built. The interface requires the home to keep taking
+       ``lnk_req`` while a snoop is open, and the victim's entry is held until
+       its WriteBack and both beats have been transferred. A host that breaks
+       the rule deadlocks the bench, as the message model's variant does.
+     - ``buffer`` (WriteBack on a slow ``lnk_req`` with a snoop to the
+       victim); order check and snoop watchdog in every run
+   * - DR-30
+     - A buffer line is freed when its data has left, before the response
+       that names it. A second snoop then takes the line, and the host holds
+       two data blocks with one ID.
+     - serious
+     - Holds as built. A buffer line is freed only when its last beat and
+       the response or WriteBack naming it have both been transferred at the
+       pins, and the n-th message naming a line pairs with its n-th data.
+     - ``buffer`` (data 10 to 40 cycles before the response, ``lnk_rsp``
+       held, lines recycled); pairing check in every run
+   * - DR-31
+     - A core reset clears the tags while the L2 still holds modified host
+       lines. A later snoop misses the tags and is answered I, and the host
+       uses stale memory.
+     - serious
+     - Settled in the interface specification. A core reset also
+       invalidates every host line of this gateway's range in both L2
+       slices, modified data there is reported lost by the L2, and software
+       enables the gateway only after that invalidation. The bench's L2
+       model does so, and the reference model follows it.
+     - ``core_reset`` (modified lines in the L2 at the reset); inclusion
+       check in every run, which fails with an L2 model that keeps its lines

@@ -240,6 +240,8 @@ The L2 must:
 * keep a dirty line until a snoop or a back-invalidation takes its data,
   because that is its only way to the host. A clean line (S or E) may be
   dropped without telling the gateway.
+* invalidate every host line of this gateway's range at a core reset, before
+  software enables the gateway again (see Resets).
 
 After ``l2_gnt`` Retry the L2 may send the upgrade again.
 
@@ -308,10 +310,13 @@ it sends AcquireShared or AcquireUnique on ``lnk_req`` with an upgrade ID, made
 of the table index in [49:44] and a generation bit in [50] that flips on every
 use of the entry. A request counts as sent from the edge at which it is taken
 into the ``lnk_req`` output stage. Once taken it is always transferred, and its
-entry waits for the grant. When the host's grant arrives on ``lnk_gnt``, the
-gateway sends ``l2_gnt`` with the granted state and writes the line into the
-reserved way with that state. The ``l2_gnt`` may leave before the tag is
-written.
+entry waits for the grant, also when a snoop has made the upgrade lose. An
+index is therefore sent on ``lnk_req`` again only after the host's grant for
+the previous request with that index has been transferred, so a late grant
+never reaches a later use of its entry. When the host's grant arrives on
+``lnk_gnt``, the gateway sends ``l2_gnt`` with the granted state and writes the
+line into the reserved way with that state. The ``l2_gnt`` may leave before the
+tag is written.
 
 Lookups follow these rules:
 
@@ -379,7 +384,8 @@ Order toward the host
 
 For one line, the gateway transfers a snoop response or a WriteBack, and both
 beats of its data, before it transfers any later request or response for that
-line. The home must take them in that order. In particular:
+line. Before means at an earlier edge, never at the same edge on another
+channel. The home must take them in that order. In particular:
 
 * a WriteBack of a victim and its data come before the response to a host
   snoop of that line that waited for the back-invalidation, and before an
@@ -658,8 +664,14 @@ synchronizer, so a core reset that software must see is held for at least
 * The link layer and the L2 reset their channel state toward this gateway at
   the same time. The host takes back the gateway's credits and drops snoops and
   grants in flight to it, and treats it as holding no line. The L2 drops its
-  open upgrades and the host lines of this gateway's range, and sends nothing
-  on ``l2_rsp`` or ``l2_dat`` for work from before the reset.
+  open upgrades and sends nothing on ``l2_rsp`` or ``l2_dat`` for work from
+  before the reset.
+* The L2 invalidates every host line of this gateway's range in both slices,
+  because the cleared tags no longer record them and a snoop that misses the
+  tags is answered I without asking the L2. Modified data in those lines is
+  lost, and the L2 reports the loss to the system, not to this gateway.
+  Software sets CTRL.enable only after the L2 has finished this
+  invalidation, which the system reports to software outside this block.
 * RSTAT[0] is set, if the reset is long enough (see above).
 
 A register access to the core that is in progress when the core reset starts

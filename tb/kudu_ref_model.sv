@@ -231,6 +231,9 @@ package kudu_tb_pkg;
     int     probe_latency_max;
     int     probe_count;
     int     last_retry_l2_id;
+    int     cnt_l2_dirty_lost;       // dirty lines the L2 dropped at core resets
+    bit     l2_invalidate_pending;   // a core reset's invalidation has not run yet
+    int     l2_rsp_lag;              // extra cycles before each l2_rsp, so data comes first
 
     function new();
       errors = 0;
@@ -253,6 +256,9 @@ package kudu_tb_pkg;
       dirty_snoop_pct = 30;
       dirty_share = 0;
       entry_slack = 12;
+      cnt_l2_dirty_lost = 0;
+      l2_invalidate_pending = 0;
+      l2_rsp_lag = 0;
       workload_set_limit = 1;
       reset_agents();
     endfunction
@@ -413,9 +419,6 @@ package kudu_tb_pkg;
       l2_upgrade_q.delete();
       l2_rsp_q.delete();
       l2_dat_q.delete();
-      l2_state.delete();
-      l2_data0.delete();
-      l2_data1.delete();
       tag_state.delete();
       lost_record.delete();
       m_lines.delete();
@@ -440,6 +443,21 @@ package kudu_tb_pkg;
       probe_latency_max = 0;
       probe_count = 0;
       last_retry_l2_id = -1;
+    endfunction
+
+    // The L2 invalidates every host line of this gateway's range in both
+    // slices at a core reset. Dirty data there is lost, and the L2 reports
+    // that to the system, not to the gateway.
+    function void l2_invalidate_range(bit [3:0] id);
+      longint lines[$];
+      foreach (l2_state[line]) if (line[3:0] == id) lines.push_back(line);
+      foreach (lines[i]) begin
+        if (l2_state[lines[i]] == ST_M) cnt_l2_dirty_lost++;
+        l2_state.delete(lines[i]);
+        if (l2_data0.exists(lines[i])) l2_data0.delete(lines[i]);
+        if (l2_data1.exists(lines[i])) l2_data1.delete(lines[i]);
+      end
+      l2_invalidate_pending = 0;
     endfunction
 
     // TAG STATE AS SEEN AT THE PORTS
@@ -1368,7 +1386,7 @@ package kudu_tb_pkg;
       begin
         l2_rsp_item_t r;
         longint due;
-        due = now + urange(l2_delay_min, l2_delay_max);
+        due = now + urange(l2_delay_min, l2_delay_max) + l2_rsp_lag;
         r.due = due;
         r.trk = trk;
         r.res = !forced ? answer : (data_ok ? 2'd3 : L2RES_DIRTY);

@@ -208,6 +208,20 @@ module kudu_sgw_tb;
   longint watch_line = -1;
   longint watch_l2_snp_cycle = -1;
   longint watch_l2_gnt_cycle = -1;
+  longint watch_snp_line = -1;
+  longint watch_snp_cycle = -1;
+  longint watch_req_line = -1;
+  longint watch_req_cycle = -1;
+  longint watch_rsp_cycle = -1;
+  longint watch_writeback_cycle = -1;
+
+  // a link that takes lnk_req in the first slow_link_open cycles of every slow_link_period
+  int     slow_link_period = 0;
+  int     slow_link_open = 2;
+
+  // the L2's invalidation of this gateway's range at a core reset
+  longint l2_invalidate_cycle = -1;
+  bit [3:0] l2_invalidate_id = 4'h0;
 
   // values sampled at the last edge, for the test sequences
   event       core_tick;
@@ -255,6 +269,7 @@ module kudu_sgw_tb;
   // ------------------------------------------------------------------
 
   function automatic bit ready_value(int index);
+    if (index == R_LNK_REQ && slow_link_period > 0) return (cycle % slow_link_period) < slow_link_open;
     if (ready_force[index] >= 0) return ready_force[index][0];
     return model.chance(ready_pct[index]);
   endfunction
@@ -271,6 +286,333 @@ module kudu_sgw_tb;
     prev_valid[index] = (valid === 1'b1);
     prev_ready[index] = ready;
     prev_data[index] = data;
+  endfunction
+
+  // ------------------------------------------------------------------
+  // PORT MONITORS
+  // ------------------------------------------------------------------
+  // These follow the transfers at the pins only, with the L2 and host models
+  // for what the agents hold, and run in every test.
+
+  // one use of a buffer line, from its reservation in an l2_snp until its
+  // message and both beats have been transferred toward the host
+  typedef struct {
+    int         buf_line;
+    bit         victim;
+    longint     line;
+    int         trk;
+    bit         answered;
+    bit         dirty;
+    bit         msg;
+    int         beats_in;
+    int         beats_out;
+    bit [255:0] data0;
+    bit [255:0] data1;
+    bit         l2_dirty;    // the L2 held the line dirty when the l2_snp left
+  } mon_use_t;
+
+  int       mon_errors = 0;
+  bit       mon_snp_open[256];
+  longint   mon_snp_line[256];
+  longint   mon_snp_cycle[256];
+  bit       mon_snp_to_l2[256];
+  bit       mon_trk_busy[24];
+  longint   mon_trk_line[24];
+  bit       mon_trk_data[24];
+  int       mon_trk_buf[24];
+  longint   mon_l2_open[longint];      // line -> tracker index of its open l2_snp
+  longint   mon_victim_open[longint];  // victim line -> cycle of its BackInvalidate
+  mon_use_t mon_uses[$];
+  int       mon_msgs[64];              // messages naming each buffer line
+  int       mon_lines[64];             // two-beat lines sent with each buffer line
+  bit       mon_acq_open[64];          // Acquire sent, host grant not yet transferred
+  bit [6:0] mon_acq_id[64];
+  longint   mon_acq_line[64];
+  bit       mon_l2req_live[256];
+  longint   mon_l2req_line[256];
+  int       mon_host_gnt[longint];     // line -> state the host granted its request
+  longint   mon_watchdog_limit = 3000;
+
+  function automatic void mon_fail(string msg);
+    mon_errors++;
+    model.errors++;
+    if (mon_errors <= 20) $display("BENCH FAIL cycle %0d: %s", cycle, msg);
+  endfunction
+
+  function automatic void mon_reset();
+    foreach (mon_snp_open[i]) begin
+      mon_snp_open[i] = 0;
+      mon_snp_to_l2[i] = 0;
+    end
+    foreach (mon_trk_busy[t]) mon_trk_busy[t] = 0;
+    mon_l2_open.delete();
+    mon_victim_open.delete();
+    mon_uses.delete();
+    foreach (mon_msgs[b]) begin
+      mon_msgs[b] = 0;
+      mon_lines[b] = 0;
+      mon_acq_open[b] = 0;
+    end
+    foreach (mon_l2req_live[u]) mon_l2req_live[u] = 0;
+    mon_host_gnt.delete();
+  endfunction
+
+  // oldest use of buffer line b that may still send the given part
+  function automatic int mon_use_for(int b, bit want_msg, int beats);
+    foreach (mon_uses[i]) begin
+      if (mon_uses[i].buf_line != b) continue;
+      if (mon_uses[i].answered && !mon_uses[i].dirty) continue;
+      if (want_msg && !mon_uses[i].msg) return i;
+      if (!want_msg && mon_uses[i].beats_out == beats) return i;
+    end
+    return -1;
+  endfunction
+
+  function automatic int mon_newest_use(int b);
+    for (int i = mon_uses.size() - 1; i >= 0; i--) if (mon_uses[i].buf_line == b) return i;
+    return -1;
+  endfunction
+
+  function automatic void mon_use_finished(int i);
+    if (mon_uses[i].victim && mon_victim_open.exists(mon_uses[i].line)) mon_victim_open.delete(mon_uses[i].line);
+    mon_uses.delete(i);
+  endfunction
+
+  // a dirty copy of the line that has not reached the host: in the L2, or
+  // taken by a BackInvalidate whose WriteBack has not been transferred
+  function automatic bit mon_dirty_elsewhere(longint line);
+    if (model.l2_of(line) == ST_M && !model.lost_record.exists(line)) return 1;
+    foreach (mon_uses[i])
+      if (mon_uses[i].victim && mon_uses[i].line == line && (mon_uses[i].answered ? mon_uses[i].dirty : mon_uses[i].l2_dirty) && !mon_uses[i].msg) return 1;
+    return 0;
+  endfunction
+
+  // a message (response with data or WriteBack) naming buffer line b
+  function automatic void mon_message(int b, longint line, bit victim, string what);
+    int i;
+    if (mon_lines[b] < mon_msgs[b])
+      mon_fail($sformatf("buffer line %0d: %s is its message %0d, sent before line %0d with that ID finished on lnk_dat",
+                         b, what, mon_msgs[b] + 1, mon_msgs[b]));
+    mon_msgs[b]++;
+    i = mon_use_for(b, 1'b1, 0);
+    if (i < 0) begin
+      mon_fail($sformatf("buffer line %0d: %s names it, and no dirty line waits there for a message", b, what));
+      return;
+    end
+    if (44'(mon_uses[i].line) != 44'(line) || mon_uses[i].victim != victim)
+      mon_fail($sformatf("buffer line %0d: %s for %011h pairs with the data of %011h", b, what, 44'(line), 44'(mon_uses[i].line)));
+    mon_uses[i].msg = 1;
+    if (mon_uses[i].beats_out == 2) mon_use_finished(i);
+  endfunction
+
+  // Called once a cycle out of reset, before the bench's own bookkeeping.
+  // Within one edge the checks take lnk_gnt before lnk_req, and lnk_rsp before
+  // lnk_req and lnk_dat, so a response in the same cycle as a WriteBack counts
+  // as passing it.
+  function automatic void monitor_step();
+    // l2_req
+    if (req_v && l2_req_ready) begin
+      mon_l2req_live[int'(req_d[51:44])] = 1;
+      mon_l2req_line[int'(req_d[51:44])] = longint'(req_d[43:0]);
+    end
+
+    // lnk_snp (a snoop without a credit is dropped and gets no response)
+    if (snp_v && lnk_snp_ready && !snp_no_credit) begin
+      int id;
+      id = int'(snp_d[51:44]);
+      mon_snp_open[id] = 1;
+      mon_snp_line[id] = longint'(snp_d[43:0]);
+      mon_snp_cycle[id] = cycle;
+      mon_snp_to_l2[id] = 0;
+    end
+
+    // lnk_gnt: the host's answer to one Acquire
+    if (gnt_v && lnk_gnt_ready && model.grant_hold_valid && model.grant_hold.l2_id >= 0 && gnt_d[8:7] != 2'd0) begin
+      int index;
+      index = int'(gnt_d[5:0]);
+      if (mon_acq_open[index] && mon_acq_id[index] == gnt_d[6:0]) mon_acq_open[index] = 0;
+      mon_host_gnt[model.grant_hold.line] = int'(gnt_d[8:7]);
+    end
+
+    // lnk_rsp
+    if (lnk_rsp_valid && lnk_rsp_ready) begin
+      int id;
+      bit [1:0] res;
+      longint line;
+      id = int'(lnk_rsp_data[7:0]);
+      res = lnk_rsp_data[9:8];
+      if (mon_snp_open[id]) begin
+        line = mon_snp_line[id];
+        if ((res == RES_I || res == RES_S) && mon_dirty_elsewhere(line))
+          mon_fail($sformatf("coherence: snoop %0d to %011h answered %s without data while a dirty copy is in the %s",
+                             id, 44'(line), res == RES_I ? "I" : "S", model.l2_of(line) == ST_M ? "L2" : "gateway, its WriteBack not sent"));
+        if (mon_victim_open.exists(line))
+          mon_fail($sformatf("order: response to snoop %0d for %011h passes the WriteBack or data of its BackInvalidate at cycle %0d",
+                             id, 44'(line), mon_victim_open[line]));
+        if (res == RES_I && !mon_snp_to_l2[id] && model.l2_of(line) != ST_I && !model.lost_record.exists(line))
+          mon_fail($sformatf("inclusion: snoop %0d to %011h answered I without an l2_snp while the L2 holds the line in state %0d (core reset at cycle %0d)",
+                             id, 44'(line), model.l2_of(line), core_fall_cycle));
+        if (res == RES_I_DATA || res == RES_S_DATA) mon_message(int'(lnk_rsp_data[15:10]), line, 1'b0, $sformatf("response to snoop %0d", id));
+        mon_snp_open[id] = 0;
+      end
+    end
+
+    // lnk_req
+    if (lnk_req_valid && lnk_req_ready) begin
+      longint line;
+      line = longint'(lnk_req_data[43:0]);
+      if (lnk_req_data[53:51] == LREQ_WRITEBACK) begin
+        mon_message(int'(lnk_req_data[59:54]), line, 1'b1, "WriteBack");
+      end else begin
+        int index;
+        index = int'(lnk_req_data[49:44]);
+        if (mon_acq_open[index])
+          mon_fail($sformatf("upgrade index %0d on lnk_req again (ID %02h for %011h) before the host granted its request of ID %02h for %011h",
+                             index, lnk_req_data[50:44], 44'(line), mon_acq_id[index], 44'(mon_acq_line[index])));
+        mon_acq_open[index] = 1;
+        mon_acq_id[index] = lnk_req_data[50:44];
+        mon_acq_line[index] = line;
+      end
+    end
+
+    // lnk_dat
+    if (lnk_dat_valid && lnk_dat_ready) begin
+      int b;
+      int i;
+      b = int'(lnk_dat_id);
+      i = mon_use_for(b, 1'b0, lnk_dat_last ? 1 : 0);
+      if (!lnk_dat_last && mon_msgs[b] < mon_lines[b])
+        mon_fail($sformatf("buffer line %0d: line %0d with that ID starts on lnk_dat before the message of line %0d was sent",
+                           b, mon_lines[b] + 1, mon_lines[b]));
+      if (i < 0) begin
+        mon_fail($sformatf("buffer line %0d: beat on lnk_dat with no dirty line there", b));
+      end else begin
+        if (lnk_dat_data != (lnk_dat_last ? mon_uses[i].data1 : mon_uses[i].data0) || mon_uses[i].beats_in <= (lnk_dat_last ? 1 : 0))
+          mon_fail($sformatf("buffer line %0d: beat %0d on lnk_dat is not the data of %011h", b, lnk_dat_last, 44'(mon_uses[i].line)));
+        mon_uses[i].beats_out++;
+        if (lnk_dat_last) begin
+          mon_lines[b]++;
+          if (mon_uses[i].msg) mon_use_finished(i);
+        end
+      end
+    end
+
+    // l2_snp
+    if (l2_snp_valid && l2_snp_ready) begin
+      longint line;
+      int trk;
+      line = longint'(l2_snp_data[43:0]);
+      trk = int'(l2_snp_data[48:44]);
+      if (mon_l2_open.exists(line))
+        mon_fail($sformatf("coherence: two l2_snp open for %011h (tracker %0d, then %0d)", 44'(line), mon_l2_open[line], trk));
+      mon_l2_open[line] = trk;
+      if (trk < 24) begin
+        mon_trk_busy[trk] = 1;
+        mon_trk_line[trk] = line;
+        mon_trk_data[trk] = l2_snp_data[57];
+        mon_trk_buf[trk] = int'(l2_snp_data[56:51]);
+        if (trk < 16) begin
+          longint oldest;
+          oldest = -1;
+          foreach (mon_snp_open[id])
+            if (mon_snp_open[id] && !mon_snp_to_l2[id] && mon_snp_line[id] == line && (oldest < 0 || mon_snp_cycle[id] < mon_snp_cycle[oldest])) oldest = id;
+          if (oldest >= 0) mon_snp_to_l2[oldest] = 1;
+        end else begin
+          mon_victim_open[line] = cycle;
+        end
+        if (l2_snp_data[57]) begin
+          mon_use_t u;
+          u.buf_line = int'(l2_snp_data[56:51]);
+          u.victim = trk >= 16;
+          u.line = line;
+          u.trk = trk;
+          u.answered = 0;
+          u.dirty = 0;
+          u.msg = 0;
+          u.beats_in = 0;
+          u.beats_out = 0;
+          u.data0 = '0;
+          u.data1 = '0;
+          u.l2_dirty = model.l2_of(line) == ST_M;
+          mon_uses.push_back(u);
+        end
+      end
+    end
+
+    // l2_rsp (an answer for a tracker index with nothing open is the L2's error)
+    if (rsp_v && l2_rsp_ready) begin
+      int trk;
+      bit dirty;
+      trk = int'(rsp_d[4:0]);
+      if (trk < 24 && mon_trk_busy[trk]) begin
+        mon_trk_busy[trk] = 0;
+        if (mon_l2_open.exists(mon_trk_line[trk])) mon_l2_open.delete(mon_trk_line[trk]);
+        dirty = mon_trk_data[trk] && rsp_d[6:5] == L2RES_DIRTY;
+        if (mon_trk_data[trk]) begin
+          int i;
+          i = mon_newest_use(mon_trk_buf[trk]);
+          if (i >= 0 && mon_uses[i].trk == trk && !mon_uses[i].answered) begin
+            mon_uses[i].answered = 1;
+            mon_uses[i].dirty = dirty;
+            if (!dirty) mon_uses.delete(i);
+          end
+        end
+        if (trk >= 16 && !dirty && mon_victim_open.exists(mon_trk_line[trk])) mon_victim_open.delete(mon_trk_line[trk]);
+      end
+    end
+
+    // l2_dat: a beat the gateway drops (no beat 0 first, or a second one) is not stored
+    if (dat_v && l2_dat_ready) begin
+      int i;
+      i = mon_newest_use(dat_i);
+      if (i >= 0 && !(mon_uses[i].answered && !mon_uses[i].dirty)) begin
+        if (!dat_l && mon_uses[i].beats_in == 0) begin
+          mon_uses[i].data0 = dat_d;
+          mon_uses[i].beats_in = 1;
+        end else if (dat_l && mon_uses[i].beats_in == 1) begin
+          mon_uses[i].data1 = dat_d;
+          mon_uses[i].beats_in = 2;
+        end
+      end
+    end
+
+    // l2_gnt: a granted state only for the request whose line the host granted
+    if (l2_gnt_valid && l2_gnt_ready) begin
+      int u;
+      longint line;
+      u = int'(l2_gnt_data[7:0]);
+      if (mon_l2req_live[u]) begin
+        line = mon_l2req_line[u];
+        if (l2_gnt_data[9:8] != L2GNT_RETRY) begin
+          if (!mon_host_gnt.exists(line))
+            mon_fail($sformatf("l2_gnt gives state %0d to L2 request %0d for %011h, whose Acquire the host has not granted",
+                               l2_gnt_data[9:8], u, 44'(line)));
+          else if (mon_host_gnt[line] != int'(l2_gnt_data[9:8]))
+            mon_fail($sformatf("l2_gnt gives state %0d to L2 request %0d for %011h, the host granted %0d",
+                               l2_gnt_data[9:8], u, 44'(line), mon_host_gnt[line]));
+        end
+        if (mon_host_gnt.exists(line)) mon_host_gnt.delete(line);
+        mon_l2req_live[u] = 0;
+      end
+    end
+
+    // watchdog: every snoop is answered, whatever the host does with lnk_req
+    if (cycle % 64 == 0) begin
+      foreach (mon_snp_open[id])
+        if (mon_snp_open[id] && cycle - mon_snp_cycle[id] > mon_watchdog_limit) begin
+          mon_fail($sformatf("watchdog: snoop %0d to %011h open for more than %0d cycles", id, 44'(mon_snp_line[id]), mon_watchdog_limit));
+          mon_snp_open[id] = 0;
+        end
+    end
+  endfunction
+
+  // Every message that names a buffer line has been paired with one line of data.
+  function automatic void monitor_final();
+    foreach (mon_msgs[b])
+      if (mon_msgs[b] != mon_lines[b])
+        mon_fail($sformatf("buffer line %0d named by %0d messages and sent as %0d lines", b, mon_msgs[b], mon_lines[b]));
+    foreach (mon_uses[i])
+      mon_fail($sformatf("buffer line %0d still holds %011h at the end", mon_uses[i].buf_line, 44'(mon_uses[i].line)));
   endfunction
 
   task automatic core_step();
@@ -290,6 +632,9 @@ module kudu_sgw_tb;
       core_fall_cycle = cycle;
       // the link layer and the L2 reset their channel state with the gateway
       model.reset_agents();
+      model.l2_invalidate_pending = 1;
+      l2_invalidate_cycle = cycle + 24;
+      l2_invalidate_id = model.gateway_id;
       snp_v = 0;
       gnt_v = 0;
       req_v = 0;
@@ -309,6 +654,7 @@ module kudu_sgw_tb;
       enable_pending = 0;
       work_since_reset = 0;
       for (int i = 0; i < 5; i++) prev_valid[i] = 0;
+      mon_reset();
       return;
     end
     if (in_reset && core_reset_left > 0) begin
@@ -318,6 +664,8 @@ module kudu_sgw_tb;
         core_rise_cycle = cycle;
       end
     end
+
+    if (model.l2_invalidate_pending && cycle >= l2_invalidate_cycle) model.l2_invalidate_range(l2_invalidate_id);
 
     // RESET CHECKS
     reset_window = in_reset || (core_fall_cycle >= 0 && cycle < core_fall_cycle + 4);
@@ -386,6 +734,7 @@ module kudu_sgw_tb;
       if (lnk_rsp_valid && lnk_rsp_ready) $display("%0d lnk_rsp id %0d res %0d buf %0d", cycle, lnk_rsp_data[7:0], lnk_rsp_data[9:8], lnk_rsp_data[15:10]);
       if (lnk_dat_valid && lnk_dat_ready) $display("%0d lnk_dat buf %0d last %0d", cycle, lnk_dat_id, lnk_dat_last);
     end
+    monitor_step();
     if (lnk_snp_credit === 1'b1 && first_credit_cycle < 0) first_credit_cycle = cycle;
     if (gnt_v && lnk_gnt_ready && first_gnt_cycle < 0) first_gnt_cycle = cycle;
     if (req_v && l2_req_ready && first_req_cycle < 0) first_req_cycle = cycle;
@@ -395,6 +744,8 @@ module kudu_sgw_tb;
       gnt_v = 0;
       work_since_reset = 1;
     end
+    if (snp_v && lnk_snp_ready && longint'(snp_d[43:0]) == watch_snp_line) watch_snp_cycle = cycle;
+    if (req_v && l2_req_ready && longint'(req_d[43:0]) == watch_req_line) watch_req_cycle = cycle;
     if (snp_v && lnk_snp_ready) begin
       if (window_open) window_snoops++;
       if (snp_no_credit) last_nocredit_id = int'(snp_d[51:44]);
@@ -435,6 +786,10 @@ module kudu_sgw_tb;
       if (watch_line >= 0 && longint'(l2_snp_data[43:0]) == watch_line) watch_l2_snp_cycle = cycle;
       model.on_l2_snp(l2_snp_data);
     end
+    if (lnk_req_valid && lnk_req_ready && lnk_req_data[53:51] == LREQ_WRITEBACK && longint'(lnk_req_data[43:0]) == watch_snp_line)
+      watch_writeback_cycle = cycle;
+    if (lnk_rsp_valid && lnk_rsp_ready && model.snp[lnk_rsp_data[7:0]].live && model.snp[lnk_rsp_data[7:0]].line == watch_snp_line)
+      watch_rsp_cycle = cycle;
     if (lnk_req_valid && lnk_req_ready) model.on_lnk_req(lnk_req_data);
     if (lnk_rsp_valid && lnk_rsp_ready) model.on_lnk_rsp(lnk_rsp_data);
     if (lnk_dat_valid && lnk_dat_ready) begin
@@ -696,6 +1051,8 @@ module kudu_sgw_tb;
       end while (!data[0] && polls < 100);
       if (!data[0]) model.fail("STATUS.clear_done never set");
     end
+    // software enables the gateway only after the L2 has invalidated its range
+    while (model.l2_invalidate_pending) @(core_tick);
     credit_run_check = 1;
     credit_run = 0;
     reg_write(A_CTRL, {24'h0, id, 4'b0001});
@@ -1000,6 +1357,7 @@ module kudu_sgw_tb;
       prev_data[i] = '0;
     end
     model = new();
+    mon_reset();
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     trace = $test$plusargs("trace");
@@ -1030,6 +1388,7 @@ module kudu_sgw_tb;
       default:      model.fail($sformatf("unknown test %s", test_name));
     endcase
 
+    monitor_final();
     model.final_checks();
     finish_run();
   end
@@ -1154,6 +1513,49 @@ module kudu_sgw_tb;
     if (model.cnt_writebacks != count_before + 1) model.fail($sformatf("expected one WriteBack of a dirty victim, saw %0d", model.cnt_writebacks - count_before));
   endtask
 
+  // Case of the second plan review: the L2 holds modified, exclusive and
+  // shared lines of this gateway's range, one snoop is open, and the core is
+  // reset with the gateway ID kept. The L2 invalidates the range at the reset
+  // and software enables the gateway only after that, so every old line is
+  // answered I from the cleared tags.
+  task automatic reset_drops_l2_lines(int index, int length);
+    longint lines[$];
+    bit [1:0] states[4] = '{ST_M, ST_E, ST_M, ST_S};
+    int lost_before;
+    int dirty_held;
+    directed_knobs();
+    drain(3000);
+    for (int i = 0; i < 8; i++) begin
+      lines.push_back(model.make_line(i, 30 + index, 29'(29'hc800 + 16 * index + i)));
+      prepare_line(lines[i], states[i % 4]);
+    end
+    ready_force[R_LNK_RSP] = 0;
+    snoop(lines[0], SNP_SHARED, -1, VIA_ANY);
+    wait_core(30);
+    dirty_held = 0;
+    foreach (model.l2_state[line]) if (model.l2_state[line] == ST_M) dirty_held++;
+    if (dirty_held < 3) model.fail($sformatf("bench: the L2 holds %0d dirty lines before the reset, expected 3 or more", dirty_held));
+    lost_before = model.cnt_l2_dirty_lost;
+    @(negedge clk_core);
+    core_reset_request = length;
+    wait (rst_core_n === 1'b0);
+    wait (rst_core_n === 1'b1);
+    set_readies(100);
+    bring_up(model.gateway_id, 1'b0);
+    $display("core_reset: %0d dirty lines of the range dropped by the L2 at the reset", model.cnt_l2_dirty_lost - lost_before);
+    if (model.cnt_l2_dirty_lost - lost_before != dirty_held)
+      model.fail($sformatf("bench: the L2 dropped %0d dirty lines at the reset, it held %0d", model.cnt_l2_dirty_lost - lost_before, dirty_held));
+    foreach (lines[i]) snoop(lines[i], 2'(i % 2), RES_I, VIA_DIRECT);
+    wait_snoops(300);
+    // the lines come back through upgrades as usual
+    prepare_line(lines[0], ST_M);
+    prepare_line(lines[3], ST_S);
+    snoop(lines[0], SNP_INVALID, RES_I_DATA, VIA_L2);
+    snoop(lines[3], SNP_SHARED, RES_S, VIA_DIRECT);
+    wait_snoops(200);
+    drain(500);
+  endtask
+
   task automatic test_core_reset();
     make_pool(8, 3, 3, 5);
     random_knobs();
@@ -1177,6 +1579,10 @@ module kudu_sgw_tb;
     set_readies(100);
     drain(3000);
     dirty_victim(6, 17);
+
+    // resets with dirty lines in the L2 and the gateway ID kept
+    reset_drops_l2_lines(0, 40);
+    reset_drops_l2_lines(1, 4);
     sweep_and_drain("core_reset");
   endtask
 
@@ -1293,7 +1699,11 @@ module kudu_sgw_tb;
     longint b;
     int count_before;
     longint start;
+    max_cycles = 60000;
     directed_knobs();
+
+    // two lost upgrades and a third within one host round trip
+    review_index_cases();
 
     // DR-1: two upgrades to one set granted in reverse order
     a = model.make_line(2, 10, 29'h100a);
@@ -1422,6 +1832,9 @@ module kudu_sgw_tb;
     // a tracker entry outlasts its response until its data has left
     for (int index = 0; index < 16; index++) response_before_data(index);
     for (int bank = 0; bank < 8; bank++) writeback_before_data(bank);
+
+    // cases from the second plan review
+    review_snoop_cases();
 
     drain(1000);
     sweep_held();
@@ -2140,6 +2553,12 @@ module kudu_sgw_tb;
     // a lookup put back for want of the internal entry
     for (int index = 0; index < TABLE_DEPTH; index++) victim_lookup_put_back(3, index);
 
+    // an entry freed while put back is taken by an upgrade that needs no victim
+    for (int lead = -1; lead <= 1; lead++) put_back_entry_reused(5, lead + 1, lead, 11);
+
+    // a grant update behind snoops, by an entry whose index another bank read last
+    update_after_other_bank(29);
+
     drain(500);
     sweep_held();
     check_counters("bank_stall");
@@ -2279,6 +2698,100 @@ module kudu_sgw_tb;
         break;
       end
     end
+    release_low_entries(index);
+  endtask
+
+  // An upgrade put back for want of its bank's internal entry loses to a
+  // snoop while it waits, so its entry is freed while marked as put back. The
+  // next upgrade takes that entry as soon as it is free: its l2_req is
+  // transferred `lead` cycles before the Retry's l2_gnt. It needs no victim
+  // and must not wait for the internal entry, which a held BackInvalidate
+  // keeps busy. With `low` entries held, the entry reused is entry low + 1.
+  task automatic put_back_entry_reused(int bank, int index, int lead, int low);
+    longint first;
+    longint second;
+    longint third;
+    longint start;
+    int set;
+    int u;
+    set = 192 + 3 * index;
+    for (int w = 0; w < 2; w++) begin
+      prepare_line(model.make_line(bank, set, 29'(29'ha800 + 16 * index + w)), ST_S);
+      prepare_line(model.make_line(bank, set + 1, 29'(29'ha804 + 16 * index + w)), ST_S);
+    end
+    first = model.make_line(bank, set, 29'(29'ha808 + 16 * index));
+    second = model.make_line(bank, set + 1, 29'(29'ha809 + 16 * index));
+    third = model.make_line(bank, set + 2, 29'(29'ha80a + 16 * index));
+    model.forced_grant_state[first] = ST_E;
+    model.forced_grant_state[third] = ST_E;
+    drain(300);
+    hold_low_entries(low);
+    model.hold_grants = 1;
+    ready_force[R_L2_SNP] = 0;
+    @(negedge clk_core);
+    upgrade(first, ACQ_UNIQUE, EXPECT_GRANT);
+    start = cycle;
+    while (!(s_l2_snp_valid && s_l2_snp_data[50:49] == L2SNP_BACKINV) && cycle - start < 100) @(negedge clk_core);
+    if (!s_l2_snp_valid) model.fail("put back and reused: no BackInvalidate for the first upgrade");
+    upgrade(second, ACQ_UNIQUE, EXPECT_RETRY);
+    wait_core(20);
+    ready_force[R_L2_GNT] = 0;
+    snoop(second, SNP_SHARED, RES_I, VIA_DIRECT);
+    wait_snoops(100);
+    start = cycle;
+    while (!s_l2_gnt_valid && cycle - start < 100) @(core_tick);
+    if (!s_l2_gnt_valid) model.fail("put back and reused: no Retry for the waiting upgrade");
+    @(negedge clk_core);
+    if (lead >= 0) begin
+      upgrade(third, ACQ_UNIQUE, EXPECT_GRANT);
+      repeat (lead) @(negedge clk_core);
+      ready_force[R_L2_GNT] = -1;
+    end else begin
+      ready_force[R_L2_GNT] = -1;
+      repeat (-lead) @(negedge clk_core);
+      upgrade(third, ACQ_UNIQUE, EXPECT_GRANT);
+    end
+    wait_core(8 + 8);
+    u = model.upg_id_of(third);
+    if (u < 0 || !model.upg[u < 0 ? 0 : u].req_seen)
+      model.fail($sformatf("put back and reused, lead %0d: an upgrade that needs no victim waited for the busy internal entry", lead));
+    ready_force[R_L2_SNP] = -1;
+    model.release_grant(first);
+    model.release_grant(third);
+    start = cycle;
+    while ((model.upg_id_of(first) >= 0 || model.upg_id_of(third) >= 0) && cycle - start < 300) @(core_tick);
+    release_low_entries(low);
+    drain(300);
+  endtask
+
+  // Entry 29 last read bank 5 for a lookup and a grant update, and then takes
+  // an upgrade in bank 2 whose grant update waits there behind a stream of
+  // snoops. A snoop to its line at the end of the stream waits for that update
+  // and sees the granted state.
+  task automatic update_after_other_bank(int index);
+    longint first;
+    longint held;
+    longint start;
+    first = model.make_line(5, 233, 29'(29'h9e80 + index));
+    held = model.make_line(2, 233, 29'(29'h9e90 + index));
+    model.forced_grant_state[first] = ST_E;
+    model.forced_grant_state[held] = ST_E;
+    drain(300);
+    hold_low_entries(index);
+    upgrade(first, ACQ_UNIQUE, EXPECT_GRANT);
+    wait_line_requested(first, 200);
+    model.release_grant(first);
+    start = cycle;
+    while (model.upg_id_of(first) >= 0 && cycle - start < 200) @(core_tick);
+    wait_core(4);
+    upgrade(held, ACQ_UNIQUE, EXPECT_GRANT);
+    wait_line_requested(held, 200);
+    @(negedge clk_core);
+    snoop_stream(2, 40, 29'h9f80 + 29'(index * 64));
+    snoop(held, SNP_SHARED, RES_S, VIA_L2);
+    wait_core(6);
+    model.release_grant(held);
+    wait_snoops(400);
     release_low_entries(index);
   endtask
 
@@ -2518,6 +3031,7 @@ module kudu_sgw_tb;
   task automatic test_buffer();
     longint lines[$];
     longint start;
+    max_cycles = 60000;
     directed_knobs();
     model.l2_delay_min = 0;
     model.l2_delay_max = 1;
@@ -2569,8 +3083,275 @@ module kudu_sgw_tb;
     wait_snoops(3000);
     drain(2000);
     $display("buffer: %0d dirty lines, peak %0d buffer lines", model.cnt_dirty, model.buffer_peak);
+    review_buffer_cases();
     sweep_held();
     check_counters("buffer");
+  endtask
+
+
+  // ------------------------------------------------------------------
+  // CASES FROM THE SECOND PLAN REVIEW
+  // ------------------------------------------------------------------
+
+  // Cycles of the lnk_snp transfer of watch_snp_line and of the l2_req
+  // transfer of watch_req_line.
+  task automatic watch_transfers(longint snoop_line, longint request_line);
+    watch_snp_line = snoop_line;
+    watch_req_line = request_line;
+    watch_snp_cycle = -1;
+    watch_req_cycle = -1;
+    watch_rsp_cycle = -1;
+    watch_writeback_cycle = -1;
+  endtask
+
+  // V modified and W in one set, W reserved by its own upgrade, so upgrade X
+  // of a new line in the set can only take V as its victim. A host snoop to V
+  // is transferred `offset` cycles after X's l2_req (negative: before it).
+  task automatic victim_against_snoop(int index, int offset, bit [1:0] op);
+    longint v;
+    longint w;
+    longint x;
+    v = model.make_line(index % 8, 100 + index, 29'(29'hd000 + 4 * index));
+    w = model.make_line(index % 8, 100 + index, 29'(29'hd001 + 4 * index));
+    x = model.make_line(index % 8, 100 + index, 29'(29'hd002 + 4 * index));
+    prepare_line(v, ST_M);
+    prepare_line(w, ST_S);
+    drain(200);
+    model.hold_grants = 1;
+    model.forced_grant_state[w] = ST_E;
+    model.forced_grant_state[x] = ST_E;
+    upgrade(w, ACQ_UNIQUE, EXPECT_ANY);
+    wait_line_requested(w, 200);
+    watch_transfers(v, x);
+    backinv_lines.delete();
+    @(negedge clk_core);
+    if (offset >= 0) begin
+      upgrade(x, ACQ_UNIQUE, EXPECT_ANY);
+      repeat (offset) @(negedge clk_core);
+      snoop(v, op, -1, VIA_ANY);
+    end else begin
+      snoop(v, op, -1, VIA_ANY);
+      repeat (-offset) @(negedge clk_core);
+      upgrade(x, ACQ_UNIQUE, EXPECT_ANY);
+    end
+    wait_core(6);
+    if (watch_snp_cycle < 0 || watch_req_cycle < 0 || watch_snp_cycle - watch_req_cycle != offset)
+      model.fail($sformatf("bench: snoop %0d cycles after the upgrade wanted, %0d made", offset, watch_snp_cycle - watch_req_cycle));
+    wait_core(40);
+    model.hold_grants = 0;
+    model.release_all_grants();
+    wait_snoops(600);
+    wait_upgrades(600);
+    drain(500);
+    begin
+      string op_name;
+      string outcome;
+      op_name = op == SNP_SHARED ? "SnpShared" : "SnpInvalid";
+      outcome = backinv_lines.exists(v) ? "V back-invalidated" : "no victim";
+      $display("races: victim against snoop %s, offset %0d: %s", op_name, offset, outcome);
+    end
+    snoop(v, SNP_SHARED, -1, VIA_ANY);
+    snoop(w, SNP_INVALID, -1, VIA_ANY);
+    snoop(x, SNP_INVALID, -1, VIA_ANY);
+    wait_snoops(300);
+    drain(300);
+  endtask
+
+  // Upgrades A and B each lose to a snoop after their Acquire, and C follows,
+  // all within one host round trip. A lost entry keeps its index until the
+  // host's grant for it, so C never takes A's index and A's grant ends A alone.
+  task automatic lost_index_reuse(int index, int delay, bit [1:0] op);
+    longint a;
+    longint b;
+    longint c;
+    longint start;
+    a = model.make_line(index % 8, 200 + index, 29'(29'he000 + 4 * index));
+    b = model.make_line((index + 3) % 8, 200 + index, 29'(29'he001 + 4 * index));
+    c = model.make_line((index + 5) % 8, 200 + index, 29'(29'he002 + 4 * index));
+    model.grant_delay_min = delay;
+    model.grant_delay_max = delay;
+    drain(300);
+    model.forced_grant_state[a] = ST_E;
+    model.forced_grant_state[b] = ST_M;
+    model.forced_grant_state[c] = ST_E;
+    start = cycle;
+    upgrade(a, ACQ_UNIQUE, EXPECT_RETRY);
+    wait_line_requested(a, 100);
+    snoop(a, op, RES_I, VIA_DIRECT);
+    wait_snoops(100);
+    upgrade(b, ACQ_UNIQUE, EXPECT_RETRY);
+    wait_line_requested(b, 100);
+    snoop(b, op, RES_I, VIA_DIRECT);
+    wait_snoops(100);
+    upgrade(c, ACQ_UNIQUE, EXPECT_GRANT);
+    wait_line_requested(c, 100);
+    if (model.upgrade_granted(a) || model.upg_id_of(a) < 0 || model.upg_id_of(b) < 0 || model.upg_id_of(c) < 0)
+      model.fail($sformatf("bench: the host granted A within %0d cycles, before C's Acquire", cycle - start));
+    else
+      $display("races: lost upgrades A and B took IDs %02h and %02h, C took %02h, %0d cycles after A's l2_req",
+               model.upg[model.upg_id_of(a)].upgrade_id, model.upg[model.upg_id_of(b)].upgrade_id,
+               model.upg[model.upg_id_of(c)].upgrade_id, cycle - start);
+    wait_upgrades(4 * delay + 200);
+    model.grant_delay_min = 2;
+    model.grant_delay_max = 4;
+    snoop(c, SNP_SHARED, RES_S, VIA_L2);
+    snoop(a, SNP_SHARED, RES_I, VIA_DIRECT);
+    snoop(b, SNP_INVALID, RES_I, VIA_DIRECT);
+    wait_snoops(200);
+  endtask
+
+  // The host takes lnk_req a few cycles in every `period`, whatever its
+  // snoops are doing. A dirty victim's WriteBack waits there, behind the
+  // Acquires of other upgrades, and a host snoop to the victim, with misses
+  // behind it, arrives meanwhile.
+  task automatic writeback_slow_link(int index, int period, bit [1:0] op, bit slow_data);
+    longint v1;
+    longint v2;
+    longint z;
+    longint victim;
+    longint start;
+    int bank;
+    bank = index % 8;
+    v1 = model.make_line(bank, 140 + index, 29'(29'hf000 + 4 * index));
+    v2 = model.make_line(bank, 140 + index, 29'(29'hf001 + 4 * index));
+    z = model.make_line(bank, 140 + index, 29'(29'hf002 + 4 * index));
+    prepare_line(v1, ST_M);
+    prepare_line(v2, ST_M);
+    drain(300);
+    slow_link_period = period;
+    slow_link_open = 2;
+    if (slow_data) ready_pct[R_LNK_DAT] = 30;
+    model.forced_grant_state[z] = ST_E;
+    upgrade(z, ACQ_UNIQUE, EXPECT_GRANT);
+    for (int j = 1; j <= 3; j++) begin
+      longint other;
+      other = model.make_line((bank + j) % 8, 140 + index, 29'(29'hf100 + 4 * index + j));
+      model.forced_grant_state[other] = ST_E;
+      upgrade(other, ACQ_UNIQUE, EXPECT_GRANT);
+    end
+    start = cycle;
+    backinv_lines.delete();
+    while (backinv_lines.size() == 0 && cycle - start < 300) @(core_tick);
+    if (backinv_lines.size() == 0) model.fail("slow link: no BackInvalidate");
+    victim = last_backinv_line;
+    watch_transfers(victim, -1);
+    @(negedge clk_core);
+    snoop(victim, op, RES_I, VIA_DIRECT);
+    for (int j = 0; j < 3; j++) snoop(model.fresh_miss_line(), 2'(j % 2), RES_I, VIA_DIRECT);
+    wait_snoops(4000);
+    $display("buffer: slow link %0d: snoop to the victim at %0d, its WriteBack at %0d, response at %0d",
+             period, watch_snp_cycle, watch_writeback_cycle, watch_rsp_cycle);
+    wait_upgrades(2000);
+    slow_link_period = 0;
+    ready_pct[R_LNK_DAT] = 100;
+    drain(1000);
+    snoop(v1, SNP_SHARED, -1, VIA_ANY);
+    snoop(v2, SNP_SHARED, -1, VIA_ANY);
+    wait_snoops(300);
+  endtask
+
+  // Snoop A's data reaches the gateway `lag` cycles before its l2_rsp and
+  // leaves on lnk_dat while lnk_rsp is held. Further dirty snoops then take
+  // buffer lines. With `writeback` A is instead a dirty victim whose WriteBack
+  // is held on lnk_req.
+  task automatic early_data_reuse(int index, int lag, bit writeback);
+    longint a;
+    longint w1;
+    longint x;
+    longint lines[$];
+    longint start;
+    int dirty_before;
+    w1 = model.make_line(index % 8, 90 + index, 29'(29'hc200 + 4 * index));
+    a = model.make_line(index % 8, 90 + index, 29'(29'hc201 + 4 * index));
+    x = model.make_line(index % 8, 90 + index, 29'(29'hc202 + 4 * index));
+    for (int i = 0; i < 5; i++) begin
+      lines.push_back(model.make_line((index + i) % 8, 60 + index, 29'(29'hc100 + 8 * index + i)));
+      prepare_line(lines[i], ST_M);
+    end
+    if (writeback) prepare_line(w1, ST_S);
+    prepare_line(a, ST_M);
+    drain(300);
+    dirty_before = model.cnt_dirty;
+    model.l2_rsp_lag = lag;
+    model.l2_delay_min = 0;
+    model.l2_delay_max = 0;
+    if (writeback) begin
+      // W1's own upgrade reserves its way, so X takes A as its victim
+      ready_force[R_LNK_REQ] = 0;
+      model.forced_grant_state[x] = ST_E;
+      model.forced_grant_state[w1] = ST_E;
+      model.hold_grants = 1;
+      upgrade(w1, ACQ_UNIQUE, EXPECT_ANY);
+      start = cycle;
+      while (!s_lnk_req_valid && cycle - start < 100) @(core_tick);
+      ready_force[R_LNK_REQ] = 1;
+      wait_core(3);
+      ready_force[R_LNK_REQ] = 0;
+      upgrade(x, ACQ_UNIQUE, EXPECT_ANY);
+    end else begin
+      ready_force[R_LNK_RSP] = 0;
+      snoop(a, SNP_INVALID, RES_I_DATA, VIA_L2);
+    end
+    start = cycle;
+    while (model.cnt_dirty == dirty_before && cycle - start < 200) @(core_tick);
+    if (model.cnt_dirty == dirty_before) model.fail("early data: the first line did not leave on lnk_dat");
+    model.l2_rsp_lag = 0;
+    ready_force[R_LNK_RSP] = 0;
+    foreach (lines[i]) snoop(lines[i], 2'(i % 2), i % 2 ? RES_I_DATA : RES_S_DATA, VIA_L2);
+    wait_core(60);
+    begin
+      string used;
+      used = "";
+      if (!writeback && model.snp_id_of(a) >= 0) used = $sformatf(" A %0d,", model.snp[model.snp_id_of(a)].buf_line);
+      foreach (lines[i]) if (model.snp_id_of(lines[i]) >= 0) used = {used, $sformatf(" %0d", model.snp[model.snp_id_of(lines[i])].buf_line)};
+      if (writeback) used = {" (WriteBack held)", used};
+      $display("buffer: early data, lag %0d: buffer lines%s with the responses held", lag, used);
+    end
+    ready_force[R_LNK_RSP] = -1;
+    ready_force[R_LNK_REQ] = -1;
+    model.hold_grants = 0;
+    model.release_all_grants();
+    wait_snoops(600);
+    wait_upgrades(600);
+    model.l2_delay_min = 1;
+    model.l2_delay_max = 3;
+    drain(500);
+  endtask
+
+  // Case 1, run at the end of the races test: a host snoop to the victim
+  // against the upgrade that chooses it.
+  task automatic review_snoop_cases();
+    directed_knobs();
+
+    for (int offset = -8; offset <= 8; offset++) begin
+      victim_against_snoop(2 * (offset + 8), offset, SNP_SHARED);
+      victim_against_snoop(2 * (offset + 8) + 1, offset, SNP_INVALID);
+    end
+    directed_knobs();
+  endtask
+
+  // Case 2, run at the start of the races test.
+  task automatic review_index_cases();
+    lost_index_reuse(0, 120, SNP_SHARED);
+    lost_index_reuse(1, 160, SNP_INVALID);
+    lost_index_reuse(2, 200, SNP_SHARED);
+    directed_knobs();
+  endtask
+
+  // Cases 3 and 4, run at the end of the buffer test.
+  task automatic review_buffer_cases();
+    directed_knobs();
+
+    // a dirty victim's WriteBack on a slow link, snooped meanwhile
+    writeback_slow_link(0, 150, SNP_SHARED, 1'b0);
+    writeback_slow_link(1, 300, SNP_INVALID, 1'b0);
+    writeback_slow_link(2, 200, SNP_SHARED, 1'b1);
+    writeback_slow_link(3, 500, SNP_INVALID, 1'b1);
+
+    // data ahead of its response, buffer lines taken again
+    for (int lag = 0; lag < 3; lag++) early_data_reuse(lag, 10 + 15 * lag, 1'b0);
+    early_data_reuse(4, 10, 1'b1);
+    directed_knobs();
   endtask
 
 endmodule
