@@ -26,3 +26,11 @@ sim-all:
 		if tail -1 $(SIM_DIR)/$$name.log | grep -qx "BENCH PASS"; then echo "PASS $$name"; \
 		else echo "FAIL $$name"; fail=1; fi; \
 	done; exit $${fail:-0}; }
+
+# BENCH CHECKS ON BAD INPUTS
+# Each case under tests/cases/bench_* patches a copy of the RTL or the bench,
+# and its named run must fail with the expected message.
+BENCH_BAD_DIR = build/bench-bad
+.PHONY: bench-bad
+bench-bad:
+	SIM_CMD='poppy sim $$FILES --top $$TOP --seed $(SIM_SEED) $$PLUSARGS' scripts/bench_bad.sh $(BENCH_BAD_DIR)
