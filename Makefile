@@ -36,7 +36,7 @@ ci-early: $(BUILD)/5_place.def
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --early $(BUILD)/5_place.def --out build/signoff/ci-early
 
 # Every step runs even when an earlier one failed, so one landing shows every miss.
-CI_STEPS := ci-function ci-flow ci-early ci-floorplan ci-scan
+CI_STEPS := ci-function bench-bad ci-flow ci-early ci-floorplan ci-scan
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
