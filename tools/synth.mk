@@ -48,7 +48,7 @@ synth: $(SYNTH_NETLIST)
 
 $(SYNTH_NETLIST): $(SYNTH_HASH)
 	@rm -rf $@ $(SYNTH_DIR)/stages
-	gatesyn tools/synth.tcl -out $(SYNTH_DIR) -sdc $(SYNTH_SDC) -top $(SYNTH_TOP) -vt "$(SYNTH_VT)" \
+	FLOW_HOME=$(FLOW_HOME) gatesyn tools/synth.tcl -out $(SYNTH_DIR) -sdc $(SYNTH_SDC) -top $(SYNTH_TOP) -vt "$(SYNTH_VT)" \
 		-- $(DESIGN_FILES) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
 	@grep -h "FLOW-040" $(SYNTH_DIR)/synth.log
 	@cat $(SYNTH_DIR)/cell_counts.txt
