@@ -1,5 +1,8 @@
 include = "signoff/kudu_sgw_base.limits.toml"
 design = "designs/kudu_sgw_base.json"
+# The timing audit visits the block's 1,009 ports one at a time, about six
+# seconds each in each mode, so its tools get three times the usual time.
+patience = 3
 
 [files]
 synth = "build/kudu_sgw_base/synth/kudu_sgw.v"
