@@ -128,3 +128,13 @@ a sign-off run is named. Area is the placed standard-cell area without taps.
      - 0
      - 73,108
      - signoff_first.rst
+   * - grid with straps of both nets over every SRAM
+     - 77ef0d2
+     - final, GDS (3 edges accepted)
+     - +50.8 (sign-off +65.9)
+     - 0
+     - +9.6 (sign-off +8.9)
+     - 3 edges
+     - 0
+     - 71,412
+     - ir_drop.rst, signoff_base.rst
