@@ -91,5 +91,6 @@ In the full sign-off run (runs/signoff_base.rst) the static drop is 1.30%
     PASS  ir           2 of 2 items passed, 1493 s
         note: static, with ideal supplies: VDD over its 31 pin shapes on M9; VSS over its 32 pin shapes on M9
 
-The grid-stage check of the buffer channel was seen to fail only in the
-scratch rebuild above; no committed case repeats it.
+The grid-stage check of the buffer channel fails on a grid whose channel
+VDD strap is narrowed to the 24 nm sliver seen in the scratch rebuild
+(``make check-pdn-bad``, ``tests/cases/pdn_bad``, in CI).

@@ -82,7 +82,7 @@ Closed:
   constraints, unconstrained endpoints, illegal macros, open supplies),
   placed-netlist equivalence, scan shift through all 16 chains, four-state
   reset, SLVT share, clock skew at port registers and SRAM pins, hand-off
-  views, bench checks.
+  views, bench checks, the grid's buffer-channel straps.
 - CI: `make ci` on a clean checkout.
 
 Open (the first also in `signoff/pending`):
@@ -103,9 +103,6 @@ Open (the first also in `signoff/pending`):
 - Review findings still open: DR-21 (the final revision's walk and the
   per-bank internal entries).
 - The final revision (range flush) is not started.
-- The grid stage's buffer-channel check was seen to fail once, on a grid
-  rebuilt with the old M5 offset (runs/ir_drop.rst); no committed bad case
-  repeats that.
 
 ## Using the repository
 
