@@ -18,7 +18,7 @@ LAYOUT_ENV = FLOW_DIR=$(CURDIR)/flow PLATFORM_DIR=$(PLATFORM_DIR) NETLIST=$(absp
 	SDC_FILE=$(abspath $(LAYOUT_SDC)) RESULTS_DIR=$(abspath $(LAYOUT_DIR))
 RUN_STAGE = $(LAYOUT_ENV) $(LAYPNR) -threads $(LAYOUT_THREADS) -no_splash -exit
 
-.PHONY: floorplan scan pdn place place-report check-floorplan check-floorplan-bad ci-floorplan layout-picture
+.PHONY: floorplan scan pdn place place-report check-floorplan check-floorplan-bad check-pdn-bad ci-floorplan layout-picture
 
 floorplan: $(LAYOUT_DIR)/2_floorplan.odb
 scan: $(LAYOUT_DIR)/3_scan.odb
@@ -92,6 +92,19 @@ check-floorplan-bad: $(LAYOUT_DIR)/5_place.odb
 	sort $(BAD_CASE)/expected_failures | diff - $(LAYOUT_DIR)/floorplan_bad.failed
 	@echo "check-floorplan-bad: the spoiled layout failed as expected"
 
+# The grid stage with its buffer-channel VDD strap narrowed to a sliver must
+# stop at its channel check, in a scratch folder that holds only a link to
+# the scan checkpoint.
+PDN_BAD_DIR = $(LAYOUT_DIR)/pdn_bad
+check-pdn-bad: $(LAYOUT_DIR)/3_scan.odb
+	@rm -rf $(PDN_BAD_DIR) && mkdir -p $(PDN_BAD_DIR)
+	ln -s $(abspath $(LAYOUT_DIR)/3_scan.odb) $(PDN_BAD_DIR)/3_scan.odb
+	! $(LAYOUT_ENV) RESULTS_DIR=$(abspath $(PDN_BAD_DIR)) $(LAYPNR) -threads $(LAYOUT_THREADS) -no_splash -exit \
+	  -log $(PDN_BAD_DIR)/4_pdn.log tests/cases/pdn_bad/run.tcl > /dev/null
+	grep "no full M5 strap of VDD in the buffer channel" $(PDN_BAD_DIR)/4_pdn.log
+	test ! -e $(PDN_BAD_DIR)/4_pdn.odb
+	@echo "check-pdn-bad: the grid with a sliver for its channel strap was stopped"
+
 # PICTURE
 layout-picture: $(LAYOUT_DIR)/5_place.png
 $(LAYOUT_DIR)/5_place.png: scripts/layout_picture.tcl $(LAYOUT_DIR)/5_place.odb
@@ -100,4 +113,4 @@ $(LAYOUT_DIR)/5_place.png: scripts/layout_picture.tcl $(LAYOUT_DIR)/5_place.odb
 	  $(OPENROAD) -no_splash -exit scripts/layout_picture.tcl > $(LAYOUT_DIR)/picture.log 2>&1
 	@test -s $@
 
-ci-floorplan: check-floorplan check-floorplan-bad
+ci-floorplan: check-floorplan check-floorplan-bad check-pdn-bad
