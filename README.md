@@ -47,7 +47,7 @@ b91ed9f (runs/signoff_base.rst); its figures are recorded in
 | snoop lookups per cycle | at least 1.0 | 1.000 | testbench `workload` |
 | upgrades per cycle | at least 1.0 | 1.000 (seeds 1 to 5); 0.997 with an 8-cycle host | testbench `workload` |
 | dirty data | at least 12.8 GB/s | 14.29 GB/s | testbench `workload` |
-| cells as placed | about 48,000 planned; the limit is 96,000 | 71,412 after routing (65,827 after placement) | sign-off placement, **over the plan** |
+| cells | about 48,000 as placed in the plan; synthesized at most 1.5 x the limits' planned 96,000 | 57,752 synthesized; 71,412 after routing (65,827 after placement) | sign-off size and placement; placed count **over the plan** |
 | utilization, plan's definition | 50% to start | 52.1% at placement | `make check-floorplan` |
 | power at the workload | none | 68.7 mW, of which 57.0 mW in the SRAMs | sign-off power |
 | scan | 16 chains, clock gating | 15 x 794 or 795 clk_core flops, 1 x 69 clk_reg flops; 242 clock gates | scan stitch, `make scan-sim` |
@@ -55,6 +55,10 @@ b91ed9f (runs/signoff_base.rst); its figures are recorded in
 | DRC, LVS | clean | DRC 3 of 3 (the deck ran on 63 of 315 windows, its sample); LVS 7 of 7 | sign-off |
 
 Sign-off verdict of that run: `SIGNOFF PASS kudu_sgw_base: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record` (record is not applicable in the run that writes `runs/signoff.csv`).
+`make signoff` on a clean clone at commit 29763e2 rebuilt the same final DEF
+and netlist byte for byte, passed every own check, and ended in `SIGNOFF PASS
+kudu_sgw_base: 29 passed`, with the record check within 2% of
+`runs/signoff.csv` (runs/signoff_base.rst).
 
 ## Status
 
@@ -94,7 +98,8 @@ Open (the first also in `signoff/pending`):
   (`GRT_OVERFLOW_LIMIT` in `tools/route.mk`), and detailed route is clean.
 - The cell count is 71,412 as placed and routed against the planned 48,000
   (hold and repair buffers, scan, a table of 32 entries); the plan's estimate
-  does not hold for this RTL, though the limit of 96,000 does.
+  does not hold for this RTL. The sign-off size check, on the synthesized
+  count, passes.
 - One upgrade a cycle holds over the workload's window with one entry to
   spare: the table issues one lookup a cycle, and each lookup cancelled by a
   tracker conflict leaves a lasting backlog. A second issue slot is not built.
@@ -116,8 +121,8 @@ the flow checks and the equivalence proof of the placed netlist; the early
 sign-off run on the placed DEF; the floorplan check; and the scan-shift,
 four-state and Vt-share checks. Every step runs even when an earlier one
 fails, and the last line counts passed and failed steps. On a clean clone at
-commit 102fb02, with an empty environment and HOME, it ended with 6 passed and
-0 failed in 23 minutes on 15 cores.
+commit ed4177d, with an empty environment and HOME, it ended with 6 passed and
+0 failed in 24 minutes on 15 cores.
 
 | target | what it does |
 |---|---|
