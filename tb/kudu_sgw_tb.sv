@@ -3487,6 +3487,8 @@ module kudu_sgw_tb;
 
   localparam int FLUSH_UPDATE_FIRST = 28;
   localparam int FLUSH_UPDATE_LAST = 40;
+  localparam int FLUSH_UPGRADE_FIRST = 31;
+  localparam int FLUSH_UPGRADE_LAST = 37;
   localparam int FLUSH_SNOOP_FIRST = 31;
   localparam int FLUSH_SNOOP_LAST = 42;
 
@@ -3603,9 +3605,12 @@ module kudu_sgw_tb;
     flush_mid_traffic();
     flush_edges();
     flush_bank_hash_edges();
+    flush_base_high_tag();
     flush_while_busy();
     flush_among_upgrade_retries();
     flush_update_meets_walk();
+    flush_other_bank_waits();
+    flush_upgrade_meets_walk();
     flush_snoop_meets_walk(SNP_SHARED);
     flush_snoop_meets_walk(SNP_INVALID);
     model.walk_strict = 0;
@@ -3732,6 +3737,30 @@ module kudu_sgw_tb;
     drain(1000);
   endtask
 
+  // Three lines of one set and one tag with line bit 42 (tag bit 27) set,
+  // whose bits [6:4] are 2, 3 and 4, and a range that starts at the middle
+  // one. The walk rebuilds bit 4 of a line with the base tag from the fold of
+  // every tag bit, so a fold that drops bit 27 moves the base edge by one
+  // line in either direction.
+  task automatic flush_base_high_tag();
+    bit [28:0] tag;
+    longint lines[3];
+    directed_knobs();
+    drain(1000);
+    model.walk_strict = 1;
+    tag = 29'h0801c680;
+    foreach (lines[i]) begin
+      lines[i] = model.make_line(int'(3'(i + 2) ^ tag_fold(tag)), 12, tag);
+      prepare_line(lines[i], i == 0 ? ST_M : ST_E);
+    end
+    drain(500);
+    flush_start(lines[1], range_edge(tag, 1'b1), "base tag bit 27");
+    flush_wait("base tag bit 27", 20000);
+    if (!model.walk_hits.exists(lines[1]))
+      model.fail($sformatf("flush base tag bit 27: the base, %s, was not back-invalidated by the walk", model.line_str(lines[1])));
+    drain(1000);
+  endtask
+
   // Bank 4 kept busy in every cycle: snoop misses to sets 240 to 243 in four
   // cycles of five, and upgrades to sets 250 to 253 in the rest, each retried
   // because held upgrades reserve both ways of its set. No snoop is ever
@@ -3823,6 +3852,98 @@ module kudu_sgw_tb;
         model.fail($sformatf("flush update meets walk, offset %0d: %s, granted while its way was reserved, was not back-invalidated by the walk", offset, model.line_str(line)));
       model.forced_grant_state.delete(line);
     end
+  endtask
+
+  // An AcquireUnique of a shared line in range, bank 6 set 2, sent at a
+  // range of offsets from the start write, so that its lookup comes in the
+  // cycle before, at or after the walk's lookup of the set. Either the walk
+  // sees the reservation and takes the line after the grant, or it takes
+  // the line first and the upgrade is retried.
+  task automatic flush_upgrade_meets_walk();
+    longint line;
+    longint start;
+    string what;
+    for (int offset = FLUSH_UPGRADE_FIRST; offset <= FLUSH_UPGRADE_LAST; offset++) begin
+      directed_knobs();
+      drain(1000);
+      model.walk_strict = 0;
+      what = $sformatf("upgrade meets walk, offset %0d", offset);
+      line = model.make_line(6, 2, 29'(29'h1d880 + 2 * (offset - FLUSH_UPGRADE_FIRST)));
+      prepare_line(line, ST_S);
+      model.forced_grant_state.delete(line);
+      drain(300);
+      flush_write_range(range_edge(29'h1d800, 1'b0), range_edge(29'h1d8ff, 1'b1));
+      start = cycle;
+      fork
+        flush_go(range_edge(29'h1d800, 1'b0), range_edge(29'h1d8ff, 1'b1), what);
+        begin
+          while (cycle < start + offset) @(core_tick);
+          upgrade(line, ACQ_UNIQUE, EXPECT_ANY);
+        end
+      join
+      flush_wait(what, 20000);
+      wait_upgrades(2000);
+    end
+  endtask
+
+  // Banks 1 and 5 keep the walk at set 0: the internal entry of each holds
+  // a victim whose BackInvalidate waits for l2_snp_ready, and 22 more
+  // upgrades of set 0 of bank 5 wait for their lookups behind that victim.
+  // They fill upgrade-table entries 2 to 23, as the table takes the lowest
+  // free entry. The other banks have nothing of set 0 to flush and no upgrade
+  // of their own, so each finishes set 0 at once and must not look it up
+  // again. A line of set 0 in range in each of them, acquired after that,
+  // stays tracked although the walk is still at set 0.
+  task automatic flush_other_bank_waits();
+    int stalled[2] = '{5, 1};
+    int others[6] = '{0, 2, 3, 4, 6, 7};
+    longint line;
+    longint late[$];
+    longint start;
+    directed_knobs();
+    drain(1000);
+    wait_upgrades(3000);
+    model.walk_strict = 0;
+    foreach (stalled[s])
+      for (int w = 0; w < 2; w++)
+        prepare_line(model.make_line(stalled[s], 0, 29'(29'h1e400 + 2 * w)), ST_E);
+    drain(500);
+    ready_force[R_L2_SNP] = 0;
+    foreach (stalled[s]) begin
+      upgrade(model.make_line(stalled[s], 0, 29'h1e410), ACQ_UNIQUE, EXPECT_ANY);
+      wait_core(20);
+    end
+    start = cycle;
+    while (!s_l2_snp_valid && cycle - start < 1000) @(core_tick);
+    if (!s_l2_snp_valid) model.fail("flush other bank waits: no victim BackInvalidate offered");
+    for (int k = 0; k < 22; k++) begin
+      upgrade(model.make_line(5, 0, 29'(29'h1e412 + 2 * k)), ACQ_UNIQUE, EXPECT_ANY);
+      @(core_tick);
+    end
+    wait_core(100);
+    flush_start(range_edge(29'h1e000, 1'b0), range_edge(29'h1e0ff, 1'b1), "other bank waits");
+    wait_core(300);
+    late.delete();
+    foreach (others[b]) begin
+      line = model.make_line(others[b], 0, 29'h1e020);
+      late.push_back(line);
+      model.forced_grant_state[line] = ST_E;
+      upgrade(line, ACQ_UNIQUE, EXPECT_GRANT);
+    end
+    wait_core(600);
+    foreach (late[i])
+      if (model.l2_of(late[i]) != ST_E)
+        model.fail($sformatf("flush other bank waits: %s not granted in 600 cycles", model.line_str(late[i])));
+    ready_force[R_L2_SNP] = -1;
+    flush_wait("other bank waits", 40000);
+    foreach (late[i]) begin
+      if (model.walk_hits.exists(late[i]))
+        model.fail($sformatf("flush other bank waits: %s was back-invalidated by the walk, though acquired after its bank had finished set 0",
+                             model.line_str(late[i])));
+      model.forced_grant_state.delete(late[i]);
+    end
+    wait_upgrades(8000);
+    drain(3000);
   endtask
 
   // A snoop to a modified line in range, bank 3 set 2, sent at a range of
