@@ -27,16 +27,20 @@ set row_north [[lindex $buffers 0] yMax]
 # BAND VIAS OVER THE BUFFER PAIR
 # Over the buffer pair the east-west buses can only cross in the pin bands
 # (the macros block M1 to M4), and the via stacks from the M5 straps down to
-# the rails cut the M2 and M4 tracks there: global route overflowed at these
-# strap columns. Their stacks go in the bands only, over the buffer pair and
-# 3 um beyond, and a um clear of the rows cut short by the macro halos, which
-# only the channel's straps feed. The band rails are fed by the straps on
-# either side of the pair, and the straps keep their M6 vias.
+# the rails cut the M2 and M4 tracks there: with a stack on every rail,
+# global route overflowed at these strap columns, and with none the band
+# rails were fed only from either side of the pair, 90 um apart (10% static
+# drop). In the bands over the pair and 3 um beyond, each rail keeps the
+# stacks of every other strap column of its net, so that it is fed every
+# 21.6 um, and neighbouring rails alternate. The rows cut short by the macro
+# halos, a um clear of the bands, keep every stack.
 if {![info exists ::env(FROZEN_DEF)]} {
   set trim_west [expr {[[lindex $buffers 0] xMin] - [ord::microns_to_dbu 3.0]}]
   set trim_east [expr {[[lindex $buffers 1] xMax] + [ord::microns_to_dbu 3.0]}]
   set band_south [expr {$row_south - [ord::microns_to_dbu [expr {$macro_halo + 1.0}]]}]
   set band_north [expr {$row_north + [ord::microns_to_dbu [expr {$macro_halo + 1.0}]]}]
+  set rail_step [ord::microns_to_dbu $rail_pitch]
+  set column_step [ord::microns_to_dbu [lindex $strap_m5 1]]
   set trimmed 0
   foreach net {VDD VSS} {
     foreach swire [[$block findNet $net] getSWires] {
@@ -47,17 +51,22 @@ if {![info exists ::env(FROZEN_DEF)]} {
           set via [$box getBlockVia]
           if {$via eq "NULL"} { set via [$box getTechVia] }
           set lower [[$via getBottomLayer] getName]
-        } else {
+        } elseif {[[$box getTechLayer] getName] in {M3 M4}} {
           set lower [[$box getTechLayer] getName]
+        } else {
+          continue
         }
-        if {$lower in {M2 M3 M4} && !([$box isVia] == 0 && $lower eq "M2")} {
+        if {$lower ni {M2 M3 M4}} continue
+        set rail [expr {int(floor(([$box yMin] + [$box yMax]) / 2.0 / $rail_step))}]
+        set column [expr {int(round(([$box xMin] + [$box xMax]) / 2.0 / $column_step))}]
+        if {($rail + $column) % 2 == 1} {
           odb::dbSBox_destroy $box
           incr trimmed
         }
       }
     }
   }
-  puts "pdn: $trimmed via and pad shapes taken off the band straps over the buffer pair"
+  puts "pdn: $trimmed via and pad shapes taken off alternate band rails over the buffer pair"
 }
 
 # GRID CHECK

@@ -37,6 +37,21 @@ foreach {prefix edge} {l2_dat south lnk_dat north} {
   lappend pin_blockages [create_blockage -region [list [ord::dbu_to_microns $x0] [ord::dbu_to_microns $y0] [ord::dbu_to_microns $x1] [ord::dbu_to_microns $y1]] -max_density 50]
 }
 
+# CORNERS OF THE BUFFER PAIR
+# Nets that leave the buffer channel or pass the pair turn at its corners,
+# where global route overflowed. Global placement keeps cells 4 um clear of
+# each corner, so that their pins take no tracks there.
+set corner_clearance [ord::microns_to_dbu 4.0]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $buffer_master} continue
+  set box [$inst getBBox]
+  foreach x [list [$box xMin] [$box xMax]] {
+    foreach y [list [$box yMin] [$box yMax]] {
+      lappend pin_blockages [create_blockage -region [list [ord::dbu_to_microns [expr {$x - $corner_clearance}]] [ord::dbu_to_microns [expr {$y - $corner_clearance}]] [ord::dbu_to_microns [expr {$x + $corner_clearance}]] [ord::dbu_to_microns [expr {$y + $corner_clearance}]]] -max_density 0]
+    }
+  }
+}
+
 # GLOBAL PLACEMENT
 global_placement -timing_driven -density $place_density
 foreach blockage $pin_blockages {
