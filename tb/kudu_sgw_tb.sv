@@ -3609,7 +3609,10 @@ module kudu_sgw_tb;
     flush_while_busy();
     flush_among_upgrade_retries();
     flush_update_meets_walk();
-    flush_other_bank_waits();
+    flush_other_bank_waits('{5, 1}, 1'b0, 29, '{0, 2, 3, 4, 6, 7}, 29'h1e000, "other bank waits");
+    flush_other_bank_waits('{6, 2}, 1'b0, 29, '{0, 1, 3, 4, 5, 7}, 29'h1f000, "other bank waits, banks 6 and 2 held");
+    flush_other_bank_waits('{3, 7}, 1'b1, 28, '{0, 1, 2, 4, 5, 6}, 29'h1f800, "other bank waits, entries 4 to 31, banks 3 and 7 held");
+    flush_other_bank_waits('{4, 0}, 1'b1, 28, '{1, 2, 3, 5, 6, 7}, 29'h1b000, "other bank waits, entries 4 to 31, banks 4 and 0 held");
     flush_upgrade_meets_walk();
     flush_snoop_meets_walk(SNP_SHARED);
     flush_snoop_meets_walk(SNP_INVALID);
@@ -3886,17 +3889,22 @@ module kudu_sgw_tb;
     end
   endtask
 
-  // Banks 1 and 5 keep the walk at set 0: the internal entry of each holds
-  // a victim whose BackInvalidate waits for l2_snp_ready, and 22 more
-  // upgrades of set 0 of bank 5 wait for their lookups behind that victim.
-  // They fill upgrade-table entries 2 to 23, as the table takes the lowest
-  // free entry. The other banks have nothing of set 0 to flush and no upgrade
-  // of their own, so each finishes set 0 at once and must not look it up
-  // again. A line of set 0 in range in each of them, acquired after that,
-  // stays tracked although the walk is still at set 0.
-  task automatic flush_other_bank_waits();
-    int stalled[2] = '{5, 1};
-    int others[6] = '{0, 2, 3, 4, 6, 7};
+  // Two banks keep the walk at set 0: the internal entry of each holds a
+  // victim whose BackInvalidate waits for l2_snp_ready, and more upgrades of
+  // set 0 of the first bank wait for their lookups behind that victim. The
+  // other banks have nothing of set 0 to flush and no upgrade of their own,
+  // so each finishes set 0 at once and must not look it up again. A line of
+  // set 0 in range in each of them, acquired after that, stays tracked
+  // although the walk is still at set 0.
+  //
+  // The victims' upgrades are granted at once and leave the table, so the
+  // waiting upgrades take entries 0 to 28 and the late lines pass through
+  // the last three. With blocked set, two upgrades of set 200 held at
+  // l2_gnt keep entries 0 and 1, and the victims' upgrades 2 and 3, while
+  // the waiting upgrades are taken, so that those reach entry 31. The calls
+  // rotate the held banks, so that every bank finishes the set while an
+  // upgrade of every entry waits in another bank.
+  task automatic flush_other_bank_waits(int stalled[2], bit blocked, int waiting, int others[$], bit [28:0] tag_base, string what);
     longint line;
     longint late[$];
     longint start;
@@ -3906,44 +3914,66 @@ module kudu_sgw_tb;
     model.walk_strict = 0;
     foreach (stalled[s])
       for (int w = 0; w < 2; w++)
-        prepare_line(model.make_line(stalled[s], 0, 29'(29'h1e400 + 2 * w)), ST_E);
+        prepare_line(model.make_line(stalled[s], 0, 29'(tag_base + 29'h400 + 2 * w)), ST_E);
     drain(500);
+
+    // blocking upgrades
+    if (blocked) begin
+      ready_force[R_L2_GNT] = 0;
+      for (int k = 0; k < 2; k++)
+        upgrade(model.make_line(stalled[k], 200, 29'(tag_base + 29'h600 + 2 * k)), ACQ_UNIQUE, EXPECT_GRANT);
+      start = cycle;
+      while (!s_l2_gnt_valid && cycle - start < 1000) @(core_tick);
+      if (!s_l2_gnt_valid) model.fail($sformatf("flush %s: no grant of a blocking upgrade offered", what));
+      wait_core(50);
+    end
+
+    // victims and waiting upgrades
     ready_force[R_L2_SNP] = 0;
     foreach (stalled[s]) begin
-      upgrade(model.make_line(stalled[s], 0, 29'h1e410), ACQ_UNIQUE, EXPECT_ANY);
+      upgrade(model.make_line(stalled[s], 0, 29'(tag_base + 29'h410)), ACQ_UNIQUE, EXPECT_ANY);
       wait_core(20);
     end
     start = cycle;
     while (!s_l2_snp_valid && cycle - start < 1000) @(core_tick);
-    if (!s_l2_snp_valid) model.fail("flush other bank waits: no victim BackInvalidate offered");
-    for (int k = 0; k < 22; k++) begin
-      upgrade(model.make_line(5, 0, 29'(29'h1e412 + 2 * k)), ACQ_UNIQUE, EXPECT_ANY);
+    if (!s_l2_snp_valid) model.fail($sformatf("flush %s: no victim BackInvalidate offered", what));
+    for (int k = 0; k < waiting; k++) begin
+      upgrade(model.make_line(stalled[0], 0, 29'(tag_base + 29'h412 + 2 * k)), ACQ_UNIQUE, EXPECT_ANY);
       @(core_tick);
     end
     wait_core(100);
-    flush_start(range_edge(29'h1e000, 1'b0), range_edge(29'h1e0ff, 1'b1), "other bank waits");
+    if (blocked) ready_force[R_L2_GNT] = -1;
+
+    // late lines in the other banks
+    flush_start(range_edge(tag_base, 1'b0), range_edge(29'(tag_base + 29'hff), 1'b1), what);
     wait_core(300);
     late.delete();
     foreach (others[b]) begin
-      line = model.make_line(others[b], 0, 29'h1e020);
+      line = model.make_line(others[b], 0, 29'(tag_base + 29'h20));
       late.push_back(line);
       model.forced_grant_state[line] = ST_E;
       upgrade(line, ACQ_UNIQUE, EXPECT_GRANT);
     end
-    wait_core(600);
+    wait_core(1200);
     foreach (late[i])
       if (model.l2_of(late[i]) != ST_E)
-        model.fail($sformatf("flush other bank waits: %s not granted in 600 cycles", model.line_str(late[i])));
+        model.fail($sformatf("flush %s: %s not granted in 1200 cycles", what, model.line_str(late[i])));
     ready_force[R_L2_SNP] = -1;
-    flush_wait("other bank waits", 40000);
+    flush_wait(what, 40000);
     foreach (late[i]) begin
       if (model.walk_hits.exists(late[i]))
-        model.fail($sformatf("flush other bank waits: %s was back-invalidated by the walk, though acquired after its bank had finished set 0",
-                             model.line_str(late[i])));
+        model.fail($sformatf("flush %s: %s was back-invalidated by the walk, though acquired after its bank had finished set 0",
+                             what, model.line_str(late[i])));
       model.forced_grant_state.delete(late[i]);
     end
     wait_upgrades(8000);
-    drain(3000);
+    drain(1000);
+
+    // A second walk over all the tags used here empties set 0 of every bank
+    // again, so that the next call finds a free way for each late line.
+    flush_start(range_edge(tag_base, 1'b0), range_edge(29'(tag_base + 29'h7ff), 1'b1), {what, ", clean-up"});
+    flush_wait({what, ", clean-up"}, 20000);
+    drain(1000);
   endtask
 
   // A snoop to a modified line in range, bank 3 set 2, sent at a range of
