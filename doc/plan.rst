@@ -504,6 +504,13 @@ SRAMs, and the far end of the row dropped 38.6 mV on VSS (``runs/ir_drop.rst``).
 The rows in the 12 um channel between the buffer SRAMs reach the grid through
 one M5 strap of each net, which the grid stage checks.
 
+In the pin bands over the buffer pair the east-west buses have only M2, M4
+and M6, and a via stack from an M5 strap to every rail takes M4 tracks at
+each strap column. There each rail keeps the stacks of every other strap
+column of its net, so that it is fed every 21.6 um, and neighbouring rails
+alternate. Without those stacks the band rails dropped 10% to 11%, and with
+all of them global route overflowed (``runs/closure.rst``).
+
 The SRAM figures assume that a chip enable is asserted only in a cycle in
 which the SRAM is written or a word is read that the logic uses, as the
 interface specification states under Dirty data. While the ``lnk_dat``

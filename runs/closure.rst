@@ -193,21 +193,145 @@ from the frozen floorplan that it gives. The base went on to a clean
 detailed route (setup +34.4 ps, hold +4.1 ps in the flow's timing), and the
 sign-off command's power and IR checks alone, on that scratch database with
 the base's configuration pointed at it, gave 74.4 mW and a static drop of
-1.13% (VDD) and 1.63% (VSS), both within 2%. The base can therefore close
-with this grid, but the final, which must take the base's grid unchanged,
-ends global route 27 edges over with it. The next step is room for the
-final's east-west buses in the bands over the buffer pair under that grid.
+1.13% (VDD) and 1.63% (VSS), both within 2%.
 
-Global route and the grid therefore compete for the same M2 and M4 tracks in
-the pin bands over the buffer pair. The head keeps this run's grid, whose
-other checks all passed, and the IR drop stays open.
+Band grid and the buffer pair's corners
+---------------------------------------
 
-Surviving mutants: at the base, 26 (buffer RAM 1's read enable stuck at 1:
-the RTL assertion of R-4 catches it in the four-state simulator, but the
-sign-off command draws its mutants from the RTL without assertions, and the
-bench may not reach inside the design, so no check of the sign-off run can
-see a read that no output uses) and 93 (the internal
-entry of bank 3 always holds bank 3, so bit 0 of its bank register is always
-1, and the mutant changes no output). At the final, also 6 (one bit of the
-walker's base-tag fold), 23 and 26 (the bank compare of the table's pending
-mask for the walk's set).
+The alternate-rail grid left the final 27 edges over. A map of the nets in
+the overflowing gcells (global route guides of the final, traced through the
+logic to the nearest named registers) showed where they came from. Of the
+340 nets through the gcells at B0's south-west corner, 197 belonged to the
+upgrade table and 144 to the snoop tracker, and at the channel's south mouth
+the same two units and the banks' index registers. The table spans both
+sides of the pair (its registers from x = 71 to 226 um), since it talks to
+the west banks, the L2 request pins and the host on one side and to the east
+banks and the tracker on the other, so its own nets cross the pair in the
+bands. The routes that pass the pair or leave the channel turn at the pair's
+corners, and the overflow sat in the gcells there.
+
+Each row below is one scratch run of the flow from the base's scan
+checkpoint through global route at 4 threads, with the final taking its
+floorplan from that run's base grid, on the netlists of commit 8ec7074
+(edges over the reserved share after the global-route stage's repair):
+
+================================================================ ====== =====
+Change from the alternate-rail grid                              base   final
+================================================================ ====== =====
+none                                                             2      27
+bands over the pair held to half density in global placement     5      75
+upgrade table's registers held west of the pair, snoop tracker's failed failed
+east (placement regions)
+corners of the pair kept 5 um clear at 30% density               0      7
+corners of the pair kept 4 um clear (taken)                      2      1
+corners 4 um clear, buffer channel at half density               2      3
+M3 collector straps under the band straps, every rail joined by  28     4
+a V2, tied to M5 on every 4th rail (in place of alternate rails)
+collectors tied on every 8th rail                                4      2
+collectors tied on every 8th rail, corners 4 um clear            2      9
+collectors tied on every 6th rail, corners 4 um clear            1      2
+collectors tied on every 4th rail, corners 4 um clear            1      17
+collectors on every 6th rail, corners clear, and 2 um strips     547    16
+along the pair's long edges kept clear
+collectors on every 6th rail, corners clear, channel at half     0      5
+density
+================================================================ ====== =====
+
+Placement regions hold the cells of no region out of them, so the west half
+held only the table's registers and the rest of the die rose to 86% and 92%
+(the final stopped, GPL-0301). Holding the bands to half density moved logic
+that talks to the pins away from them, and more nets crossed. Keeping the
+corners clear brought the final from 27 edges to 1; every further change
+moved the count by a few edges either way, and none reached 0 at both
+levels. Giving global route 150 congestion rounds in place of 50 changed
+nothing at two of these runs: the router stopped improving after 55 rounds.
+The M3 collectors route as well and feed the rails as well (the collectors
+on every 6th rail with clear corners routed clean at both levels, and the
+sign-off command's IR check gave 1.02% and 1.31% at the base, 0.97% and
+1.57% at the final), but they add code without a better route, so the flow
+takes the alternate-rail grid with clear corners. On that grid without
+corner clearance, the final routed clean despite its 27 edges over, and its
+IR check gave 1.32% (VDD) and 1.34% (VSS).
+
+The flow built from commit b33efad repeats those counts exactly (base 2,
+final 1 edge, each one track over the reserved share with free raw tracks:
+base in the south band under B0 and at B1's north-west corner, final at the
+south die edge under B1's west end), and the accepted count is 2. Detailed route then left 0
+violations at both levels, and the ECO stage ended with setup +58.4 ps and
++9.2 ps and hold +4.7 ps and +5.4 ps in the flow's timing (base, final).
+
+Full sign-off at b33efad
+------------------------
+
+``make signoff THREADS=4 SIGNOFF_RECORD=1`` ran on a clean clone at commit
+b33efad from 16:56 to 19:17 (2 h 21 min, of which the sign-off command took
+1 h 45 min for the two levels side by side, beside a CI run for part of it).
+It rebuilt both levels to GDS with the same final DEF as the working build
+(equal SHA-256 at both levels), built the hand-off views, passed every own
+check of both levels, and wrote the figure record ``runs/signoff.csv``:
+
+    SIGNOFF PASS kudu_sgw_base: 27 passed; not applicable: lock, frozen,
+    antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS kudu_sgw_final: 28 passed; not applicable: lock, antenna,
+    rebuilt, levels, faults, record
+
+The lock check has no locked copy beside a clone; ``signoff lock`` passes in
+the working checkout and in CI. The record check is not applicable in a run
+that writes the record.
+
+=============================== ================= =================
+Figure                          base              final
+=============================== ================= =================
+setup slack, func SS            +67.5 ps          +33.1 ps
+setup slack, shift SS           +548.4 ps         +405.7 ps
+hold slack, FF (both modes)     +4.6 ps           +5.2 ps
+hold slack, SS                  +19.4 ps          +24.5 ps
+port-register skew, SS          17.4 ps           19.2 ps
+clock slew, TT                  27.9 ps           28.6 ps
+power, workload                 75.5 mW           75.2 mW
+static IR drop, VDD / VSS       1.15% / 1.41%     1.29% / 1.54%
+placed cells                    82,973            86,938
+coverage, lines / branches      99.6% / 99.4%     99.5% / 99.2%
+mutants, all / control          96.7% / 95%       93.3% / 95%
+DRC, LVS                        pass, pass        pass, pass
+frozen (pins, order, outline,   n/a               pass, 0 changes
+V7 to M9)
+=============================== ================= =================
+
+The worst drops now lie at a port buffer on the south edge under B0 and at
+the die's north-east corner, no longer in the bands over the buffer pair.
+This run's bench is that of b33efad, so the final's mutants 23 and 26 still
+survived in it (28 of 30); the cases of commit e545a7f catch them, as below.
+
+Surviving mutants
+-----------------
+
+At the base, 26 (buffer RAM 1's enable stuck at 1) survives: the RTL
+assertion of R-4 catches it in the four-state simulator, but the sign-off
+command draws its mutants from the RTL without assertions, and the bench may
+not reach inside the design. The RAM model changes ``rd_out`` only when
+enabled, and the extra reads change RAM 1's output only in cycles whose data
+the ``lnk_dat`` output stage does not load, so nothing reaches the pins.
+Mutant 93 at the base (94 at the final) holds bit 0 of the bank register of
+bank 3's internal tracker entry at 1. That register is only ever loaded with
+bank 3, and every read of it is gated by the entry's line flag or grant
+request, which follow that load, so the mutant changes no output.
+
+At the final, directed cases in the ``flush`` run now catch mutants 6 (a bit
+of the walker's base-tag fold: a base edge in a tag with bit 27 set), 100
+(the walk's set interlock against a read of the same set in bank 6: an
+upgrade lookup of the set in the cycle before the walk's), and 23 and 26
+(the bank compare of the upgrade table's pending mask for the walk's set,
+stuck at 1 and inverted). Sign-off mutates one unrolled compare, entry 3 and
+bank 5 for mutant 23 and entry 13 and bank 1 for mutant 26, as its mutated
+netlist shows. The case ``flush_other_bank_waits`` holds the walk at set 0
+in two banks while upgrades of one of them wait in the table, and checks
+that a line that another bank acquires after finishing the set stays
+tracked. It runs four times with the held banks rotated, and twice with the
+waiting upgrades pushed to entries 4 to 31, so that every entry and bank is
+covered (a sweep of all 256 single compares stuck at 1 in a scratch copy
+caught every one). Which entry an upgrade takes cannot be seen at the
+ports, so that coverage rests on the table's lowest-free allocation. The
+sign-off run of the bench and mutant groups on commit e545a7f gave 30 of 30
+caught in the full draw and 19 of 20 in the control draw (survivor 94, the
+equivalent one above), with 25.1 s of simulation for the 12 runs.
