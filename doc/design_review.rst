@@ -387,8 +387,12 @@ requirements and the plan. Five findings came back.
        cells of the ``l2_dat`` pin registers crowd a bin, and the flow
        passed by an overflow limit of 3.
      - moderate
-     - See the run record of the closure runs.
-     - global route with the overflow limit at 0, both levels
+     - Open. Hold repair now pads failing ends only, the pin fields are held
+       to half density and the buffer pair's corners are kept clear in
+       global placement. Global route ends with 2 edges at the base and 1 at
+       the final, each one track over with free raw tracks, and the flow
+       accepts 2 (run record of the closure runs).
+     - global route with the overflow limit at 0, both levels (not met)
    * - R-3
      - The CI script named the four tools in its tool check, outside
        ``tools/``.

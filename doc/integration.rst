@@ -310,22 +310,20 @@ shift-mode constraints are ``shift.sdc`` among the views. Shift through all
 Power
 =====
 
-At the ``workload`` run's activity the base revision draws 75.1 mW and the
-final 75.4 mW at the typical corner, of which 57 mW is in the SRAMs (run
-record "Closure runs of both revisions", full sign-off from a clean
-checkout). These figures are estimates, because the SRAM power comes from
-their typical-only Liberty and a fixed macro power in the sign-off
-configuration.
+At the ``workload`` run's activity the base revision draws 75.5 mW and the
+final 75.2 mW at the typical corner, of which 57 mW is in the SRAMs (run
+record "Closure runs of both revisions", full sign-off at b33efad). These
+figures are estimates, because the SRAM power comes from their typical-only
+Liberty and a fixed macro power in the sign-off configuration.
 
 The block's VDD and VSS pins are the M9 straps of its M8 and M9 mesh. The
 block's share of the static IR drop is 2% per rail (14 mV at 0.7 V), measured
 from its own M9 pins, and the chip grid's drop to those pins adds to it and
-must be budgeted separately. The block does not meet that share yet: the
-sign-off run of the closure record measured 10.48% (VDD) and 7.37% (VSS) at
-the base and 11.39% and 8.95% at the final, in the south pin band over the
-buffer pair, where the band straps have no via stacks so that global route
-fits there. The first sign-off of the base, with every stack, measured 1.30%
-on VSS and 1.21% on VDD. Like the power, these drops are estimates.
+must be budgeted separately. The same sign-off run measured 1.15% (VDD) and
+1.41% (VSS) at the base and 1.29% and 1.54% at the final. The rails in the
+pin bands over the buffer pair are fed by via stacks on alternate strap
+columns, every 21.6 um along each rail. Like the power, these drops are
+estimates.
 
 Hand-off views
 ==============
@@ -386,7 +384,7 @@ What was run
 ============
 
 The hand-off run is the ``make handoff`` and ``make handoff-bad`` steps of
-``make signoff`` on a clean clone at commit b2912c1, for both levels from
+``make signoff`` on a clean clone at commit b33efad, for both levels from
 their routed databases. It built every view above, read the LEF and the three
 Liberty views back, and passed the view check at both levels. The final's
 1,182 LEF pins and 1,243 pin-order entries equal the base's, pin for pin.
@@ -397,8 +395,9 @@ failed on a copy with one pin moved and on a missing level.
 ========================================= ======================== ======================
 Item                                      Base                     Final
 ========================================= ======================== ======================
-full sign-off run (clean checkout,        26 passed, IR failed     27 passed, IR failed
-commit b2912c1)
+full sign-off run (clean checkout,        SIGNOFF PASS, 27 passed  SIGNOFF PASS, 28 passed
+commit b33efad)
+release run (``signoff run --release``)   see the README, Release  see the README, Release
 hand-off views, read-back and view check  pass                     pass
 level comparison with the base            pass                     pass
 upgrade rate at round trips 8 to 20       measured (above)         measured (above)

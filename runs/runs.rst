@@ -198,3 +198,33 @@ a sign-off run is named. Area is the placed standard-cell area without taps.
      - 0
      - 86,709
      - closure.rst
+   * - final, band via stacks on alternate rails (scratch copy)
+     - 8ec7074
+     - final database (27 edges accepted)
+     - +6.0
+     - 0
+     - +4.3
+     - 27 edges
+     - 0
+     - not counted
+     - closure.rst
+   * - base, alternate-rail band vias, pair corners kept clear
+     - b33efad
+     - GDS, full sign-off (PASS; slack and hold from it)
+     - +67.5
+     - 0
+     - +4.6
+     - 2 edges
+     - 0
+     - 82,973
+     - closure.rst
+   * - final, alternate-rail band vias, pair corners kept clear
+     - b33efad
+     - GDS, full sign-off (PASS; slack and hold from it)
+     - +33.1
+     - 0
+     - +5.2
+     - 1 edge
+     - 0
+     - 86,938
+     - closure.rst

@@ -13,15 +13,10 @@ revisions: the base (`kudu_sgw_base`) and the final with range flush
 (`kudu_sgw_final`), placed and routed inside the base's frozen outline, pins,
 macro places and power grid.
 
-**Neither revision is signed off.** The full sign-off of both levels from a
-clean checkout at commit b2912c1, whose layout the head of this repository
-still builds, passed every check but the static IR drop at both (base 26
-passed, final 27 passed; see Targets and results and runs/closure.rst). The
-drop comes from the band straps over the buffer pair, which lost their via
-stacks so that global route fits there. Putting the stacks back on all but
-the two columns beside the channel took global route to 15 edges over at the
-base and 78 at the final, and on alternate rails to 2 and 27. This conflict
-is the open work.
+**Both revisions are signed off.** The full sign-off of both levels from a
+clean checkout at commit b33efad ended in SIGNOFF PASS at the base (27
+checks passed) and at the final (28 passed), with every own check passing
+(runs/closure.rst). Release 1.0 is described under Release below.
 
 | base | final (range flush) |
 |---|---|
@@ -31,37 +26,40 @@ Both pictures are the placed databases of the runs below, drawn by
 `scripts/layout_picture.tcl` from `build/LEVEL/5_place.def` at 0.25 um a
 pixel: tag RAMs in facing pairs at both ends, the buffer pair in the middle,
 the link pins on the north edge and the L2 pins on the south. The rows under
-the two 256-bit pin fields are held to half density during global placement.
+the two 256-bit pin fields are held to half density during global placement,
+and the corners of the buffer pair are kept clear of cells.
 
 ## Targets and results
 
 Figures are from the full sign-off run of `make signoff` on a clean clone at
-commit b2912c1 (runs/closure.rst), with the testbench figures from its bench
-group. The record `runs/signoff.csv` is that run's.
+commit b33efad (runs/closure.rst), with the testbench figures from its bench
+group. The record `runs/signoff.csv` is that run's. The mutant figures of the
+final are those of commit e545a7f's bench (sign-off bench and mutant groups,
+runs/closure.rst); the b33efad run gave 93.3% with the older bench.
 
 | target | limit | base | final | from |
 |---|---|---|---|---|
-| core clock, setup at SS 0.63 V 100 C | 800 MHz, slack >= 0 | +51.0 ps (func), +550.7 ps (shift) | +41.9 ps (func), +370.9 ps (shift) | sign-off slack |
-| hold at FF (and SS) | slack >= 0 | +4.7 ps at FF, +22.9 ps at SS | +3.8 ps at FF, +25.9 ps at SS | sign-off slack |
+| core clock, setup at SS 0.63 V 100 C | 800 MHz, slack >= 0 | +67.5 ps (func), +548.4 ps (shift) | +33.1 ps (func), +405.7 ps (shift) | sign-off slack |
+| hold at FF (and SS) | slack >= 0 | +4.6 ps at FF, +19.4 ps at SS | +5.2 ps at FF, +24.5 ps at SS | sign-off slack |
 | register-port clock | 100 MHz, asynchronous | met | met | sign-off slack, crossings |
 | uncertainty | setup 30 ps, hold 10 ps | in the SDC | in the SDC | sign-off sdc |
 | link, L2 and register port budgets | 500/560, 680/625, 4,500/4,500 ps | met | met | sign-off sdc and slack |
-| port-register skew | 5% or 30 ps | 15.6 ps | 13.7 ps | sign-off clocks |
+| port-register skew | 5% or 30 ps | 17.4 ps | 19.2 ps | sign-off clocks |
 | SLVT share | at most 32% of cells | 0% | 0% | `make check-vt` |
-| static IR drop per rail | at most 2% | **10.48% VDD, 7.37% VSS** (missed) | **11.39% VDD, 8.95% VSS** (missed) | sign-off ir; grid mended since |
+| static IR drop per rail | at most 2% | 1.15% VDD, 1.41% VSS | 1.29% VDD, 1.54% VSS | sign-off ir |
 | snoop miss latency | at most 8 cycles | 7 | 7 | testbench `workload` |
 | snoop lookups per cycle | at least 1.0 | 1.0000 | 1.0000 | `workload`, 10,000 cycles |
 | upgrades per cycle | at least 1.0 | 1.0000 | 1.0000 | `workload`, host 8 cycles |
 | dirty data | at least 12.8 GB/s | 13.12 GB/s | 13.12 GB/s | `workload` |
-| cells | about 52,000 as placed; synthesized at most 1.5 x the planned 96,000 / 104,000 | 67,028 synthesized, **80,362** placed and routed | 71,020 synthesized, **86,709** placed and routed | sign-off size and placement; over the requirement |
-| utilization, plan's definition | 50% to start, final near 54% | **58.9%** at placement | **62.5%** at placement | `make check-floorplan`; over the requirement |
+| cells | about 52,000 as placed; synthesized at most 1.5 x the planned 96,000 / 104,000 | 67,028 synthesized, **82,973** placed and routed | 71,020 synthesized, **86,938** placed and routed | sign-off size and placement; over the requirement |
+| utilization, plan's definition | 50% to start, final near 54% | **58.9%** at placement | **62.7%** at placement | `make check-floorplan`; over the requirement |
 | outline, pins, macros, grid of the final | equal to the base's | | pins, order, outline, V7 to M9: 0 changes; 10 macros, 340 straps equal | sign-off frozen; `make check-floorplan` |
-| power at the workload | none | 75.1 mW (57 mW in the SRAMs, an estimate) | 75.4 mW | sign-off power |
+| power at the workload | none | 75.5 mW (57 mW in the SRAMs, an estimate) | 75.2 mW | sign-off power |
 | scan | 16 chains, clock gating | 16 chains, 277 clock gates | 16 chains, 279 clock gates | scan stitch, `make scan-sim` |
 | routing layers | signals M1 to M7, M8 and M9 power | signals M2 to M7, supply pins on M9 | the same | floorplan check, sign-off routing |
-| global route | no overflow | **3 edges** over the reserve | **3 edges** over the reserve | flow, runs/closure.rst |
+| global route | no overflow | **2 edges** over the reserve | **1 edge** over the reserve | flow, runs/closure.rst |
 | DRC, LVS | clean | pass, pass | pass, pass | sign-off |
-| coverage, mutants | 90%; 85% and 70% | 99.6% / 99.4%; 96.7% and 95% | 99.5% / 99.2%; 90% and 90% | sign-off |
+| coverage, mutants | 90%; 85% and 70% | 99.6% / 99.4%; 96.7% and 95% | 99.5% / 99.2%; 100% and 95% | sign-off |
 
 ## Status
 
@@ -85,9 +83,14 @@ Closed:
   with the host granting 8 cycles after it samples `lnk_req`. The buffer
   SRAMs' enable rule (R-4) is in the specification and is an RTL assertion
   at their pins (see the open mutant below). Each bench
-  check fails on its patched copy (`make bench-bad`, 18 cases).
+  check fails on its patched copy (`make bench-bad`, 24 cases), among them
+  the directed range-flush cases that catch the final's mutants 6, 23, 26
+  and 100.
 - R-1: one upgrade a cycle over the long window (1.0000, no full table), and
   one snoop a cycle with 13.1 GB/s of dirty data.
+- Static IR drop within 2% at both levels (1.41% and 1.54%): the band rails
+  over the buffer pair are fed every 21.6 um by via stacks on alternate strap
+  columns (plan, section Power grid).
 - R-3: the tools check is `make tools-check` in `tools/`.
 - R-5: the plan's size is corrected from the measured figures (plan, section
   Measured size).
@@ -100,37 +103,36 @@ Closed:
   final's pins with the base's, and fails on six spoiled inputs.
 - `make ci` runs both levels side by side (see below).
 
-Open (the first two also in `signoff/pending`):
+Open:
 
-- Static IR drop. The sign-off at b2912c1 measured 10.48% (VDD) and 7.37%
-  (VSS) at the base and 11.39% and 8.95% at the final, against 2%, in the
-  south pin band over the buffer pair, where the band straps have no via
-  stacks, for the global-route item below, so that the band rails there are
-  fed about 90 um apart (the first sign-off had 1.30% with every stack). With
-  the stacks back on all but the two columns beside the channel, global route
-  ended 15 edges over at the base and 78 at the final (runs/closure.rst), so
-  that grid was not taken. With stacks on alternate rails (each band rail fed
-  every 21.6 um) a scratch run of the base routed clean with 2 edges over and
-  1.13% / 1.63% static drop in the sign-off command's IR check, but the
-  final, which takes that grid, ended global route 27 edges over.
-- Global route ends with 3 gcell edges one track over the reserved share at
-  each level, in the pin bands beside the buffer pair, all with free raw
-  tracks, and detailed route is clean. Three attempts are recorded in
-  runs/closure.rst; the flow accepts 3 (`GRT_OVERFLOW_LIMIT`).
-- Surviving mutants that need better tests: at the final, 6 (a bit of the
-  walker's base-tag fold) and 23 and 26 (the bank compare of the table's
-  pending mask for the walk's set), which appeared with the split range
-  compare; at the base, 26 (buffer RAM 1 read enable held at 1), which the
-  RTL assertion of R-4 catches in the simulator, but which no check of the
-  sign-off run can see, because the command draws mutants from the RTL
-  without its assertions and the bench may not reach inside the design.
-  Mutant 93 (bank bits of an internal tracker entry) changes no output.
-- Size: 80,362 cells placed and routed at the base and 86,709 at the final,
-  against about 52,000 in the requirements, and utilization 58.9% and 62.5%
+- Global route ends with 2 gcell edges one track over the reserved share at
+  the base and 1 at the final, all with free raw tracks, and detailed route
+  is clean at both levels; the flow accepts 2 (`GRT_OVERFLOW_LIMIT`), and
+  the item stands in `signoff/pending`. The pin bands and corners of the
+  buffer pair carry the east-west buses, the buffer channel's nets and the
+  two units that span the pair. The attempts, among them the band grid and
+  the corner clearances that closed the IR drop and brought the final from
+  27 edges to 1, are in runs/closure.rst; none reached 0 at both levels.
+- Mutants that survive and change no output seen at the ports: at the base,
+  26 (buffer RAM 1's enable held at 1), which the RTL assertion of R-4
+  catches in the simulator but which no check of the sign-off run can see,
+  because the command draws mutants from the RTL without its assertions and
+  the bench may not reach inside the design; 93 at the base and 94 at the
+  final (bank bits of an internal tracker entry), which changes no output.
+  The final's cases for mutants 23 and 26 rest on the table's lowest-free
+  allocation, which the ports do not show.
+- Size: 82,973 cells placed and routed at the base and 86,938 at the final,
+  against about 52,000 in the requirements, and utilization 58.9% and 62.7%
   against a start of 50% and about 54%. The causes are in the plan, section
   Measured size; the sign-off size check on synthesized cells passes.
-- Release 1.0 (hand-off issue) is not declared: its `signoff run --release`
-  at both levels has not been run.
+
+## Release
+
+Release 1.0 is not declared yet. Its release runs (`signoff run --release` at
+both levels) on the clean checkout of the sign-off run, moved to commit
+faf5ce4, which adds only the figure record, records and documents to the
+layout of b33efad and the bench cases of e545a7f, had not finished at this
+commit.
 
 ## Using the repository
 
@@ -146,12 +148,9 @@ equivalence proof of the placed netlist; the early sign-off run on the placed
 DEF; the floorplan check with the frozen comparison; and the scan-shift,
 four-state and Vt-share checks. Every step runs even when an earlier one
 fails, and each level's log ends with its count of passed and failed steps.
-On a clean clone at commit d2dbb52, with an empty environment and HOME, it
-took 35 minutes on 15 cores: the base passed 6 of 6 steps and the final 5 of
-6. The final's floorplan step ran the bad-grid case, which only the base can
-fail, since the final takes its grid unchanged; it runs at the base alone
-since commit 2739a08, and the final's floorplan step then passed in that
-clone.
+On a clean clone at commit b33efad, with an empty environment and HOME, it
+took 38 minutes on 15 cores beside a full sign-off run, and both levels
+passed 6 of 6 steps.
 
 Every target takes `LEVEL=kudu_sgw_base` (the default) or
 `LEVEL=kudu_sgw_final`:
