@@ -80,8 +80,9 @@ A further trial lowered the reserve of M2 and M4 in the bands by a region
 adjustment, which the router adds to the layer's reserve instead of
 replacing it: 63 edges, and it was dropped. Routability-driven placement gave
 the same 1 edge. The edges over are one track each with free raw tracks, and
-detailed route is clean at both levels, so the flow keeps its limit of 3 and
-the item stays open in ``signoff/pending``.
+detailed route is clean at both levels, so the flow kept its limit of 3 (2
+since the corner clearances below) and the item stays open in
+``signoff/pending``.
 
 Final revision in the frozen outline
 ------------------------------------

@@ -13,10 +13,11 @@ revisions: the base (`kudu_sgw_base`) and the final with range flush
 (`kudu_sgw_final`), placed and routed inside the base's frozen outline, pins,
 macro places and power grid.
 
-**Both revisions are signed off.** The full sign-off of both levels from a
-clean checkout at commit b33efad ended in SIGNOFF PASS at the base (27
-checks passed) and at the final (28 passed), with every own check passing
-(runs/closure.rst). Release 1.0 is described under Release below.
+**Both revisions are signed off, and release 1.0 is commit faf5ce4.** The
+full sign-off of both levels from a clean checkout at commit b33efad ended
+in SIGNOFF PASS at the base (27 checks passed) and at the final (28 passed),
+with every own check passing (runs/closure.rst), and the release runs of
+both levels passed at faf5ce4 (see Release below).
 
 | base | final (range flush) |
 |---|---|
@@ -128,11 +129,15 @@ Open:
 
 ## Release
 
-Release 1.0 is not declared yet. Its release runs (`signoff run --release` at
-both levels) on the clean checkout of the sign-off run, moved to commit
-faf5ce4, which adds only the figure record, records and documents to the
-layout of b33efad and the bench cases of e545a7f, had not finished at this
-commit.
+Release 1.0 is commit faf5ce4, with both revisions. `make signoff` from a
+clean checkout at b33efad, whose synthesis and layout inputs faf5ce4 keeps
+unchanged, rebuilt both levels to GDS and the hand-off views, passed every
+own check and ended in SIGNOFF PASS at both levels. On that checkout moved to
+faf5ce4, `signoff run signoff/LEVEL.toml --release` then ended in SIGNOFF PASS
+at the base (28 passed) and the final (29 passed). Both runs, their verdict
+lines, run times and what was not applicable are in runs/release_1_0.rst.
+`signoff/pending` holds one row of the project's own, `grt_overflow` (see
+Open above), after the attempts recorded in runs/closure.rst.
 
 ## Using the repository
 
