@@ -391,7 +391,13 @@ requirements and the plan. Five findings came back.
        to half density and the buffer pair's corners are kept clear in
        global placement. Global route ends with 2 edges at the base and 1 at
        the final, each one track over with free raw tracks, and the flow
-       accepts 2 (run record of the closure runs).
+       accepts 2 (run record of the closure runs). The count is a draw of
+       placement: other placement seeds gave 0 to 8 edges at the base, or a
+       stopped route, and 1 to 14 at the final. About half the nets across
+       the pair belong to the upgrade table and the snoop tracker, which
+       lie on either side of it; the fix needs less demand across the pair
+       (RTL) or the pair out from between them (frozen pins), left to a
+       later revision.
      - global route with the overflow limit at 0, both levels (not met)
    * - R-3
      - The CI script named the four tools in its tool check, outside

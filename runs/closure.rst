@@ -261,6 +261,84 @@ south die edge under B1's west end), and the accepted count is 2. Detailed route
 violations at both levels, and the ECO stage ended with setup +58.4 ps and
 +9.2 ps and hold +4.7 ps and +5.4 ps in the flow's timing (base, final).
 
+Placement draws and the cut across the buffer pair
+--------------------------------------------------
+
+After the full sign-off, further runs at commit 7c04300 (whose synthesis and
+layout inputs are those of b33efad) went through global route only, in
+scratch copies of the flow at 4 threads, as above. None of them changed the
+flow.
+
+================================================================ ====== =====
+Change from the flow of b33efad                                  base   final
+================================================================ ====== =====
+none (the flow's own result)                                     2      1
+``improve_placement`` after detailed placement in the placement  0      1
+stage
+the same with routability-driven global placement asked for      0      1
+(the same databases: the placer already makes room for routes)
+``-skip_register_spreading`` in global placement (registers      2      1
+placed as before)
+``improve_placement`` also after the clock-tree stage's repair   5      0
+M5 straps of the buffer pair's macro grid at twice the pitch     4      14
+(5.4 um), with ``improve_placement``
+================================================================ ====== =====
+
+On the final database with 1 edge over (``improve_placement`` row), a full
+new global route gave 3 edges, and four more incremental rounds left the 1.
+Padding the cells within 2 or 3 um of the edge and placing them again moved
+the edge by one gcell; clearing all cells within 1.5 um of it moved it round
+the die for four rounds (1 edge each time), and within 3 um it rose to 9.
+
+Each run of the next table draws a new global placement
+(``global_placement -random_seed``; the flow gives none, which is seed 1) and
+takes it through global route, with and without ``improve_placement``. The
+third column counts, in the base's placed DEF, the nets with pins on both
+sides of x = 180.1 um, the west edge of B1 (``scripts/cut_nets.py``). Every
+such net crosses that line, and the buffer pair leaves it only M6 over the
+macros (M1 to M4 are blocked there, and M7 runs north-south) besides M2, M4
+and M6 in the two pin bands.
+
+====== =================== ============= ======================= ==============
+seed   flow as it is       nets across   ``improve_placement``   nets across
+       (base, final)       x = 180.1 um  added (base, final)     x = 180.1 um
+====== =================== ============= ======================= ==============
+1      2, 1                2,095         0, 1                    2,072
+2      stopped, 1          2,550         stopped, 7              2,538
+3      0, 6                1,963         8, 4                    1,938
+4      8, 2                2,445         3, 18                   2,439
+5      8, 14               2,004         14, 6                   1,988
+====== =================== ============= ======================= ==============
+
+At seed 2 the base's global route stopped (GRT-0116). The router's own
+account was that 2,570 nets (2,613 with ``improve_placement``) must cross the
+line x = 180.1 um, where at the flow's layer adjustments it counts 2,818
+(2,802) tracks. The two draws that stopped are the two with over 2,500 nets
+across; below that the count of edges does not follow the nets across, and
+the base's edges sit at the pair's corners and the buffer channel's mouths.
+The final's count across the line varies less (2,043 to 2,219 over these
+draws); its edges sit at the same corners and also in the upgrade table's
+field west of B0 (x = 104 to 123 um, y = 30 to 48 um, vertical).
+
+So the count of edges over is a draw: across the pair the design needs
+about 2,000 to 2,600 of some 2,800 tracks, and small changes of placement
+decide whether global route ends at 0, at a few edges or not at all. Seed 1,
+which the flow has always used, is among the better draws at both levels. A
+setting that helps one draw does not help the next, and no flow setting
+tried moves the demand. The demand comes from the RTL and floorplan. The
+upgrade table has 18,706 of the base's 67,038 synthesized cells (28%, about
+twice the plan's; plan, section Measured size), while the field between the
+west tag group and B0, about 39 by 87 um, is 16% of the core outside the
+macros, so the table spans the pair; the snoop tracker, whose entries the
+table compares in the same cycle, lies east of it. Traced to their nearest
+registers (``scripts/cut_nets.py --units``), 1,085 of the 2,095 nets across
+x = 180.1 um at seed 1 belong to these two units. Closing R-2 at both
+levels with margin needs less demand across the pair (a smaller table,
+or table and tracker on one side of it) or a floorplan in which the buffer
+pair is not between them, such as the pair at one end of the die with its
+data pins (not tried). Both change the frozen pins or the RTL, so they are left to a
+later revision, and the flow keeps seed 1 and its limit of 2 edges.
+
 Full sign-off at b33efad
 ------------------------
 

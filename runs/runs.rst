@@ -228,3 +228,25 @@ a sign-off run is named. Area is the placed standard-cell area without taps.
      - 0
      - 86,938
      - closure.rst
+   * - base, global placement seeds 2 to 5, with and without
+       ``improve_placement`` (scratch copies of the flow)
+     - 7c04300
+     - global route
+     - not compared
+     - not compared
+     - not compared
+     - 0 to 14 edges; seed 2 stopped
+     - n/a
+     - not compared
+     - closure.rst
+   * - final, global placement seeds 2 to 5, with and without
+       ``improve_placement`` (scratch copies of the flow)
+     - 7c04300
+     - global route
+     - not compared
+     - not compared
+     - not compared
+     - 1 to 18 edges
+     - n/a
+     - not compared
+     - closure.rst

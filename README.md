@@ -114,6 +114,16 @@ Open:
   two units that span the pair. The attempts, among them the band grid and
   the corner clearances that closed the IR drop and brought the final from
   27 edges to 1, are in runs/closure.rst; none reached 0 at both levels.
+  The count is a draw of placement: with global placement seeds 2 to 5 the
+  base ended at 0 to 8 edges and, at seed 2, its global route stopped
+  (2,570 nets across B1's west edge for 2,818 tracks), and the final at 1
+  to 14, so a change of netlist or placement may stop `make` at the global
+  route. About half the nets across the pair belong to the upgrade table
+  and the snoop tracker, which lie on either side of it; closing R-2 with
+  margin needs a smaller table, both units on one side of the pair, or the
+  pair moved out from between them, each a change of RTL or frozen pins
+  (runs/closure.rst, section Placement draws and the cut across the buffer
+  pair).
 - Mutants that survive and change no output seen at the ports: at the base,
   26 (buffer RAM 1's enable held at 1), which the RTL assertion of R-4
   catches in the simulator but which no check of the sign-off run can see,
