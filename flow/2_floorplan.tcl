@@ -84,8 +84,11 @@ initialize_floorplan -site $site \
 source $platform_dir/openRoad/make_tracks.tcl
 
 # MACRO ROW
-# West group after the register corner, east group flush with the core edge,
-# buffer pair in the middle. Pairs face each other across their channels.
+# West group after the register corner, buffer pair flush with the east core
+# edge, east group one response field west of the pair. Pairs face each other
+# across their channels. With the pair in the middle, the upgrade table and
+# the snoop tracker sat on either side of it and their nets overflowed global
+# route in its bands.
 proc snap {value grid} { return [expr {round($value / $grid) * $grid}] }
 set tag_x {}
 set x [expr {$core_x0 + $register_corner_width}]
@@ -93,13 +96,14 @@ foreach gap [list $tag_channel $tag_back_gap $tag_channel 0] {
   lappend tag_x $x
   set x [expr {$x + $tag_width + $gap}]
 }
-set x [expr {$core_x1 - $group_width}]
+set pair_x0 [expr {$core_x1 - 2 * $buffer_width - $buffer_channel}]
+set buffer_x [list $pair_x0 [expr {$pair_x0 + $buffer_width + $buffer_channel}]]
+set east_group_x0 [expr {$pair_x0 - 2 * $macro_halo - $response_field_width - $group_width}]
+set x $east_group_x0
 foreach gap [list $tag_channel $tag_back_gap $tag_channel 0] {
   lappend tag_x $x
   set x [expr {$x + $tag_width + $gap}]
 }
-set pair_x0 [expr {($core_x0 + $core_x1) / 2.0 - $buffer_width - $buffer_channel / 2.0}]
-set buffer_x [list $pair_x0 [expr {$pair_x0 + $buffer_width + $buffer_channel}]]
 
 set middle [expr {($core_y0 + $core_y1) / 2.0}]
 set tag_y [expr {$core_y0 + [snap [expr {$middle - $tag_height / 2.0 - $core_y0}] $row_height]}]
@@ -120,13 +124,14 @@ cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master
 
 # PINS
-# Regions on the long edges follow the buffer pair; regions on the west edge
-# split it around clk_core at mid-height.
+# On the long edges the data pins lie over the buffer pair, the response pins
+# between the east tag group and the pair, and the rest west of the east tag
+# group. Regions on the west edge split it around clk_core at mid-height.
 set pair_left [expr {[lindex $buffer_x 0] - $macro_halo}]
 set pair_right [expr {[lindex $buffer_x 1] + $buffer_width + $macro_halo}]
-set region(west) [list [expr {$core_x0 + 1.0}] $pair_left]
-set region(middle) [list $pair_left $pair_right]
-set region(east) [list $pair_right [expr {$core_x1 - 1.0}]]
+set region(west) [list [expr {$core_x0 + 1.0}] $east_group_x0]
+set region(response) [list $east_group_x0 $pair_left]
+set region(data) [list $pair_left $pair_right]
 set region(north) [list [expr {$middle + 1.0}] [expr {$core_y1 - 1.0}]]
 set region(centre) [list [expr {$middle - 0.5}] [expr {$middle + 0.5}]]
 set region(south) [list [expr {$core_y0 + 1.0}] [expr {$middle - 1.0}]]

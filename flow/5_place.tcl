@@ -40,14 +40,17 @@ foreach {prefix edge} {l2_dat south lnk_dat north} {
 # CORNERS OF THE BUFFER PAIR
 # Nets that leave the buffer channel or pass the pair turn at its corners,
 # where global route overflowed. Global placement keeps cells 4 um clear of
-# each corner, so that their pins take no tracks there.
+# each corner inside the core, so that their pins take no tracks there.
 set corner_clearance [ord::microns_to_dbu 4.0]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne $buffer_master} continue
   set box [$inst getBBox]
   foreach x [list [$box xMin] [$box xMax]] {
     foreach y [list [$box yMin] [$box yMax]] {
-      lappend pin_blockages [create_blockage -region [list [ord::dbu_to_microns [expr {$x - $corner_clearance}]] [ord::dbu_to_microns [expr {$y - $corner_clearance}]] [ord::dbu_to_microns [expr {$x + $corner_clearance}]] [ord::dbu_to_microns [expr {$y + $corner_clearance}]]] -max_density 0]
+      set x0 [expr {max($x - $corner_clearance, [$core xMin])}]
+      set x1 [expr {min($x + $corner_clearance, [$core xMax])}]
+      if {$x1 <= $x0} continue
+      lappend pin_blockages [create_blockage -region [list [ord::dbu_to_microns $x0] [ord::dbu_to_microns [expr {$y - $corner_clearance}]] [ord::dbu_to_microns $x1] [ord::dbu_to_microns [expr {$y + $corner_clearance}]]] -max_density 0]
     }
   }
 }

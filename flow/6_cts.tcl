@@ -17,6 +17,7 @@ set start [clock seconds]
 # are kept out of later repairs, which would otherwise remove them.
 set port_buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
 set port_buffers 0
+set port_cells_moved 0
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
   if {$net eq "NULL" || [regexp {^clk_} [$bterm getName]] || [$net getSigType] in {POWER GROUND}} {
@@ -29,7 +30,20 @@ foreach bterm [$block getBTerms] {
       set logic 1
     }
   }
+  # A port whose only cell is a buffer or inverter gets that cell beside its
+  # pin, so that the pin's wire does not run along the die edge.
   if {!$logic} {
+    set iterms [$net getITerms]
+    if {[llength $iterms] == 1} {
+      set cell [[lindex $iterms 0] getInst]
+      set box [$bterm getBBox]
+      set core [$block getCoreArea]
+      set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - [[$cell getMaster] getWidth])}]
+      set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - [[$cell getMaster] getHeight])}]
+      $cell setLocation $x $y
+      $cell setPlacementStatus PLACED
+      incr port_cells_moved
+    }
     continue
   }
   set buffer [odb::dbInst_create $block $port_buffer_master port_buffer_$port_buffers]
@@ -62,7 +76,7 @@ foreach bterm [$block getBTerms] {
 }
 global_connect
 detailed_placement
-puts "cts: $port_buffers ports buffered"
+puts "cts: $port_buffers ports buffered, $port_cells_moved port cells moved beside their pins"
 
 # SRAM CLOCK PINS
 # Left on the net, the SRAMs would get a macro tree of their own, balanced

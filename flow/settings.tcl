@@ -28,6 +28,7 @@ set register_corner_width 8.0           ;# west of T0
 set tag_channel 6.0                     ;# between the pins of a facing pair
 set tag_back_gap [expr {2 * $macro_halo}]
 set buffer_channel 12.0                 ;# read mux and write register of the buffer pair
+set response_field_width 18.0           ;# tracker and response logic, east tag group to buffer pair
 set cluster_min_width 20.0              ;# west and east logic clusters
 set tag_orientations {MY R0 MY R0 MY R0 MY R0}
 set buffer_orientations {R180 MX}
@@ -42,16 +43,17 @@ set pin_length 0.240
 set pin_max_pitch 2.0
 # Each entry names a region of the edge and the port prefixes placed there in
 # order, west to east on the long edges and north to south on the west edge.
-# The long edges are split at the buffer pair, the west edge at clk_core.
+# The long edges are split at the east tag group and at the buffer pair, the
+# west edge at clk_core.
 set pin_plan(north) {
   {west lnk_snp lnk_req lnk_gnt}
-  {middle lnk_dat}
-  {east lnk_rsp}
+  {response lnk_rsp}
+  {data lnk_dat}
 }
 set pin_plan(south) {
   {west l2_req l2_gnt}
-  {middle l2_dat}
-  {east l2_snp l2_rsp}
+  {response l2_snp l2_rsp}
+  {data l2_dat}
 }
 set pin_plan(west) {
   {north reg_ clk_reg rst_reg_n}
