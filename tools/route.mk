@@ -21,10 +21,8 @@ route-picture: $(LAYOUT_DIR)/final.png
 $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.v: $(LAYOUT_DIR)/final.def
 
 # Overflow accepted at global route: 0 unless a run record names another
-# count. The base ends with two edges and the final with one, beside the
-# buffer pair, each one track over the reserved share with free raw tracks
-# (runs/closure.rst, and the open item in signoff/pending).
-GRT_OVERFLOW_LIMIT ?= 2
+# count.
+GRT_OVERFLOW_LIMIT ?= 0
 
 # ECO_SPEF_DIR names a sign-off run's parasitics of the routed database.
 ECO_SPEF_DIR ?=
