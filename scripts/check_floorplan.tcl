@@ -95,7 +95,7 @@ foreach macro [concat $tags $buffers] orient [concat $tag_orientations $buffer_o
 }
 verdict orientation [expr {[llength $wrong] == 0}] "[llength $wrong] macros differ from the plan [lrange $wrong 0 4]"
 
-set row [concat [lrange $tags 0 3] $buffers [lrange $tags 4 7]]
+set row [concat $tags $buffers]
 set middle [expr {($core_y0 + $core_y1) / 2.0}]
 set out_of_row {}
 set previous $core_x0
@@ -108,7 +108,7 @@ foreach macro $row {
   set previous [$box xMax]
 }
 verdict macro-row [expr {[llength $out_of_row] == 0}] \
-  "T0-T3, B0, B1, T4-T7 west to east at mid-height; out of place: [lrange $out_of_row 0 4]"
+  "T0-T7, B0, B1 west to east at mid-height; out of place: [lrange $out_of_row 0 4]"
 
 # PIN EDGES
 # Every port sits on the die edge of its prefix, on a layer up to the top signal layer.

@@ -37,8 +37,9 @@ proc shift {inst dx dy} {
 set gap [expr {[[[lindex $buffers 1] getBBox] xMin] - [[[lindex $buffers 0] getBBox] xMax]}]
 shift [lindex $buffers 1] [expr {-$gap - $dbu}] 0
 
-# T7 pushed past the east edge of the core
-shift [lindex $tags 7] [expr {5 * $dbu}] 0
+# T0 pushed past the west edge of the core
+set margin [expr {[[[lindex $tags 0] getBBox] xMin] - [[$block getCoreArea] xMin]}]
+shift [lindex $tags 0] [expr {-$margin - 5 * $dbu}] 0
 
 # T3 nudged by 12 nm, which takes its pins off the M4 tracks
 shift [lindex $tags 3] 0 [expr {12 * $dbu / 1000}]
