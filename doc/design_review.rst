@@ -387,18 +387,18 @@ requirements and the plan. Five findings came back.
        cells of the ``l2_dat`` pin registers crowd a bin, and the flow
        passed by an overflow limit of 3.
      - moderate
-     - Open. Hold repair now pads failing ends only, the pin fields are held
-       to half density and the buffer pair's corners are kept clear in
-       global placement. Global route ends with 2 edges at the base and 1 at
-       the final, each one track over with free raw tracks, and the flow
-       accepts 2 (run record of the closure runs). The count is a draw of
-       placement: other placement seeds gave 0 to 8 edges at the base, or a
-       stopped route, and 1 to 14 at the final. About half the nets across
-       the pair belong to the upgrade table and the snoop tracker, which
-       lie on either side of it; the fix needs less demand across the pair
-       (RTL) or the pair out from between them (frozen pins), left to a
-       later revision.
-     - global route with the overflow limit at 0, both levels (not met)
+     - Hold repair now pads failing ends only, and the pin fields are held
+       to half density in global placement. That left the count of edges
+       over to the draw of placement (0 to 8 at the base over five seeds,
+       one stopped route), because the upgrade table and the snoop tracker
+       lay on either side of the buffer pair and about 2,100 nets crossed
+       it, where only M6 runs east-west over the SRAMs. The buffer pair now
+       stands at the east end of the row, and a port's lone buffer or
+       inverter is placed beside its pin. Global route ends with 0 edges at
+       both levels with the limit at 0 (run record of the closure runs,
+       section Buffer pair at the east end).
+     - global route with the overflow limit at 0, both levels, in the full
+       sign-off run
    * - R-3
      - The CI script named the four tools in its tool check, outside
        ``tools/``.
@@ -553,3 +553,95 @@ The verdicts below were then taken against the RTL.
 
 This review also closes DR-21: the walk has its own age count and wins the
 internal entry when it is eligible.
+
+Review of the buffer pair's move to the east end
+================================================
+
+The move of the buffer pair to the east end of the row (R-2) was reviewed
+from the requirements and the plan alone, before the full sign-off run, by
+working distances, pin counts and areas through the new row. The verdicts
+below were then taken against the sign-off run of the moved floorplan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 33 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - FP-1
+     - The table in the west cluster and the tracker in the east cluster
+       are about 130 um apart, and the conflict check sends the head and
+       upgrade keys to the tracker's compare and the match back to the
+       table write in one cycle, about 260 um of wire.
+     - serious
+     - Holds as built. The placer puts the tracker's registers at x = 157
+       to 255 um (base) and 182 to 269 um (final), against the table's 52
+       to 141 and 79 to 155, and the check closes with the setup slack
+       below.
+     - sign-off slack, func SS: +53.1 ps (base), +45.9 ps (final); the
+       worst paths are the table's request to the ``lnk_req`` output
+       register and a tag bank's write data
+   * - FP-2
+     - The east cluster, 22 um between T7 and B0, cannot hold the tracker and
+       the response builder (about 1,570 um2 of cells) at the plan's
+       density.
+     - serious
+     - Holds as built. The two units spread into the bands of the east tag
+       group and of the buffer pair, as the placement shows; the cluster's
+       width is the SRAMs' spacing, not the units' area. The core's
+       utilization is unchanged, and placement is legal.
+     - floorplan check; sign-off placement
+   * - FP-3
+     - 132 south response pins do not fit over the 22 um east cluster at
+       0.29 um a pin.
+     - moderate
+     - The plan's text was wrong: the response pins take the 103 um from the
+       east tag group's west edge to the pair, 0.78 um a pin on the south
+       edge. The plan now says so.
+     - plan, section Pins
+   * - FP-4
+     - The plan's core-size section gave the first estimate (320 x 80 um),
+       not the frozen outline that the row must fit.
+     - moderate
+     - The plan now gives the frozen die and core.
+     - plan, section Core size
+   * - FP-5
+     - The band rails over B1 end at the east core edge, so their last span
+       may be fed from one side only, and the static drop was measured with
+       the pair in the middle.
+     - moderate
+     - Measured again on the moved floorplan.
+     - sign-off ir: 1.14% and 1.67% (base), 1.50% and 1.78% (final),
+       VDD and VSS
+   * - FP-6
+     - The plan no longer placed the snoop ingress, which the conflict
+       check needs beside the table, and let the ``lnk_snp`` pins lie up to
+       150 um from the queue head.
+     - minor
+     - Holds as built. The placer keeps the ingress beside the ``lnk_snp``
+       pins at the final (x = 6 to 34 um) and moves it next to the tracker
+       at the base (x = 250 to 271 um); either way the paths from the pin
+       registers and to the table meet setup at sign-off.
+     - sign-off slack
+   * - FP-7
+     - The miss-path table put e5 in the snoop tracker, but the response
+       slots belong to the response builder.
+     - minor
+     - The table now says response builder.
+     - plan, section Tag pipeline
+   * - FP-8
+     - The plan's scan section still counted 720 flops a chain from the
+       depth-24 trial.
+     - minor
+     - The plan now gives about 870 from the base's 13,086 flops.
+     - plan, section Test
+
+The review found no fault in the e0 to e1, e2 fan-out, e4 to e5 and e5 to e6
+hops, the upgrade issue and grant buses, the L2 request and grant paths to
+the table, the data path through the buffer pair at the die edge, the dirty
+data rate, the pin counts west of the east tag group, and the straps over
+every SRAM at their new places. The buffer SRAMs' early clock, 340 um from
+the clock pin, was left to the clock-tree report.

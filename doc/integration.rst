@@ -42,10 +42,17 @@ Outline and pins
 The die is 347.868 x 88.830 um (LEF view of the hand-off run), a 4:1 strip
 with the ten SRAMs in one row at mid-height. From west to east the row holds
 the register-port corner, the tag SRAM pairs T0 T1 and T2 T3, the west logic
-cluster, the buffer SRAM pair, the east logic cluster and the tag pairs T4 T5
-and T6 T7 (block plan, section Floorplan). The pin registers sit in the bands
-above and below the row. The link layer abuts the north edge, and the L2
-fabric lies to the south.
+cluster, the tag pairs T4 T5 and T6 T7, the east logic cluster and the buffer
+SRAM pair at the east edge (block plan, section Floorplan). The pin registers
+sit in the bands above and below the row. The link layer abuts the north
+edge, and the L2 fabric lies to the south.
+
+The buffer pair moved from the middle of the row to the east end after
+release 1.0 (commit faf5ce4), and with it the data pins (``lnk_dat``,
+``l2_dat``) and the response pins (``lnk_rsp``, ``l2_snp``, ``l2_rsp``), so a
+chip floorplan made from that release's LEF and pin order must take the new
+ones. The edges, the pin counts and layers, the supply pins and the outline
+are unchanged.
 
 =========== ===================================================== ====== =======
 Edge        Neighbour and ports                                   Pins   Layer
@@ -310,17 +317,18 @@ shift-mode constraints are ``shift.sdc`` among the views. Shift through all
 Power
 =====
 
-At the ``workload`` run's activity the base revision draws 75.5 mW and the
-final 75.2 mW at the typical corner, of which 57 mW is in the SRAMs (run
-record "Closure runs of both revisions", full sign-off at b33efad). These
+At the ``workload`` run's activity the base revision draws 73.8 mW and the
+final 74.5 mW at the typical corner, of which 57 mW is in the SRAMs (run
+record "Closure runs of both revisions", full sign-off of the moved
+floorplan at cd22b6c). These
 figures are estimates, because the SRAM power comes from their typical-only
 Liberty and a fixed macro power in the sign-off configuration.
 
 The block's VDD and VSS pins are the M9 straps of its M8 and M9 mesh. The
 block's share of the static IR drop is 2% per rail (14 mV at 0.7 V), measured
 from its own M9 pins, and the chip grid's drop to those pins adds to it and
-must be budgeted separately. The same sign-off run measured 1.15% (VDD) and
-1.41% (VSS) at the base and 1.29% and 1.54% at the final. The rails in the
+must be budgeted separately. The same sign-off run measured 1.14% (VDD) and
+1.67% (VSS) at the base and 1.50% and 1.78% at the final. The rails in the
 pin bands over the buffer pair are fed by via stacks on alternate strap
 columns, every 21.6 um along each rail. Like the power, these drops are
 estimates.
@@ -384,8 +392,9 @@ What was run
 ============
 
 The hand-off run is the ``make handoff`` and ``make handoff-bad`` steps of
-``make signoff`` on a clean clone at commit b33efad, for both levels from
-their routed databases. It built every view above, read the LEF and the three
+``make signoff`` on a clean clone at commit cd22b6c, for both levels from
+their routed databases, run again on the same build at commit 252b864
+(whose changes the build does not read). It built every view above, read the LEF and the three
 Liberty views back, and passed the view check at both levels. The final's
 1,182 LEF pins and 1,243 pin-order entries equal the base's, pin for pin.
 Each spoiled view set of ``make handoff-bad`` failed exactly the checks its
@@ -396,8 +405,8 @@ failed on a copy with one pin moved and on a missing level.
 Item                                      Base                     Final
 ========================================= ======================== ======================
 full sign-off run (clean checkout,        SIGNOFF PASS, 27 passed  SIGNOFF PASS, 28 passed
-commit b33efad)
-release run (``signoff run --release``)   see the README, Release  see the README, Release
+commit cd22b6c)
+release run (``signoff run --release``)   not run on cd22b6c       not run on cd22b6c
 hand-off views, read-back and view check  pass                     pass
 level comparison with the base            pass                     pass
 upgrade rate at round trips 8 to 20       measured (above)         measured (above)

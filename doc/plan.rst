@@ -80,13 +80,13 @@ edge that samples ``lnk_snp_valid`` (e0) to the edge at which the host samples
 ===== ========================================================== =========================
 Edge  Work done by the edge                                      Where
 ===== ========================================================== =========================
-e0    ``lnk_snp`` pin register, credit check                     north band, west end
-e1    queue head register or bypass, bank hash done              west cluster
+e0    ``lnk_snp`` pin register, credit check                     north band, ``lnk_snp`` pins
+e1    queue head register or bypass, bank hash done              snoop ingress
 e2    conflict check done, snoop leaves into the bank's input    along the strip
 e3    arbiter grant, SRAM samples the address                    bank
 e4    row read, parity, two-way compare, decision registered     bank
-e5    result in its response slot                                east cluster
-e6    ``lnk_rsp`` pin register                                   north band, east end
+e5    result in its response slot                                response builder
+e6    ``lnk_rsp`` pin register                                   north band, ``lnk_rsp`` pins
 ===== ========================================================== =========================
 
 The bank's snoop input holds two snoops, so a snoop can leave the queue while
@@ -210,7 +210,7 @@ Lookups leave the table through two issue registers, up to two a cycle: the
 first serves the west banks (0 to 3) and the second the east banks (4 to 7),
 each to a bank whose upgrade input has room. The two selections run side by
 side and never name one bank, so the second adds no depth to the first or to
-the conflict check, and only the second bus crosses the buffer pair. Grant
+the conflict check. Grant
 updates leave on two buses split the same way. Every waiting entry is tried in each cycle, so an
 eligible entry goes ahead of older ones that are blocked (DR-20). Two lookups
 of one set are never in flight together. A lookup is put back to wait while a
@@ -234,8 +234,8 @@ victim path, so it adds no port, message, tracker entry or buffer line.
   at the start, the set index, a walk state per bank, busy and done. It
   raises the registered walk request of each bank that has not finished the
   current set and is eligible, and moves to the next set index when all
-  eight banks have finished. It sits in the west cluster, next to the queue
-  head and the upgrade table, which form the head snoop's wait and the
+  eight banks have finished. It sits next to the upgrade table and the
+  queue head's wait logic, which form the head snoop's wait and the
   reserved ways of the walked set. Base, limit and gateway ID run along the
   strip to the banks and do not change during a walk.
 * Each tag bank gets a fourth arbiter input below the upgrade lookup, with
@@ -297,7 +297,7 @@ does not look at the head snoop. Instead the head snoop waits from the edge
 at which the walk request of its bank and set is raised, and the request
 falls at the next edge unless the lookup was taken then. That wait compares
 the head set with the walk set index and selects the bank's request and
-in-flight bit, all in the west cluster, in parallel with the table compare
+in-flight bit, beside the table, in parallel with the table compare
 at e2. The conflict check stays in one cycle, because the walk adds no key
 to fan out.
 
@@ -369,8 +369,8 @@ The design has full scan in 16 chains and clock gating throughout:
   chains are stitched by location after the first global placement.
 * Chains do not cross clock domains, so the ``clk_reg`` registers form one chain
   of their own. No chain ends on the first stage of a synchronizer.
-* Scan shift runs both clocks at 100 MHz. With the 10,831 flops of the trial
-  synthesis at depth 24, each of the 15 core chains holds about 720 flops.
+* Scan shift runs both clocks at 100 MHz. With the base's 13,086 flops at
+  depth 32, each of the 15 core chains holds about 870 flops.
 * The RTL assertions are held off while the raw reset pin of their domain is
   low or its synchronized reset is asserted, because registers that the reset
   has not reached yet hold unknown values.
@@ -410,7 +410,10 @@ A 4:1 core of 25,410 um2 is 79.7 um high and 319 um long, and we take
 for cells, so the base starts at 49% and the final, at 52,000 against 48,000
 cells, at about 54%. The trial placement at depth 24 sized the core from its
 measured cell area at 50% and came out at 325.19 x 81.54 um, close to this
-estimate. The outline is frozen at RTL freeze.
+estimate. The outline was frozen at RTL freeze with the measured cells of
+that netlist: a die of 347.868 x 88.830 um and a core of 345.708 x 86.67 um
+(321 rows), which the locked limits hold. The measured size of the RTL as
+built is given below under Measured size.
 
 Macro row
 ---------
@@ -421,24 +424,32 @@ tag SRAMs are 46 um high with halos, so their bands are 17 um. The bands hold
 the pin registers and skid buffers of each long edge. The macros block M1 to
 M4 only, so north-south buses cross them on M5 and M7 and east-west buses on M6.
 
-From west to east the row is laid out as follows (widths in um):
+From west to east the row is laid out as follows (widths in um, from the
+floorplan stage):
 
 ===================================================== =======
 Segment                                               Width
 ===================================================== =======
-register-port corner                                  10
+core margin and register-port corner                  9.1
 tag pair T0 T1 around a 6 um channel                  39.4
 gap between pairs (two halos)                         4
 tag pair T2 T3                                        39.4
-west cluster (ingress, upgrade table)                 30
-B0, 12 um data channel, B1                            78.5
-east cluster (tracker, response builder)              30
+west cluster (upgrade table, walker, L2 request pins)  71.5
 tag pair T4 T5                                        39.4
 gap between pairs                                     4
 tag pair T6 T7                                        39.4
-end halo and margin                                   5
-total                                                 319.5
+east cluster (tracker, response builder)              22
+B0, 12 um data channel, B1, flush with the core edge  78.5
 ===================================================== =======
+
+The buffer pair stands at the east end. With the pair in the middle, as
+first planned, the upgrade table filled the field west of it and spilled
+across, the snoop tracker lay east of it, and the compares between the two
+crossed the pair, where only M6 runs east-west over the SRAMs. About 2,100
+nets crossed the pair's west edge against some 2,800 tracks, and global
+route ended with edges over or stopped, by the draw of the placement (R-2,
+``runs/closure.rst``). At the east end the pair has only the response and
+data logic beside it, and no SRAM row faces more than about 1,600 nets.
 
 The SRAM pins are all on one short side, on M4. Tag SRAMs are placed in pairs
 with their pins facing a shared 6 um channel, so the west SRAM of each pair is
@@ -457,9 +468,9 @@ the read span and jog on M6 over the macros, which needs 549 tracks where 548
 are usable (DR-12).
 
 The west and east clusters are full height. The upgrade table is one cluster
-next to the queue head, and the queue sits in the north band above it, next to
-the ``lnk_snp`` pins, which keeps the conflict check within about 30 um. The
-tag banks string along most of the strip, so the snoop address fan-out at e2
+between the two tag groups, with the four banks on each side of it about
+equally far, and the snoop tracker sits east of the east group. The tag
+banks string along most of the strip, so the snoop address fan-out at e2
 and the result merge at e5 cross it within one cycle each.
 
 Pins
@@ -471,17 +482,22 @@ Pins are placed by prefix on their edge in the order of the data flow.
 Edge        Channels, west to east (pins)                    Pins
 =========== ================================================ ======
 north       ``lnk_snp`` (99), ``lnk_req`` (98), ``lnk_gnt``   530
-            (34), ``lnk_dat`` (265), ``lnk_rsp`` (34)
-south       ``l2_req`` (98), ``l2_gnt`` (34), ``l2_dat``      529
-            (265), ``l2_snp`` (98), ``l2_rsp`` (34)
+            (34), ``lnk_rsp`` (34), ``lnk_dat`` (265)
+south       ``l2_req`` (98), ``l2_gnt`` (34), ``l2_snp``      529
+            (98), ``l2_rsp`` (34), ``l2_dat`` (265)
 west        clocks and resets (4), register port (83),        121
             scan and ``test_mode`` (34)
 =========== ================================================ ======
 
 A channel's pin count is its valid, ready and data bits, plus the credit on
 ``lnk_snp`` and the last flag and 6-bit buffer line on the data channels.
-``lnk_dat`` and ``l2_dat`` sit over the buffer pair, whose span of about 78 um
-gives 0.29 um a pin, six M5 tracks. The long edges use M5 and M7 and the west
+The snoop, request and grant pins of the link and the L2's request and
+grant pins lie west of the east tag group, ``lnk_rsp``, ``l2_snp`` and
+``l2_rsp`` over the east tag group and the east cluster (103 um, 0.78 um a
+pin on the south edge), and ``lnk_dat`` and ``l2_dat`` over the buffer pair, whose span of about 78 um gives 0.29 um a pin, six M5 tracks. A
+port whose only cell is a buffer or inverter (an output behind a scan flop's
+inverted output, say) has that cell placed beside its pin, so that its wire
+does not run along the die edge. The long edges use M5 and M7 and the west
 edge M4 and M6, with 121 pins on 80 um. ``clk_core`` is at mid-height on the
 west edge.
 

@@ -336,8 +336,135 @@ x = 180.1 um at seed 1 belong to these two units. Closing R-2 at both
 levels with margin needs less demand across the pair (a smaller table,
 or table and tracker on one side of it) or a floorplan in which the buffer
 pair is not between them, such as the pair at one end of the die with its
-data pins (not tried). Both change the frozen pins or the RTL, so they are left to a
-later revision, and the flow keeps seed 1 and its limit of 2 edges.
+data pins. The next section takes the second way.
+
+Buffer pair at the east end (R-2 closed)
+----------------------------------------
+
+The floorplan stage now places the buffer pair flush with the core's east
+edge, the east tag group 18 um west of it, and the response pins
+(``lnk_rsp``, ``l2_snp``, ``l2_rsp``) between the group and the pair; the data
+pins stay over the pair. The upgrade table and the snoop tracker then share
+the field between the two tag groups and the field east of the second, with
+no SRAM row between them. The clock-tree stage also places a port's lone
+buffer or inverter beside its pin: with the pair at the east end, the
+remaining edges over were the wires of output pins whose inverter (behind a
+scan flop's inverted output) the placer had put up to 40 um from the pin,
+running along the die edge. The outline, pin edges, macro orientations and
+grid rules are unchanged, and the final takes the base's new floorplan as it
+took the old one.
+
+Each row is a scratch copy of the flow from the floorplan stage through
+global route at 4 threads, on the netlists of commit 78cd01f (edges over
+after the global-route stage's repair; seeds as in the section above):
+
+=============================================== ======= ======= ========== ====================
+Floorplan and placement                          seed    base    final      die over capacity
+                                                                            (base, final)
+=============================================== ======= ======= ========== ====================
+pair in the middle (the flow of b33efad)         1       2       1          25.2%, 27.2%
+pair at the east end, 25 um east cluster         1       0       3          6.9%, 10.3%
+the same                                         2       1       2          7.5%, 16.0%
+the same                                         3       0       1          6.1%, 10.1%
+pair at the east end, 25 um, port cells beside   1       0       1          6.9%, 10.9%
+their pins
+the same                                         2       0       1          not kept
+the same                                         3       0       3          not kept, 10.5%
+pair at the east end, 12 um, port cells beside   1       1       1          not kept
+their pins
+pair at the east end, 18 um, port cells beside   1       0       0          6.5%, 10.4%
+their pins (taken)
+the same                                         2       0       1          5.3%, 11.4%
+=============================================== ======= ======= ========== ====================
+
+"Die over capacity" is the router's own figure for the share of the die
+that asks for more than detailed routing can fill. The global route's
+wirelength fell from 1.164 to 0.992 m at the base. Nets across lines of the
+row at seed 1, counted in the placed DEF with the SRAMs' pins at their own
+places (``scripts/cut_nets.py --lef``), base and final:
+
+================================== ====================== ======================
+Line                               pair in the middle     pair at the east end
+================================== ====================== ======================
+west tag group's east edge         1,869, 1,952 (91.9)    1,569, 1,559 (91.9)
+busiest line, table's field        2,776, 2,748 (113)     2,627, 2,632 (128)
+B0's west edge                     2,216, 2,325 (134.7)   358, 497 (268.3)
+buffer channel                     2,480, 2,465 (174)     1,130, 1,210 (307)
+B1's west edge                     2,095, 2,191 (180.1)   608, 624 (313.6)
+east tag group's west edge         1,004, 1,361 (263.9)   1,232, 1,302 (163.4)
+================================== ====================== ======================
+
+The busiest line stays in the upgrade table's field, where all layers are
+free, and no SRAM row now faces more than about 1,600 nets, against 2,000 to
+2,500 at the pair in the middle. The trials chose the 18 um east cluster by its result at seed 1,
+and the seed 2 draw at the final ended 1 edge over, so the count can still
+come out over at a draw of placement, though far less often than with the
+pair in the middle. The scratch run with the 18 um cluster went on through
+detailed route, the ECO stage and the final stage: 0 router violations at
+both levels, setup +38.3 ps and +34.1 ps and hold +6.2 ps and +5.4 ps in
+the flow's timing (base, final). The flow of the commit that took it
+repeated the same placed DEF and global-route guides at both levels (equal
+checksums), and ``GRT_OVERFLOW_LIMIT`` is back at 0.
+
+Full sign-off of the moved floorplan
+------------------------------------
+
+``make signoff THREADS=4 SIGNOFF_RECORD=1`` ran on a clean clone at commit
+cd22b6c from 23:30 to 01:40 (2 h 10 min, of which the sign-off command took
+about 1 h 45 min for the two levels side by side, beside a CI run). It
+rebuilt both levels to GDS and the hand-off views. Global route ended with
+0 edges over at both levels with the limit at 0 (``grt: 0 gcell edges over
+capacity, 0 accepted``), and detailed route, the ECO stage and the final
+stage left 0 router violations. The sign-off command passed at both levels
+and wrote the figure record ``runs/signoff.csv``:
+
+    SIGNOFF PASS kudu_sgw_base: 27 passed; not applicable: lock, frozen,
+    antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS kudu_sgw_final: 28 passed; not applicable: lock, antenna,
+    rebuilt, levels, faults, record
+
+Of the project's own checks, the floorplan check failed at both levels in
+that run, because it still required the old row order (T0 to T3, B0, B1,
+T4 to T7). Commit 252b864 changed the check to the new order and the
+bad-flow case, whose spoil pushed T7 past the east edge that B1 now holds,
+and nothing that the build reads. On the same clone moved to 252b864, the
+project's checks of ``make signoff`` (floorplan with the frozen comparison,
+clock report, scan shift and four-state checks, Vt share, the placed
+netlist's equivalence, the views and their bad inputs) then ran again on
+the same build for both levels and all passed. CI (``.ci/run``) passed on a
+clean clone at 252b864 with an empty environment and HOME, 6 of 6 at both
+levels, in 36 min.
+
+=============================== ================= =================
+Figure                          base              final
+=============================== ================= =================
+setup slack, func SS            +53.1 ps          +45.9 ps
+setup slack, shift SS           +499.4 ps         +404.2 ps
+hold slack, FF (both modes)     +6.1 ps           +4.4 ps
+hold slack, SS                  +22.9 ps          +26.4 ps
+port-register skew, SS          19.4 ps           17.2 ps
+clock slew, TT                  26.0 ps           26.3 ps
+power, workload                 73.8 mW           74.5 mW
+static IR drop, VDD / VSS       1.14% / 1.67%     1.50% / 1.78%
+placed cells                    77,665            83,393
+wire length                     810 mm            862 mm
+utilization, plan's definition  58.2%             61.8%
+coverage, lines / branches      99.6% / 99.4%     99.5% / 99.2%
+mutants, all / control          96.7% / 95%       100% / 95%
+DRC, LVS                        pass, pass        pass, pass
+frozen (pins, order, outline,   n/a               pass, 0 changes
+V7 to M9)
+=============================== ================= =================
+
+Against the run at b33efad, with the pair in the middle, the base lost
+14 ps of setup slack and the final gained 13 ps. Placed cells fell by 5,308
+and 3,545, and wire length by 14% and 13%, since less repair was needed. The
+worst setup paths are the upgrade table's request to the ``lnk_req`` output
+register (base) and a tag bank's write data (final). The worst static drops
+are at the die's north-east corner (VSS) and at clock buffers near x = 249
+um (VDD); the band rails over B1 end at the core edge and passed without
+added stacks. The mutant survivors are those of the earlier run (base 26
+and 93, final 94), with the same reasons as below.
 
 Full sign-off at b33efad
 ------------------------

@@ -250,3 +250,45 @@ a sign-off run is named. Area is the placed standard-cell area without taps.
      - n/a
      - not compared
      - closure.rst
+   * - base, buffer pair at the east end, 18 um east cluster, port
+       cells beside their pins (scratch copy)
+     - 78cd01f
+     - final stage (flow's own checks)
+     - +38.3
+     - 0
+     - +6.2
+     - 0 edges
+     - 0
+     - not counted
+     - closure.rst
+   * - final, buffer pair at the east end, 18 um east cluster, port
+       cells beside their pins (scratch copy)
+     - 78cd01f
+     - final stage (flow's own checks)
+     - +34.1
+     - 0
+     - +5.4
+     - 0 edges
+     - 0
+     - not counted
+     - closure.rst
+   * - base, buffer pair at the east end
+     - cd22b6c
+     - GDS, full sign-off (PASS; slack and hold from it)
+     - +53.1
+     - 0
+     - +6.1
+     - 0 edges
+     - 0
+     - 77,665
+     - closure.rst
+   * - final, buffer pair at the east end
+     - cd22b6c
+     - GDS, full sign-off (PASS; slack and hold from it)
+     - +45.9
+     - 0
+     - +4.4
+     - 0 edges
+     - 0
+     - 83,393
+     - closure.rst

@@ -13,11 +13,13 @@ revisions: the base (`kudu_sgw_base`) and the final with range flush
 (`kudu_sgw_final`), placed and routed inside the base's frozen outline, pins,
 macro places and power grid.
 
-**Both revisions are signed off, and release 1.0 is commit faf5ce4.** The
-full sign-off of both levels from a clean checkout at commit b33efad ended
-in SIGNOFF PASS at the base (27 checks passed) and at the final (28 passed),
-with every own check passing (runs/closure.rst), and the release runs of
-both levels passed at faf5ce4 (see Release below).
+**Both revisions are signed off with the buffer pair at the east end, and
+global route ends with no overflow at either.** The full sign-off of both
+levels from a clean checkout at commit cd22b6c ended in SIGNOFF PASS at the
+base (27 checks passed) and at the final (28 passed), and the project's own
+checks all passed on that build at commit 252b864 (runs/closure.rst).
+Release 1.0 is the earlier commit faf5ce4, with the pair in the middle of
+the row (see Release below).
 
 | base | final (range flush) |
 |---|---|
@@ -25,40 +27,41 @@ both levels passed at faf5ce4 (see Release below).
 
 Both pictures are the placed databases of the runs below, drawn by
 `scripts/layout_picture.tcl` from `build/LEVEL/5_place.def` at 0.25 um a
-pixel: tag RAMs in facing pairs at both ends, the buffer pair in the middle,
-the link pins on the north edge and the L2 pins on the south. The rows under
-the two 256-bit pin fields are held to half density during global placement,
-and the corners of the buffer pair are kept clear of cells.
+pixel: the tag RAMs in facing pairs, two groups of four, and the buffer pair
+at the east end with the 256-bit data pins over it, the link pins on the
+north edge and the L2 pins on the south. The rows under the two data pin
+fields are held to half density during global placement, and the corners of
+the buffer pair are kept clear of cells.
 
 ## Targets and results
 
 Figures are from the full sign-off run of `make signoff` on a clean clone at
-commit b33efad (runs/closure.rst), with the testbench figures from its bench
-group. The record `runs/signoff.csv` is that run's. The mutant figures of the
-final are those of commit e545a7f's bench (sign-off bench and mutant groups,
-runs/closure.rst); the b33efad run gave 93.3% with the older bench.
+commit cd22b6c (runs/closure.rst, section Full sign-off of the moved
+floorplan), with the testbench figures from its bench group; the utilization
+is the floorplan check's on that build. The record `runs/signoff.csv` is
+that run's.
 
 | target | limit | base | final | from |
 |---|---|---|---|---|
-| core clock, setup at SS 0.63 V 100 C | 800 MHz, slack >= 0 | +67.5 ps (func), +548.4 ps (shift) | +33.1 ps (func), +405.7 ps (shift) | sign-off slack |
-| hold at FF (and SS) | slack >= 0 | +4.6 ps at FF, +19.4 ps at SS | +5.2 ps at FF, +24.5 ps at SS | sign-off slack |
+| core clock, setup at SS 0.63 V 100 C | 800 MHz, slack >= 0 | +53.1 ps (func), +499.4 ps (shift) | +45.9 ps (func), +404.2 ps (shift) | sign-off slack |
+| hold at FF (and SS) | slack >= 0 | +6.1 ps at FF, +22.9 ps at SS | +4.4 ps at FF, +26.4 ps at SS | sign-off slack |
 | register-port clock | 100 MHz, asynchronous | met | met | sign-off slack, crossings |
 | uncertainty | setup 30 ps, hold 10 ps | in the SDC | in the SDC | sign-off sdc |
 | link, L2 and register port budgets | 500/560, 680/625, 4,500/4,500 ps | met | met | sign-off sdc and slack |
-| port-register skew | 5% or 30 ps | 17.4 ps | 19.2 ps | sign-off clocks |
+| port-register skew | 5% or 30 ps | 19.4 ps | 17.2 ps | sign-off clocks |
 | SLVT share | at most 32% of cells | 0% | 0% | `make check-vt` |
-| static IR drop per rail | at most 2% | 1.15% VDD, 1.41% VSS | 1.29% VDD, 1.54% VSS | sign-off ir |
+| static IR drop per rail | at most 2% | 1.14% VDD, 1.67% VSS | 1.50% VDD, 1.78% VSS | sign-off ir |
 | snoop miss latency | at most 8 cycles | 7 | 7 | testbench `workload` |
 | snoop lookups per cycle | at least 1.0 | 1.0000 | 1.0000 | `workload`, 10,000 cycles |
 | upgrades per cycle | at least 1.0 | 1.0000 | 1.0000 | `workload`, host 8 cycles |
 | dirty data | at least 12.8 GB/s | 13.12 GB/s | 13.12 GB/s | `workload` |
-| cells | about 52,000 as placed; synthesized at most 1.5 x the planned 96,000 / 104,000 | 67,028 synthesized, **82,973** placed and routed | 71,020 synthesized, **86,938** placed and routed | sign-off size and placement; over the requirement |
-| utilization, plan's definition | 50% to start, final near 54% | **58.9%** at placement | **62.7%** at placement | `make check-floorplan`; over the requirement |
+| cells | about 52,000 as placed; synthesized at most 1.5 x the planned 96,000 / 104,000 | 67,028 synthesized, **77,665** placed and routed | 71,020 synthesized, **83,393** placed and routed | sign-off size and placement; over the requirement |
+| utilization, plan's definition | 50% to start, final near 54% | **58.2%** at placement | **61.8%** at placement | `make check-floorplan`; over the requirement |
 | outline, pins, macros, grid of the final | equal to the base's | | pins, order, outline, V7 to M9: 0 changes; 10 macros, 340 straps equal | sign-off frozen; `make check-floorplan` |
-| power at the workload | none | 75.5 mW (57 mW in the SRAMs, an estimate) | 75.2 mW | sign-off power |
+| power at the workload | none | 73.8 mW (57 mW in the SRAMs, an estimate) | 74.5 mW | sign-off power |
 | scan | 16 chains, clock gating | 16 chains, 277 clock gates | 16 chains, 279 clock gates | scan stitch, `make scan-sim` |
 | routing layers | signals M1 to M7, M8 and M9 power | signals M2 to M7, supply pins on M9 | the same | floorplan check, sign-off routing |
-| global route | no overflow | **2 edges** over the reserve | **1 edge** over the reserve | flow, runs/closure.rst |
+| global route | no overflow | 0 edges | 0 edges | flow (limit 0), runs/closure.rst |
 | DRC, LVS | clean | pass, pass | pass, pass | sign-off |
 | coverage, mutants | 90%; 85% and 70% | 99.6% / 99.4%; 96.7% and 95% | 99.5% / 99.2%; 100% and 95% | sign-off |
 
@@ -73,7 +76,8 @@ the final revision added range flush.
 Closed:
 
 - Specification, interface, design review (DR-1 to DR-31, R-1 to R-5 on the
-  base as landed, FR-1 to FR-15 on range flush and the second issue slot) and
+  base as landed, FR-1 to FR-15 on range flush and the second issue slot,
+  FP-1 to FP-8 on the buffer pair's move) and
   integration notes for both revisions in `doc/`. The two protocol models
   include the walk and pass, and each of their fifteen variants fails
   (`make model`).
@@ -89,9 +93,20 @@ Closed:
   and 100.
 - R-1: one upgrade a cycle over the long window (1.0000, no full table), and
   one snoop a cycle with 13.1 GB/s of dirty data.
-- Static IR drop within 2% at both levels (1.41% and 1.54%): the band rails
-  over the buffer pair are fed every 21.6 um by via stacks on alternate strap
-  columns (plan, section Power grid).
+- Static IR drop within 2% at both levels (1.67% and 1.78%, VSS): the band
+  rails over the buffer pair are fed every 21.6 um by via stacks on alternate
+  strap columns (plan, section Power grid).
+- R-2: global route ends with 0 edges over at both levels, with the flow's
+  limit at 0. With the buffer pair in the middle of the row, the upgrade
+  table and the snoop tracker lay on either side of it, about 2,100 nets
+  crossed it where only M6 runs east-west, and the count of edges over was a
+  draw of placement (0 to 8, or a stopped route, over five seeds). The pair
+  now stands at the east end, the response pins lie between the east tag
+  group and the pair, and a port's lone buffer or inverter is placed beside
+  its pin. The share of the die above routing capacity fell from 25% to
+  6.5% at the base, and the move was reviewed (design review, FP-1 to
+  FP-8). The pin positions differ from release 1.0's (integration notes,
+  section Outline and pins).
 - R-3: the tools check is `make tools-check` in `tools/`.
 - R-5: the plan's size is corrected from the measured figures (plan, section
   Measured size).
@@ -106,24 +121,6 @@ Closed:
 
 Open:
 
-- Global route ends with 2 gcell edges one track over the reserved share at
-  the base and 1 at the final, all with free raw tracks, and detailed route
-  is clean at both levels; the flow accepts 2 (`GRT_OVERFLOW_LIMIT`), and
-  the item stands in `signoff/pending`. The pin bands and corners of the
-  buffer pair carry the east-west buses, the buffer channel's nets and the
-  two units that span the pair. The attempts, among them the band grid and
-  the corner clearances that closed the IR drop and brought the final from
-  27 edges to 1, are in runs/closure.rst; none reached 0 at both levels.
-  The count is a draw of placement: with global placement seeds 2 to 5 the
-  base ended at 0 to 8 edges and, at seed 2, its global route stopped
-  (2,570 nets across B1's west edge for 2,818 tracks), and the final at 1
-  to 14, so a change of netlist or placement may stop `make` at the global
-  route. About half the nets across the pair belong to the upgrade table
-  and the snoop tracker, which lie on either side of it; closing R-2 with
-  margin needs a smaller table, both units on one side of the pair, or the
-  pair moved out from between them, each a change of RTL or frozen pins
-  (runs/closure.rst, section Placement draws and the cut across the buffer
-  pair).
 - Mutants that survive and change no output seen at the ports: at the base,
   26 (buffer RAM 1's enable held at 1), which the RTL assertion of R-4
   catches in the simulator but which no check of the sign-off run can see,
@@ -132,8 +129,8 @@ Open:
   final (bank bits of an internal tracker entry), which changes no output.
   The final's cases for mutants 23 and 26 rest on the table's lowest-free
   allocation, which the ports do not show.
-- Size: 82,973 cells placed and routed at the base and 86,938 at the final,
-  against about 52,000 in the requirements, and utilization 58.9% and 62.7%
+- Size: 77,665 cells placed and routed at the base and 83,393 at the final,
+  against about 52,000 in the requirements, and utilization 58.2% and 61.8%
   against a start of 50% and about 54%. The causes are in the plan, section
   Measured size; the sign-off size check on synthesized cells passes.
 
@@ -146,8 +143,14 @@ own check and ended in SIGNOFF PASS at both levels. On that checkout moved to
 faf5ce4, `signoff run signoff/LEVEL.toml --release` then ended in SIGNOFF PASS
 at the base (28 passed) and the final (29 passed). Both runs, their verdict
 lines, run times and what was not applicable are in runs/release_1_0.rst.
-`signoff/pending` holds one row of the project's own, `grt_overflow` (see
-Open above), after the attempts recorded in runs/closure.rst.
+`signoff/pending` then held one row of the project's own, `grt_overflow`.
+
+After release 1.0 the buffer pair moved to the east end of the row (R-2),
+which moves the data and response pins, and `signoff/pending` is gone, with
+nothing left open there.
+Commit cd22b6c is signed off by `make signoff` from a clean checkout, as
+above, but the release runs (`signoff run --release`) have not been run on
+it, so no later release is declared.
 
 ## Using the repository
 
@@ -163,8 +166,8 @@ equivalence proof of the placed netlist; the early sign-off run on the placed
 DEF; the floorplan check with the frozen comparison; and the scan-shift,
 four-state and Vt-share checks. Every step runs even when an earlier one
 fails, and each level's log ends with its count of passed and failed steps.
-On a clean clone at commit b33efad, with an empty environment and HOME, it
-took 38 minutes on 15 cores beside a full sign-off run, and both levels
+On a clean clone at commit 252b864, with an empty environment and HOME, it
+took 36 minutes on 15 cores beside a full sign-off run, and both levels
 passed 6 of 6 steps.
 
 Every target takes `LEVEL=kudu_sgw_base` (the default) or
@@ -204,7 +207,7 @@ Debian's `rumur` for `make model`. The ASAP7 platform is read from
 | `flow/` | one layout script per stage, with `flow/settings.tcl` |
 | `tools/` | everything that names the tools: make rules, synthesis script, equivalence job |
 | `scripts/` | the project's own checks and the GDS merge and picture scripts |
-| `designs/`, `signoff/` | the design file, the sign-off configuration, the locked limits and `signoff/pending` |
+| `designs/`, `signoff/` | the design file, the sign-off configuration and the locked limits |
 | `doc/` | the plan (the specification), the interface, the design review, integration notes |
 | `runs/` | the table of runs and a record of each run that decided something |
 | `tests/cases/` | bad inputs on which each own check must fail, among them patched copies for the bench checks |
