@@ -579,8 +579,8 @@ below were then taken against the sign-off run of the moved floorplan.
      - serious
      - Holds as built. The placer puts the tracker's registers at x = 157
        to 255 um (base) and 182 to 269 um (final), against the table's 52
-       to 141 and 79 to 155, and the check closes with the setup slack
-       below.
+       to 141 and 79 to 155 (10th to 90th percentile), and the check
+       closes with the setup slack below.
      - sign-off slack, func SS: +53.1 ps (base), +45.9 ps (final); the
        worst paths are the table's request to the ``lnk_req`` output
        register and a tag bank's write data
@@ -623,7 +623,8 @@ below were then taken against the sign-off run of the moved floorplan.
      - minor
      - Holds as built. The placer keeps the ingress beside the ``lnk_snp``
        pins at the final (x = 6 to 34 um) and moves it next to the tracker
-       at the base (x = 250 to 271 um); either way the paths from the pin
+       at the base (x = 250 to 271 um, 10th to 90th percentile of its
+       registers); either way the paths from the pin
        registers and to the table meet setup at sign-off.
      - sign-off slack
    * - FP-7
