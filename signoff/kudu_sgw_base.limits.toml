@@ -76,5 +76,5 @@ max = 8
 
 [[goal]]
 figure = "die_area_um2"
-min = 30900
-max = 30902
+min = 33200
+max = 33650
