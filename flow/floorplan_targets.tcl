@@ -1,5 +1,10 @@
-# Utilization by the plan's definition of each level as placed, from the
-# measured size (plan, section Measured size). The floorplan check holds the
-# placed design within the tolerance of it.
-set placed_utilization {kudu_sgw_base 0.59 kudu_sgw_final 0.625}
-set placed_tolerance 0.03
+# Utilization targets of the floorplan check, from the requirements (Outline and modes:
+# 50% to start, so that the final revision lands near 54% in the same
+# outline), by the plan's definition (plan, section Core size): standard-cell
+# area, taps in, flops at their scan twins, over the core less the macros and
+# their halos, on the grid checkpoint, before placement adds any cell.
+# Each entry is the lowest and highest start allowed, in percent.
+set start_utilization {
+  kudu_sgw_base  {49.5 50.5}
+  kudu_sgw_final {51.0 57.0}
+}

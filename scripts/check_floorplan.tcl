@@ -60,13 +60,28 @@ foreach inst $cells {
   set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
 }
 set utilization [expr {100.0 * $cell_area / ($core_area - $keepout_area)}]
-source $::env(FLOW_DIR)/floorplan_targets.tcl
-set planned [dict get $placed_utilization $::env(CHECK_LEVEL)]
-set low [expr {100.0 * ($planned - $placed_tolerance)}]
-set high [expr {100.0 * ($planned + $placed_tolerance)}]
-verdict utilization [expr {$utilization >= $low && $utilization <= $high}] \
-  [format "%.1f%% (cells %.0f um2, core %.0f um2, macros and halos %.0f um2; %.0f to %.0f%% allowed)" \
-    $utilization $cell_area $core_area $keepout_area $low $high]
+set figures [format "cells %.0f um2, core %.2f x %.2f um (%.0f um2), macros and halos %.0f um2" \
+  $cell_area [um [expr {$core_x1 - $core_x0}]] [um [expr {$core_y1 - $core_y0}]] $core_area $keepout_area]
+
+# At the start (the grid checkpoint: flops at their scan twins, taps in, no
+# cell placed yet) the utilization is held to the requirement. As placed it is
+# reported beside that, and not judged: the requirement sets the start.
+set stage [expr {[info exists ::env(CHECK_STAGE)] ? $::env(CHECK_STAGE) : "placed"}]
+if {$stage eq "start"} {
+  source $::env(FLOW_DIR)/floorplan_targets.tcl
+  if {![dict exists $start_utilization $::env(CHECK_LEVEL)]} {
+    verdict start-util 0 "no start target for $::env(CHECK_LEVEL)"
+  } else {
+    lassign [dict get $start_utilization $::env(CHECK_LEVEL)] low high
+    verdict start-util [expr {$utilization >= $low && $utilization <= $high}] \
+      [format "%.2f%% at the start (%s; %.1f to %.1f%% allowed)" $utilization $figures $low $high]
+  }
+  puts "floorplan check: $failures failed"
+  exit [expr {$failures > 0}]
+} elseif {$stage ne "placed"} {
+  verdict stage 0 "unknown CHECK_STAGE $stage"
+}
+puts [format "INFO  %-14s %.2f%% as placed (%s; reported, not judged)" placed-util $utilization $figures]
 
 # KEEP-OUTS
 set intruders {}
