@@ -111,16 +111,23 @@ $(LAYOUT_DIR)/frozen_source.txt: $(FROZEN_SOURCE_DEF) scripts/frozen_summary.tcl
 $(LAYOUT_DIR)/frozen_placed.txt: $(LAYOUT_DIR)/5_place.def scripts/frozen_summary.tcl
 	$(call summarize,$<,$@)
 
-check-floorplan: $(LAYOUT_DIR)/5_place.odb $(LAYOUT_DIR)/frozen_source.txt $(LAYOUT_DIR)/frozen_placed.txt
-	$(CHECK_ENV) CHECK_SETTINGS=flow/settings.tcl CHECK_DEF=$(LAYOUT_DIR)/5_place.def \
+# The start utilization is judged on the grid checkpoint, the rest on the
+# placed layout, which also reports its utilization.
+check-floorplan: $(LAYOUT_DIR)/4_pdn.odb $(LAYOUT_DIR)/5_place.odb $(LAYOUT_DIR)/frozen_source.txt $(LAYOUT_DIR)/frozen_placed.txt
+	$(CHECK_ENV) CHECK_SETTINGS=flow/settings.tcl CHECK_DEF=$(LAYOUT_DIR)/4_pdn.def CHECK_STAGE=start \
+	  $(OPENROAD) -no_splash -exit scripts/check_floorplan.tcl > $(LAYOUT_DIR)/check_floorplan_start.log 2>&1; start=$$?; \
+	  $(CHECK_ENV) CHECK_SETTINGS=flow/settings.tcl CHECK_DEF=$(LAYOUT_DIR)/5_place.def \
 	  CHECK_SUMMARY=$(LAYOUT_DIR)/frozen_placed.txt CHECK_FROZEN_SUMMARY=$(LAYOUT_DIR)/frozen_source.txt \
 	  CHECK_SCAN_CHAINS=$(CHECK_SCAN_CHAINS) $(OPENROAD) -no_splash -exit scripts/check_floorplan.tcl \
 	  > $(LAYOUT_DIR)/check_floorplan.log 2>&1; status=$$?; \
-	  grep -E "^(PASS|FAIL|SKIP)|failed|rror" $(LAYOUT_DIR)/check_floorplan.log; exit $$status
+	  grep -hE "^(PASS|FAIL|SKIP|INFO)|failed|rror" $(LAYOUT_DIR)/check_floorplan_start.log $(LAYOUT_DIR)/check_floorplan.log; \
+	  test $$start -eq 0 -a $$status -eq 0
 
-# The spoiled layout must fail exactly the checks listed beside it.
+# The spoiled layout and the spoiled outline must fail exactly the checks
+# listed beside them.
 BAD_CASE = tests/cases/floorplan_bad
-check-floorplan-bad: $(LAYOUT_DIR)/5_place.odb
+OUTLINE_BAD_CASE = tests/cases/outline_bad
+check-floorplan-bad: $(LAYOUT_DIR)/4_pdn.odb $(LAYOUT_DIR)/5_place.odb
 	$(CHECK_ENV) GOOD_DEF=$(LAYOUT_DIR)/5_place.def BAD_DEF=$(LAYOUT_DIR)/floorplan_bad.def \
 	  $(OPENROAD) -no_splash -exit $(BAD_CASE)/spoil.tcl > $(LAYOUT_DIR)/floorplan_bad_spoil.log 2>&1
 	! $(CHECK_ENV) CHECK_SETTINGS=$(BAD_CASE)/settings.tcl CHECK_DEF=$(LAYOUT_DIR)/floorplan_bad.def \
@@ -128,6 +135,13 @@ check-floorplan-bad: $(LAYOUT_DIR)/5_place.odb
 	grep "^FAIL" $(LAYOUT_DIR)/floorplan_bad.log | awk '{print $$2}' | sort > $(LAYOUT_DIR)/floorplan_bad.failed
 	sort $(BAD_CASE)/expected_failures | diff - $(LAYOUT_DIR)/floorplan_bad.failed
 	@echo "check-floorplan-bad: the spoiled layout failed as expected"
+	$(CHECK_ENV) GOOD_DEF=$(LAYOUT_DIR)/4_pdn.def BAD_DEF=$(LAYOUT_DIR)/outline_bad.def \
+	  $(OPENROAD) -no_splash -exit $(OUTLINE_BAD_CASE)/spoil.tcl > $(LAYOUT_DIR)/outline_bad_spoil.log 2>&1
+	! $(CHECK_ENV) CHECK_SETTINGS=flow/settings.tcl CHECK_DEF=$(LAYOUT_DIR)/outline_bad.def CHECK_STAGE=start \
+	  $(OPENROAD) -no_splash -exit scripts/check_floorplan.tcl > $(LAYOUT_DIR)/outline_bad.log 2>&1
+	grep "^FAIL" $(LAYOUT_DIR)/outline_bad.log | awk '{print $$2}' | sort | diff - $(OUTLINE_BAD_CASE)/expected_failures
+	@grep -h "^outline_bad:" $(LAYOUT_DIR)/outline_bad_spoil.log; grep "^FAIL" $(LAYOUT_DIR)/outline_bad.log
+	@echo "check-floorplan-bad: the spoiled outline failed as expected"
 
 # A frozen source with one tag RAM moved by a site and one M6 strap shifted by
 # 10 nm must fail the two comparisons and nothing else.
