@@ -13,6 +13,7 @@ help:
 	@echo "make synth        synthesis of $(LEVEL) into $(BUILD)/synth"
 	@echo "make place        floorplan, scan flops, power grid and placement"
 	@echo "make final        clock trees, routing, ECO and the final database; make gds"
+	@echo "make grt-seed SEED=n  placement at another seed through global route, in $(BUILD)/seed_n"
 	@echo "make handoff      GDS, netlist, abstract, timing models, SPEF, SDC, pin order"
 	@echo "make ci           the checks that CI runs on every landing"
 	@echo "make sim TEST=x   one testbench run in the simulator"
