@@ -53,6 +53,27 @@ $(LAYOUT_DIR)/final.def: $(LAYOUT_DIR)/10_final.inputs | $(LAYOUT_DIR)/9_eco.odb
 	$(call route_stage,10_final,$(ROUTE_THREADS))
 	@grep -E "^final:|^worst slack" $(LAYOUT_DIR)/10_final.log
 
+# MARGIN OF GLOBAL ROUTE
+# The placement stage at another seed, then the clock-tree and global-route
+# stages, in a folder of their own beside the level's checkpoints. Global
+# route is taken to its end whatever its overflow, so that the count of edges
+# over and the router's tightest area are printed for the run record
+# (runs/closure.rst, section Margin of global route).
+SEED ?= 2
+SEED_DIR = $(LAYOUT_DIR)/seed_$(SEED)
+SEED_ENV = $(LAYOUT_ENV) RESULTS_DIR=$(abspath $(SEED_DIR)) ROUTE_THREADS=$(ROUTE_THREADS)
+SEED_RUN = $(LAYPNR) -threads $(ROUTE_THREADS) -no_splash -exit
+.PHONY: grt-seed
+grt-seed: $(LAYOUT_DIR)/4_pdn.odb
+	@rm -rf $(SEED_DIR) && mkdir -p $(SEED_DIR)
+	ln -s $(abspath $(LAYOUT_DIR)/4_pdn.odb) $(SEED_DIR)/4_pdn.odb
+	PLACE_SEED=$(SEED) $(SEED_ENV) $(SEED_RUN) -log $(SEED_DIR)/5_place.log scripts/seed_place.tcl > /dev/null
+	$(SEED_ENV) $(SEED_RUN) -log $(SEED_DIR)/6_cts.log flow/6_cts.tcl > /dev/null
+	GRT_OVERFLOW_LIMIT=1000000 $(SEED_ENV) $(SEED_RUN) -log $(SEED_DIR)/7_grt.log flow/7_grt.tcl > /dev/null
+	@grep -h "^seed:" $(SEED_DIR)/5_place.log
+	@grep -h -A2 "^grt: after repair" $(SEED_DIR)/7_grt.log
+	@grep -h -E "^grt: [0-9]+ gcell|GRT-9011" $(SEED_DIR)/7_grt.log | tail -2
+
 # GDS
 # The kit ships no layout for the fakeram macros, so they keep their LEF view.
 # The cells' LEFs give their sizes, without which a flipped cell lands one
