@@ -390,57 +390,102 @@ excluded) over the core area less the macros and their halos. We start at 50%
 so that the final revision, with about 8% more logic, lands near 54% in the
 same outline.
 
-The cell area is estimated from the planned size. About 9,800 scan flops at
-0.36 um2 (SDFHx1, 1.35 x 0.27 um) take 3,570 um2, and the other 38,000 cells of
-the base at an average of about 0.09 um2 take 3,440 um2, so the cells need about
-7,000 um2.
+The cell area was first estimated from the planned size. About 9,800 scan
+flops at 0.36 um2 (SDFHx1, 1.35 x 0.27 um) take 3,570 um2, and the other
+38,000 cells of the base at an average of about 0.09 um2 take 3,440 um2, so
+the cells would need about 7,000 um2, and a 4:1 core of about 320 x 80 um
+(25,600 um2) would start the base at 49%. The outline first frozen at RTL
+freeze (die 347.868 x 88.830 um, core 345.708 x 86.67 um) followed the
+netlist of that time, 57,752 synthesized cells. The RTL then grew for the
+upgrade rate (a second issue slot) and the snoop rate (24 host tracker
+entries) to 67,038 synthesized cells, and that core started the base at
+56.5% and the final at about 60%.
+
+The outline is now sized from the base netlist as built, by the floorplan
+stage's formula (``flow/2_floorplan.tcl``, run once with
+``core_width_frozen 0``), and frozen at its result:
 
 ==================================================== ============
 Item                                                 Area (um2)
 ==================================================== ============
-standard cells at 50% (7,000 / 0.5)                  14,000
+standard cells, flops at their scan twins            10,208
+taps and endcaps, estimated as tapcell places them   125
+cells at 50% ((10,208 + 125) / 0.5)                  20,666
 tag SRAMs, 8 x 16.72 x 42.0 um (8 x 702)             5,618
 buffer SRAMs, 2 x 33.25 x 46.8 um (2 x 1,556)        3,112
-halos of 2 um, 8 x 251 + 2 x 336                     2,680
-core                                                 25,410
+halos of 2 um inside the core (B1's east halo lies    2,578
+outside it)
+core                                                 31,974
 ==================================================== ============
 
-A 4:1 core of 25,410 um2 is 79.7 um high and 319 um long, and we take
-320 x 80 um (25,600 um2, about 296 rows of 0.27 um). That leaves 14,190 um2
-for cells, so the base starts at 49% and the final, at 52,000 against 48,000
-cells, at about 54%. The trial placement at depth 24 sized the core from its
-measured cell area at 50% and came out at 325.19 x 81.54 um, close to this
-estimate. The outline was frozen at RTL freeze with the measured cells of
-that netlist: a die of 347.868 x 88.830 um and a core of 345.708 x 86.67 um
-(321 rows), which the locked limits hold. The measured size of the RTL as
-built is given below under Measured size.
+A 4:1 core of 31,974 um2 is 357.6 um long and 89.4 um high; rounded up to
+the site and row grid it is 357.642 x 89.64 um (6,623 sites, 332 rows,
+32,059 um2). The tap estimate counts what tapcell does: one tap every
+50 um along each row (neighbouring rows staggered by 25 um) over the row's
+free width, and an endcap at each end of each row segment, eight segments
+in the rows across the tag SRAMs. The first formula counted a tap every
+25 um in every row and twice the endcaps beside the macros, 281 um2 where
+tapcell places 131 um2, and a core sized by it would start the base at
+48.9%.
+
+The die is the chip's allotment, 33,200 to 33,650 um2 (the locked limits).
+The core at 50% with the first margin of 1.08 um would give a die of
+33,030 um2, so the margin is the smallest, alike on all sides, on the site
+and row grid that puts the die inside the allotment: 1.35 um (25 sites,
+5 rows). The die is 360.342 x 92.34 um, 33,274 um2.
+
+Measured on the grid checkpoint (flops at their scan twins, taps placed, no
+cell placed yet) by the floorplan check, over the core less the macros and
+their halos clipped to the core (11,309 um2):
+
+================ ============ =============== ================================
+Level            cells (um2)  start           target (floorplan check)
+================ ============ =============== ================================
+base             10,339       49.82%          50% within 0.5 points
+final            10,928       52.66%          51% to 57% (near 54%)
+================ ============ =============== ================================
+
+The utilization as placed is reported beside it (section Measured size).
 
 Macro row
 ---------
 
 The ten SRAMs sit in one row at mid-height. The buffer SRAM with its halos is
-50.8 um high, which leaves 14.6 um bands above and below in the 80 um core. The
-tag SRAMs are 46 um high with halos, so their bands are 17 um. The bands hold
-the pin registers and skid buffers of each long edge. The macros block M1 to
-M4 only, so north-south buses cross them on M5 and M7 and east-west buses on M6.
+50.8 um high, which leaves 19.4 um bands above and below in the 89.64 um
+core. The tag SRAMs are 46 um high with halos, so their bands are 21.8 um. The
+bands hold the pin registers and skid buffers of each long edge. The macros
+block M1 to M4 only, so north-south buses cross them on M5 and M7 and
+east-west buses on M6.
 
-From west to east the row is laid out as follows (widths in um, from the
-floorplan stage):
+From west to east the row is laid out as follows (widths in um, measured
+in the grid checkpoint of the base, from the die's west edge):
 
 ===================================================== =======
 Segment                                               Width
 ===================================================== =======
-core margin and register-port corner                  9.1
-tag pair T0 T1 around a 6 um channel                  39.4
-gap between pairs (two halos)                         4
-tag pair T2 T3                                        39.4
-west cluster (upgrade table, walker, L2 request pins)  71.5
-tag pair T4 T5                                        39.4
-gap between pairs                                     4
-tag pair T6 T7                                        39.4
-east cluster (tracker, response builder)              22
-B0, 12 um data channel, B1, flush with the core edge  78.5
+core margin and register-port corner                  9.34
+tag pair T0 T1 around a 6 um channel                  39.45
+gap between pairs (two halos)                         4.02
+tag pair T2 T3                                        39.40
+west cluster (upgrade table, walker, L2 request pins)  83.40
+tag pair T4 T5                                        39.45
+gap between pairs                                     4.02
+tag pair T6 T7                                        39.40
+east cluster (tracker, response builder)              22.00
+B0, 12 um data channel, B1, flush with the core edge  78.50
+core margin                                           1.36
 ===================================================== =======
+
+The row's segments are set by the floorplan stage's settings (register
+corner, channels, the 18 um response field east of the east tag group and
+the buffer pair at the east core edge), so the length that the outline of
+release 1.1 added went to the west cluster, 71.5 um before and 83.4 um now.
+That is where the data flow is densest: in the placed base of the previous
+outline, ``scripts/cut_nets.py`` counted 2,000 to 2,600 nets across each
+line through the west cluster (x = 100 to 140 um), against at most 1,400
+across any other line of the row, and the global router's tightest area
+lay in that cluster's south band, at x = 126.5 um. The response field keeps the width that its trials
+chose (runs/closure.rst, section Buffer pair at the east end).
 
 The buffer pair stands at the east end. With the pair in the middle, as
 first planned, the upgrade table filled the field west of it and spilled
@@ -518,7 +563,17 @@ sign-off run, 68 mW in all), so every SRAM must have straps of both nets on M7
 to M9 above it. At a 21.6 um pitch above M6 the strap of one net missed some
 SRAMs, and the far end of the row dropped 38.6 mV on VSS (``runs/ir_drop.rst``).
 The rows in the 12 um channel between the buffer SRAMs reach the grid through
-one M5 strap of each net, which the grid stage checks.
+one M5 strap of each net, which the grid stage checks. The M5 offset is
+derived from the pair's place: the straps of VDD and VSS stand a quarter
+pitch either side of the channel's centre, at 317.03 and 322.43 um in the
+outline of release 1.1 (offset 2.48 um from the core's west edge).
+
+Each via stack from an M5 strap down to a rail has three cuts at V2, and its
+M3 pads (90 nm wide) take about four M3 tracks along the strap column, so
+vertical M3 is scarcest there. Stacks of single cuts would take one track,
+but in a trial they raised the average drop on VDD by about 12% in the
+router's own grid analysis, too close to the 2% limit, and were not taken
+(``runs/outline_1_1.rst``).
 
 In the pin bands over the buffer pair the east-west buses have only M2, M4
 and M6, and a via stack from an M5 strap to every rail takes M4 tracks at

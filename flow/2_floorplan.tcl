@@ -42,9 +42,15 @@ set halo_area [expr {8 * (($tag_width + 2 * $macro_halo) * ($tag_height + 2 * $m
   + 2 * (($buffer_width + 2 * $macro_halo) * ($buffer_height + 2 * $macro_halo) - $buffer_width * $buffer_height)}]
 
 # CORE SIZE
-# Aspect first, then stretched to hold the macro row and both bands. The taps
-# are estimated from the first guess: one every tap distance along each row,
-# and endcaps at the row ends and beside the macros.
+# Aspect first, then stretched to hold the macro row and both bands. B1 lies
+# flush with the core's east edge, so its east halo is outside the core and
+# is not counted. The taps are estimated from the first guess as tapcell
+# places them: in each row one tap every twice the tap distance (neighbouring
+# rows staggered by the distance) over the row's free width, and an endcap at
+# each end of each row segment. Rows across the tag SRAMs and their halos are
+# cut into a segment west of T0 and one in each gap wider than two halos;
+# rows across the buffer SRAMs only, into the field west of B0 and the buffer
+# channel.
 set site_width [um [[[$db findMaster $tap_master] getSite] getWidth]]
 set row_height [um [[[$db findMaster $tap_master] getSite] getHeight]]
 set tap_area [expr {[master_width $tap_master] * [master_height $tap_master]}]
@@ -52,16 +58,31 @@ set group_width [expr {4 * $tag_width + 2 * $tag_channel + $tag_back_gap}]
 set row_width [expr {$register_corner_width + 2 * $group_width + 2 * $buffer_width + $buffer_channel \
   + 2 * $cluster_min_width}]
 set min_height [expr {$buffer_height + 2 * $macro_halo + 2 * $band_height}]
+set halo_area [expr {$halo_area - ($buffer_height + 2 * $macro_halo) * $macro_halo}]
+
+set tag_gaps [list $tag_channel $tag_back_gap $tag_channel 0 $tag_channel $tag_back_gap $tag_channel \
+  $response_field_width $buffer_channel]
+set tag_segments 1
+foreach gap $tag_gaps {
+  if {$gap > 2 * $macro_halo} { incr tag_segments }
+}
+set tag_band_rows [expr {ceil(($tag_height + 2 * $macro_halo) / $row_height)}]
+set buffer_band_rows [expr {ceil(($buffer_height + 2 * $macro_halo) / $row_height) - $tag_band_rows}]
+set tag_row_blocked [expr {8 * ($tag_width + 2 * $macro_halo) + 2 * ($buffer_width + 2 * $macro_halo)}]
+set buffer_row_blocked [expr {2 * ($buffer_width + 2 * $macro_halo)}]
 
 set tap_estimate 0.0
-for {set pass 0} {$pass < 2} {incr pass} {
+for {set pass 0} {$pass < 3} {incr pass} {
   set core_area [expr {($cell_area + $tap_estimate) / $core_utilization + $macro_area + $halo_area}]
   set core_width [expr {sqrt($core_aspect * $core_area)}]
   set core_height [expr {max($core_area / $core_width, $min_height)}]
   set core_width [expr {max($core_area / $core_height, $row_width)}]
   set rows [expr {ceil($core_height / $row_height)}]
-  set tap_estimate [expr {$rows * (ceil($core_width / $tap_distance) + 2) * $tap_area \
-    + 2 * ($tag_height + $buffer_height) / $row_height * 6 * $tap_area}]
+  set open_rows [expr {$rows - $tag_band_rows - $buffer_band_rows}]
+  set taps [expr {$open_rows * ($core_width / (2 * $tap_distance) + 2) \
+    + $tag_band_rows * (($core_width - $tag_row_blocked) / (2 * $tap_distance) + 2 * $tag_segments) \
+    + $buffer_band_rows * (($core_width - $buffer_row_blocked) / (2 * $tap_distance) + 4)}]
+  set tap_estimate [expr {$taps * $tap_area}]
 }
 set core_width [expr {ceil($core_width / $site_width) * $site_width}]
 set core_height [expr {ceil($core_height / $row_height) * $row_height}]

@@ -56,7 +56,14 @@ foreach inst [$block getInsts] {
 }
 
 # GLOBAL PLACEMENT
-global_placement -timing_driven -density $place_density
+# The placer judges congestion from global routes, and gets the layer
+# reserves of the global-route stage, so that it sees the capacity that
+# global route will have. Without them the final's global route ended one
+# M3 track over the reserved share at an M5 strap column, whose via stacks
+# take about four M3 tracks (runs/outline_1_1.rst).
+source $::env(FLOW_DIR)/route_checks.tcl
+global_route_adjustments
+global_placement -timing_driven -routability_driven -density $place_density
 foreach blockage $pin_blockages {
   odb::dbBlockage_destroy $blockage
 }

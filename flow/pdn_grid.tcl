@@ -1,5 +1,34 @@
 source $::env(FLOW_DIR)/pdn_supply.tcl
 
+# M5 OFFSET
+# The M5 straps of VDD and VSS alternate at half the pitch. Their offset puts
+# a strap of each net a quarter pitch either side of the buffer channel's
+# centre, wherever the outline puts the pair.
+proc channel_strap_offset {width pitch} {
+  set block [ord::get_db_block]
+  set boxes {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $::buffer_master} {
+      lappend boxes [$inst getBBox]
+    }
+  }
+  if {[llength $boxes] != 2} {
+    error "M5 offset: expected 2 $::buffer_master, found [llength $boxes]"
+  }
+  set boxes [lsort -command {apply {{a b} {expr {[$a xMin] - [$b xMin]}}}} $boxes]
+  set centre [ord::dbu_to_microns [expr {([[lindex $boxes 0] xMax] + [[lindex $boxes 1] xMin]) / 2}]]
+  set core_x0 [ord::dbu_to_microns [[$block getCoreArea] xMin]]
+  set first [expr {$centre - $pitch / 4.0 - $core_x0}]
+  set offset [expr {$first - floor($first / $pitch) * $pitch}]
+  set offset [expr {round($offset * 100) / 100.0}]
+  puts [format "pdn: M5 offset %.2f um, straps of VDD and VSS at %.2f and %.2f um in the buffer channel" \
+    $offset [expr {$centre - $pitch / 4.0}] [expr {$centre + $pitch / 4.0}]]
+  return $offset
+}
+if {[lindex $strap_m5 2] eq "channel"} {
+  lset strap_m5 2 [channel_strap_offset [lindex $strap_m5 0] [lindex $strap_m5 1]]
+}
+
 # CORE GRID
 # M7 straps only join the M6 straps to the mesh above, which runs parallel to them.
 define_pdn_grid -name core -voltage_domains CORE -pins $power_pin_layer

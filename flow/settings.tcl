@@ -10,14 +10,20 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFASR* DFFL* *_SL}
 set thread_count 4
 
 # FLOORPLAN: OUTLINE
-# The core was sized from the cell area at the target utilization, measured
-# over the core less macros and halos, then widened to hold the macro row. The
-# outline is now frozen, and both revisions use the frozen core.
+# The core is sized from the base's cell area at the target utilization,
+# measured over the core less macros and halos (flops at their scan twins,
+# taps estimated as tapcell places them), and is frozen at the figures that
+# the floorplan stage printed with core_width_frozen 0 on the base netlist
+# (plan, section Core size). Both revisions use the frozen core; set
+# core_width_frozen to 0 to let the stage size it again. The die is the
+# chip's allotment (33,200 to 33,650 um2 in the locked limits): the margin is
+# the smallest, alike on all sides, on the site and row grid that puts the
+# die inside it.
 set core_utilization 0.50
 set core_aspect 4.0
-set core_margin 1.08                    ;# die to core, all sides
-set core_width_frozen 345.708          ;# frozen at RTL freeze: 6,402 sites
-set core_height_frozen 86.67           ;# 321 rows
+set core_margin 1.35                    ;# die to core, all sides: 25 sites, 5 rows
+set core_width_frozen 357.642          ;# 6,623 sites
+set core_height_frozen 89.64           ;# 332 rows
 set band_height 14.0                    ;# pin register band above and below the macro row
 
 # FLOORPLAN: MACRO ROW
@@ -78,7 +84,7 @@ set rail_pitch 0.54
 # pair, whose rows would otherwise reach VDD only through M6 (checked after
 # the grid is built). At a 21.6 um pitch above M6, a tag RAM that no strap of
 # a net crossed dropped 38 mV on that net (runs/ir_drop.rst).
-set strap_m5 {0.12 10.8 3.0}            ;# width pitch offset
+set strap_m5 {0.12 10.8 channel}        ;# width pitch offset (channel: see pdn_grid.tcl)
 set strap_m6 {0.288 10.8 0.513}
 set strap_m7 {0.544 10.8 2.0}
 set strap_m8 {1.6 10.8 4.0}
