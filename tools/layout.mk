@@ -73,7 +73,7 @@ $(eval $(call stage_hash,2_floorplan,$(FLOORPLAN_SCRIPT) $(FLOW_SETTINGS) $(LAYO
 $(LAYOUT_DIR)/2_floorplan.inputs: | $(LAYOUT_NETLIST) $(FROZEN_INPUT)
 $(eval $(call stage_hash,3_scan,flow/3_scan.tcl $(FLOW_SETTINGS),$(LAYOUT_DIR)/2_floorplan.inputs))
 $(eval $(call stage_hash,4_pdn,flow/4_pdn.tcl flow/pdn_grid.tcl flow/pdn_supply.tcl flow/parasitics.tcl $(FLOW_SETTINGS),$(LAYOUT_DIR)/3_scan.inputs))
-$(eval $(call stage_hash,5_place,flow/5_place.tcl flow/scan_stitch.tcl flow/parasitics.tcl $(FLOW_SETTINGS) $(LAYOUT_SDC),$(LAYOUT_DIR)/4_pdn.inputs))
+$(eval $(call stage_hash,5_place,flow/5_place.tcl flow/scan_stitch.tcl flow/parasitics.tcl flow/route_checks.tcl $(FLOW_SETTINGS) $(LAYOUT_SDC),$(LAYOUT_DIR)/4_pdn.inputs))
 
 $(LAYOUT_DIR)/2_floorplan.odb: $(LAYOUT_DIR)/2_floorplan.inputs | $(LAYOUT_NETLIST)
 	@mkdir -p $(LAYOUT_DIR)
