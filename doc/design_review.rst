@@ -354,7 +354,9 @@ Review of the base as landed
 ============================
 
 The signed-off base was reviewed again before the final revision, against the
-requirements and the plan. Five findings came back.
+requirements and the plan. Five findings came back (R-1 to R-5). A review of
+commit 666bc94, with both revisions signed off after the buffer pair's move,
+added R-6 to R-10, which release 1.1 answers.
 
 .. list-table::
    :header-rows: 1
@@ -423,6 +425,52 @@ requirements and the plan. Five findings came back.
      - The plan's size section now gives the measured figures by unit and
        the cells that scan, trees and repair add, for both revisions.
      - the run records of synthesis and placement
+   * - R-6
+     - The base started at 56.5% and placed at 58.2%, the final at 61.8%,
+       against 50% to start and near 54%. The outline had been frozen from
+       the netlist of the RTL freeze, and the floorplan check held the
+       measured 59% and 62.5%, so it passed on the miss.
+     - serious
+     - A new outline sized from the base netlist at 50%, with the tap
+       estimate corrected to what tapcell places and B1's east halo left
+       out, and a 1.35 um margin that puts the die in the chip's allotment.
+       The floorplan check holds the start on the grid checkpoint to the
+       requirement (base 50% within 0.5 points, final 51% to 57%) and only
+       reports the placed figure. The base starts at 49.82% and the final
+       at 52.66% (``runs/outline_1_1.rst``).
+     - ``make check-floorplan`` at both levels; ``tests/cases/outline_bad``
+       (24 rows fewer) fails it, in CI
+   * - R-7
+     - The README listed open misses, but ``signoff/pending`` was gone.
+     - moderate
+     - A miss stands in ``signoff/pending`` with its figure until it is
+       met: the die area and the utilization stood there until the new
+       outline was built, and the placed size stands there now.
+     - ``signoff/pending``; the release run (``runs/release_1_1.rst``)
+   * - R-8
+     - The own checks of the last full sign-off did not all pass in that
+       run: the floorplan check failed and was run again by hand on the same
+       build.
+     - moderate
+     - Release 1.1 rests on one ``make signoff`` from a clean checkout at
+       the release commit in which every own check passed.
+     - ``runs/release_1_1.rst``
+   * - R-9
+     - Main's pins differed from release 1.0, and no release covered main.
+     - moderate
+     - Release 1.1 with its release runs; the integration notes list every
+       pin and the changes from release 1.0 by interface.
+     - ``runs/release_1_1.rst``; integration notes, section Outline and pins
+   * - R-10
+     - Global route of the previous outline was 0 at one placement draw and
+       1 at another.
+     - moderate
+     - Global route at two more placement seeds at both levels
+       (``make grt-seed``), recorded. In the new outline the final first
+       ended 1 edge over at the flow's own seed, on an M5 strap column; the
+       placer now gets global route's layer reserves, and every draw ends at
+       0.
+     - ``runs/outline_1_1.rst``, section Global route in the new outline
 
 Review of range flush and the second issue slot
 ===============================================

@@ -3,7 +3,10 @@ Runs
 
 One row a run that reached a stage worth comparing. WNS, TNS and hold are the
 slow-corner setup and the worst hold in ps, from the flow's own timing unless
-a sign-off run is named. Area is the placed standard-cell area without taps.
+a sign-off run is named. The size column, "cells placed", counts standard
+cells as placed, fill, decap, taps and endcaps left out (sign-off's
+``placed_cells`` where a sign-off run is named); it is a count, not an area.
+The utilization of each outline is in its run record.
 
 .. list-table::
    :header-rows: 1
@@ -292,3 +295,54 @@ a sign-off run is named. Area is the placed standard-cell area without taps.
      - 0
      - 83,393
      - closure.rst
+   * - base, outline of release 1.1 (core 357.642 x 89.64 um), seed 1
+     - d4a7e4f without its placement-stage change
+     - global route
+     - +10.3
+     - 0
+     - +5.5
+     - 0 edges
+     - n/a
+     - not counted
+     - outline_1_1.rst
+   * - final, the same
+     - d4a7e4f without its placement-stage change
+     - global route (stopped at the overflow check)
+     - +13.0 (before repair)
+     - 0
+     - -1.8 (before repair)
+     - 1 edge (M3, strap column)
+     - n/a
+     - not counted
+     - outline_1_1.rst
+   * - both levels, the same at seeds 2 and 3 (``make grt-seed``)
+     - d4a7e4f without its placement-stage change
+     - global route
+     - +14.1 to +27.4
+     - 0
+     - +1.0 to +6.7
+     - 0 edges
+     - n/a
+     - not counted
+     - outline_1_1.rst
+   * - both levels, single-cut via stacks M2 to M5 (scratch copy), seeds 1 to 3 (base seed 1 only)
+     - d4a7e4f without its placement-stage change
+     - global route
+     - not compared
+     - not compared
+     - not compared
+     - 0 edges
+     - n/a
+     - not counted
+     - outline_1_1.rst
+   * - both levels, placer given the route reserves (taken), seeds 1 to 3
+       (seed 1 in the release run, seeds 2 and 3 by ``make grt-seed``)
+     - d4a7e4f
+     - global route
+     - +7.6 to +66.0
+     - 0
+     - +1.7 to +6.6
+     - 0 edges at every draw
+     - n/a
+     - not counted
+     - outline_1_1.rst
