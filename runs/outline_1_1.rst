@@ -72,9 +72,10 @@ number 3.0 that suited the old outline.
 Global route in the new outline
 -------------------------------
 
-Through global route at both levels, at commit 1d10133's flow with the new
-outline (placement at the flow's seed 1 and, by ``make grt-seed``, at seeds
-2 and 3); edges over the reserved share after the stage's repair, and the
+Through global route at both levels, with the flow of commit d4a7e4f less
+its placement-stage change (placement at the flow's seed 1 and, by
+``make grt-seed``, at seeds 2 and 3), then with trials in scratch copies of
+the flow; edges over the reserved share after the stage's repair, and the
 router's tightest area with the share of the die above what detailed routing
 can fill:
 
@@ -93,6 +94,19 @@ placer given the route reserves  1    0         0                     117%, 4.5%
 the same                         2    0         0                     117%, 3.3%; 118%, 6.2%
 the same                         3    0         0                     117%, 3.7%; 117%, 7.4%
 ================================ ==== ========= ===================== =====================
+
+The trials ran in scratch copies of the flow. The taken flow was then
+committed (d4a7e4f, with d2830e8 changing only which inputs redo the
+placement stage). Its placed DEFs at seed 1 equal the trial's (same checksum
+of the components), and the release 1.1 run (``runs/release_1_1.rst``)
+repeated the seed-1 figures: 0 edges at both levels, tightest 117% with
+4.5% (base) and 5.9% (final) of the die above 100%, setup +21.9 and +7.6 ps
+after the stage's repair. ``make grt-seed SEED=2`` and ``SEED=3``, run at
+both levels in a working build at commit d2830e8 beside that run, repeated
+the figures of seeds 2 and 3 above, with setup slack after the stage's
+repair of +9.0 and +66.0 ps (base) and +24.5 and +17.0 ps (final), and hold
+of +1.7 to +6.6 ps. Those two draws stop at global route: they are a check
+of the route's margin, and were not routed in detail.
 
 The final's edge at seed 1 was one vertical M3 edge one track over the
 reserved share at (149.34, 53.58) um, in the west cluster at mid-height,
