@@ -8,10 +8,11 @@ chip needs to place, connect, time, test and power it. The ports and their
 rules are specified in the interface specification, and the structure in the
 block plan.
 
-Every figure names the run it comes from. Figures of the base revision come
-from the full sign-off run of the base revision (run record "Full sign-off
-run of the base revision") unless another run is named. The final revision's
-layout has not been built, so none of its figures is measured yet.
+Every figure names the run it comes from. Unless another run is named, the
+figures of both revisions come from the release 1.1 run: ``make signoff``
+from a clean checkout at the release commit, with its hand-off views, and
+the release runs of the sign-off command on the same build
+(``runs/release_1_1.rst``).
 
 Revisions
 =========
@@ -26,11 +27,16 @@ around the block.
 range flush                 none                     FLUSH registers, STATUS[2]
 outline, pins, macros, grid frozen                   equal to the base, checked
                                                      by ``make handoff-levels``
-logic                       71,412 cells placed and  about 8% more (plan),
-                            routed                   not built
-utilization (plan's terms)  52.1% after placement    about 54% planned
-                            (floorplan check)
+                                                     and sign-off's frozen check
+logic                       77,876 cells placed and  83,201 cells placed and
+                            routed                   routed
+utilization (plan's terms)  49.82% at the floorplan, 52.66% at the floorplan,
+                            52.25% placed            55.69% placed
 =========================== ======================== ==========================
+
+The cell counts are sign-off's (standard cells as placed, without fill,
+decap, taps and endcaps), and the utilization is the floorplan check's, both
+from the release 1.1 run.
 
 In the base the FLUSH registers read 0 and ignore writes, and STATUS[2] reads
 0. Software can tell the revisions apart by writing a FLUSH base register and
@@ -39,20 +45,15 @@ reading it back.
 Outline and pins
 ================
 
-The die is 347.868 x 88.830 um (LEF view of the hand-off run), a 4:1 strip
-with the ten SRAMs in one row at mid-height. From west to east the row holds
-the register-port corner, the tag SRAM pairs T0 T1 and T2 T3, the west logic
-cluster, the tag pairs T4 T5 and T6 T7, the east logic cluster and the buffer
-SRAM pair at the east edge (block plan, section Floorplan). The pin registers
-sit in the bands above and below the row. The link layer abuts the north
-edge, and the L2 fabric lies to the south.
-
-The buffer pair moved from the middle of the row to the east end after
-release 1.0 (commit faf5ce4), and with it the data pins (``lnk_dat``,
-``l2_dat``) and the response pins (``lnk_rsp``, ``l2_snp``, ``l2_rsp``), so a
-chip floorplan made from that release's LEF and pin order must take the new
-ones. The edges, the pin counts and layers, the supply pins and the outline
-are unchanged.
+The die is 360.342 x 92.34 um (33,274 um2), a 4:1 strip, with a core of
+357.642 x 89.64 um 1.35 um inside each die edge (LEF view and DEF of the
+release 1.1 run, ``runs/release_1_1.rst``). The ten SRAMs stand in one row at
+mid-height. From west to east the row holds the register-port corner, the
+tag SRAM pairs T0 T1 and T2 T3, the west logic cluster, the tag pairs T4 T5
+and T6 T7, the east logic cluster and the buffer SRAM pair flush with the
+core's east edge (block plan, section Floorplan). The pin registers sit in
+the bands above and below the row. The link layer abuts the north edge, and
+the L2 fabric lies to the south.
 
 =========== ===================================================== ====== =======
 Edge        Neighbour and ports                                   Pins   Layer
@@ -63,18 +64,84 @@ west        clocks, resets, register port, scan and ``test_mode`` 121    M4
 east        none                                                  0
 =========== ===================================================== ====== =======
 
-Pin counts and layers are those of the pin order of the hand-off run (see
-What was run).
-Signal pins are 0.024 um wide and 0.24 um deep. ``clk_core`` is at
-mid-height on the west edge (y = 44.41 um). The block routes signals on M2 to
-M7 and its LEF view closes M1 to M7 over the whole outline, so the chip routes
-no signal across it.
+Signal pins are 0.024 um wide and 0.24 um deep, on the die edge. The block
+routes signals on M2 to M7 and its LEF view closes M1 to M7 over the whole
+outline, so the chip routes no signal across it.
 
-The supply pins are the block's own M9 straps, 31 shapes of VDD and 32 of
-VSS in the hand-off run's LEF, each 1.6 um wide, at a 10.8 um pitch for each
-net, running from y = 1.07 to 87.76 um. The chip's grid lands on them from
+Each interface's pins lie in one run along its edge, in dictionary order of
+the port names (for ``lnk_snp``: ``lnk_snp_credit``, ``lnk_snp_data[0]`` to
+``[95]``, ``lnk_snp_ready``, ``lnk_snp_valid``), from west to east on the
+long edges and from north to south on the west edge. The table gives the centres of the
+first and last pin along the edge (x on the long edges, y on the west edge,
+in um from the die's south-west corner) and the mean pitch, with release
+1.0's span beside it:
+
+============== ===== ==== ===== ================== ========== ================== ==========
+Interface      Edge  Pins Layer Centres (um)       Pitch (um) Release 1.0 (um)   Shift (um)
+============== ===== ==== ===== ================== ========== ================== ==========
+``lnk_snp``    north 99   M5    2.748 to 76.236    0.750      2.364 to 57.756    +0.384
+``lnk_req``    north 98   M5    77.004 to 149.724  0.750      58.332 to 113.196  +18.672
+``lnk_gnt``    north 34   M5    150.492 to 175.260 0.751      113.724 to 132.396 +36.768
+``lnk_rsp``    north 34   M5    194.076 to 260.076 2.000      247.500 to 313.500 -53.424
+``lnk_dat``    north 265  M5    278.652 to 360.300 0.309      132.828 to 215.052 +145.824
+``l2_req``     south 98   M5    2.988 to 130.332   1.313      2.556 to 98.556    +0.432
+``l2_gnt``     south 34   M5    131.628 to 174.972 1.313      99.516 to 132.204  +32.112
+``l2_snp``     south 98   M5    175.980 to 251.580 0.779      215.676 to 311.676 -39.696
+``l2_rsp``     south 34   M5    252.396 to 278.124 0.780      312.636 to 345.276 -60.240
+``l2_dat``     south 265  M5    278.652 to 360.300 0.309      132.828 to 215.052 +145.824
+``scan_out``   west  16   M4    2.940 to 21.324    1.226      2.652 to 20.364    +0.288
+``scan_in``    west  16   M4    22.524 to 40.908   1.226      21.564 to 39.276   +0.960
+``test_mode``  west  1    M4    42.108 to 42.108   0.000      40.476 to 40.476   +1.632
+``scan_en``    west  1    M4    43.356 to 43.356   0.000      41.628 to 41.628   +1.728
+``rst_core_n`` west  1    M4    44.556 to 44.556   0.000      42.828 to 42.828   +1.728
+``clk_core``   west  1    M4    46.188 to 46.188   0.000      44.412 to 44.412   +1.776
+``rst_reg_n``  west  1    M4    47.436 to 47.436   0.000      45.660 to 45.660   +1.776
+``clk_reg``    west  1    M4    47.916 to 47.916   0.000      46.140 to 46.140   +1.776
+``reg_``       west  83   M4    48.444 to 89.724   0.503      46.620 to 86.508   +1.824
+============== ===== ==== ===== ================== ========== ================== ==========
+
+The table is written by ``scripts/pin_summary.py --summary`` from the
+grid checkpoint of the base (``build/kudu_sgw_base/4_pdn.def``) and from the
+floorplan stage of commit faf5ce4 run on the same netlist, and the final's
+pins equal the base's (``make handoff-levels``). The position of every port
+is listed in ``doc/pin_positions.txt``, which ``scripts/pin_summary.py
+--list`` wrote from the base's final DEF of the release run; it gives each
+port's direction, edge, layer and the centre of its pin.
+
+The supply pins are the block's own M9 straps, 1.6 um wide, 32 of VDD and 33
+of VSS, alternating every 5.4 um from x = 9.35 um (VSS) to 354.95 um (VSS),
+each running from y = 1.341 to 90.999 um. The chip's grid lands on them from
 above. M8 and M9 are blocked in the LEF view only where the block's straps
 run, so chip straps can pass between them.
+
+Changes from release 1.0
+------------------------
+
+Release 1.0 is commit faf5ce4; release 1.1 is named in the README and in
+``runs/release_1_1.rst``. A chip floorplan made from release 1.0's LEF and
+pin order must take these changes:
+
+* Outline: the die grows from 347.868 x 88.830 um (30,901 um2) to 360.342 x
+  92.34 um (33,274 um2), 12.474 um longer and 3.51 um higher, so that the
+  base starts at 50% (block plan, section Core size). The core's margin
+  grows from 1.08 to 1.35 um. The edges that carry pins, the pin counts,
+  layers and shapes, and the empty east edge do not change.
+* Buffer pair and data pins: the buffer SRAM pair moved from the middle of
+  the row to the east end, so ``lnk_dat`` and ``l2_dat`` now lie over it at
+  the east end of the long edges (278.652 to 360.300 um, against 132.828 to
+  215.052 um), at 0.309 um a pin.
+* Response pins: ``lnk_rsp``, ``l2_snp`` and ``l2_rsp`` moved west of the
+  data pins, between the east tag group and the pair (175.980 to
+  278.124 um, against 215.676 to 345.276 um).
+* Request and grant pins: ``lnk_snp``, ``lnk_req``, ``lnk_gnt``, ``l2_req``
+  and ``l2_gnt`` stay at the west of the long edges, but spread over the
+  longer field west of the east tag group (to about 175 um, against about
+  132 um), so every pin after the first few moved east.
+* West edge: the 121 pins keep their order and rise by 0.3 to 1.8 um with
+  the taller die; ``clk_core`` is at y = 46.188 um (was 44.412 um).
+* Power pins: 32 VDD and 33 VSS straps on M9 (31 and 32 before), shifted
+  0.27 um east with the wider margin and 2.97 um longer (y = 1.341 to
+  90.999 um, against 1.07 to 87.76 um).
 
 Clocks and resets
 =================
@@ -129,15 +196,19 @@ Every port register is clocked on the rising edge. Every delay is counted
 from the rising edge of its clock as it arrives at the block's own registers,
 not at the clock pin. The reference is the clock pin of the register whose
 arrival is nearest the mean arrival over all registers of that clock, and is
-chosen again for each corner. In the hand-off run these were:
+chosen again for each corner. In the hand-off run of release 1.1 these
+were (the log lines ``handoff: ... budgets count from``):
 
-========= ================================================== =========================================
-Corner    ``clk_core`` reference                             ``clk_reg`` reference
-========= ================================================== =========================================
-slow (SS) ``g_bank[3].u_tag_bank.res_set[0]$_DFF_P_/CLK``    ``u_reg_port.reg_rdata[0]$_DFFE_PP_/CLK``
-typical   ``u_snp_tracker.g_entry[9].set_q[0]$_DFF_P_/CLK``  ``u_reg_port.reg_rdata[0]$_DFFE_PP_/CLK``
-fast (FF) ``u_upg_table.entry_gnt_out[10]$_SDFFE_PP0P_/CLK`` ``u_reg_port.addr[0]$_DFFE_PP_/CLK``
-========= ================================================== =========================================
+========= ===== =================================================== =========================================
+Corner    Level ``clk_core`` reference                              ``clk_reg`` reference
+========= ===== =================================================== =========================================
+slow (SS) base  ``u_upg_table.g_entry[14].tag_q[12]$_DFFE_PP_/CLK`` ``u_reg_port.reg_rdata[0]$_DFFE_PP_/CLK``
+typical   base  ``u_upg_table.g_entry[14].gen_q$_SDFF_PP0_/CLK``    ``u_reg_port.reg_rdata[0]$_DFFE_PP_/CLK``
+fast (FF) base  ``g_bank[0].u_tag_bank.snp1_tag[10]$_DFF_P_/CLK``   ``u_reg_port.reg_rdata[0]$_DFFE_PP_/CLK``
+slow (SS) final ``u_snp_tracker.g_entry[2].tag_q[15]$_DFF_P_/CLK``  ``u_reg_port.wdata[12]$_DFFE_PP_/CLK``
+typical   final ``u_upg_table.g_entry[16].set_q[0]$_DFFE_PP_/CLK``  ``u_reg_port.wdata[12]$_DFFE_PP_/CLK``
+fast (FF) final ``g_bank[2].u_tag_bank.snp1_tag[11]$_DFF_P_/CLK``   ``u_reg_port.wdata[12]$_DFFE_PP_/CLK``
+========= ===== =================================================== =========================================
 
 The chip must therefore balance its tree to that arrival, which the timing
 views give as the clock insertion (see Timing views below).
@@ -170,17 +241,24 @@ They are written from a copy of the functional constraints without
 cell of the clock port into every arc. The chip's constraints give the real
 driver at the block's pins.
 
-The clock insertion in the base revision's views, from the clock pin to the
-earliest and the latest clock sink with the 5% derates, for a sharp rising
-edge at the pin (hand-off run):
+The clock insertion in the views of release 1.1, from the clock pin to the
+earliest and the latest clock sink with the 5% derates, for a rising edge
+with no transition time at the pin (the first entry of each
+``min_clock_tree_path`` and ``max_clock_tree_path`` table):
 
-=========== ============================ ============================
-Corner      ``clk_core``                 ``clk_reg``
-=========== ============================ ============================
-slow (SS)   277.5 to 382.4 ps            88.1 to 98.7 ps
-typical     209.8 to 285.5 ps            65.3 to 75.3 ps
-fast (FF)   167.4 to 231.0 ps            52.3 to 62.3 ps
-=========== ============================ ============================
+=========== ======= ============================ ============================
+Corner      Level   ``clk_core``                 ``clk_reg``
+=========== ======= ============================ ============================
+slow (SS)   base    220.4 to 319.0 ps            81.8 to 90.8 ps
+typical     base    170.5 to 242.6 ps            62.8 to 68.7 ps
+fast (FF)   base    142.4 to 201.3 ps            51.9 to 56.6 ps
+slow (SS)   final   234.3 to 336.9 ps            92.6 to 103.9 ps
+typical     final   180.4 to 253.7 ps            70.8 to 78.7 ps
+fast (FF)   final   149.8 to 208.8 ps            58.5 to 64.8 ps
+=========== ======= ============================ ============================
+
+The final's trees are up to 18 ps longer than the base's, so a chip that
+swaps the revisions balances its clock tree again to the final's views.
 
 The models leave out the timing exceptions that end on a clock (the bounds
 on the crossings between the two clocks). That affects only arcs between the
@@ -290,20 +368,19 @@ Scan
 
 The block has full scan in 16 chains, with its clock gates opened by
 ``scan_en``. Chain ``n`` runs from ``scan_in[n]`` to ``scan_out[n]``. The
-lengths are those of the chain list that the placement stage wrote for the
-routed base database of the hand-off run:
+lengths are those of the chain lists that the placement stage wrote for the
+routed databases of the release 1.1 run:
 
-===================== ============ ======== ======================
-Chains                Clock        Flops    Output
-===================== ============ ======== ======================
-0, 2, 4, ... 14       ``clk_core`` 794      as shifted in
-1, 3, 5, ... 13       ``clk_core`` 795      inverted
-15                    ``clk_reg``  69       inverted
-===================== ============ ======== ======================
+========================== ============ ============ ============ ==============
+Chains                     Clock        Base flops   Final flops  Output
+========================== ============ ============ ============ ==============
+2, 7, 12                   ``clk_core`` 867          891          inverted
+0, 1, 3-6, 8-11, 13, 14    ``clk_core`` 868          890          as shifted in
+15                         ``clk_reg``  69           93           inverted
+========================== ============ ============ ============ ==============
 
 Every scan flop drives the chain from its inverting output, so a chain of odd
-length returns its input inverted. The final revision has more flops, and its
-chain lengths will come from its own placement.
+length returns its input inverted.
 
 Scan shift runs both clocks at 100 MHz with ``scan_en`` and ``test_mode``
 high, and the scan ports have 2,500 ps outside the block each way, counted
@@ -317,21 +394,20 @@ shift-mode constraints are ``shift.sdc`` among the views. Shift through all
 Power
 =====
 
-At the ``workload`` run's activity the base revision draws 73.8 mW and the
-final 74.5 mW at the typical corner, of which 57 mW is in the SRAMs (run
-record "Closure runs of both revisions", full sign-off of the moved
-floorplan at cd22b6c). These
+At the ``workload`` run's activity the base revision draws 73.7 mW and the
+final 74.4 mW at the typical corner, of which 57 mW is in the SRAMs
+(clean-checkout run of release 1.1, ``runs/release_1_1.rst``). These
 figures are estimates, because the SRAM power comes from their typical-only
 Liberty and a fixed macro power in the sign-off configuration.
 
 The block's VDD and VSS pins are the M9 straps of its M8 and M9 mesh. The
 block's share of the static IR drop is 2% per rail (14 mV at 0.7 V), measured
 from its own M9 pins, and the chip grid's drop to those pins adds to it and
-must be budgeted separately. The same sign-off run measured 1.14% (VDD) and
-1.67% (VSS) at the base and 1.50% and 1.78% at the final. The rails in the
-pin bands over the buffer pair are fed by via stacks on alternate strap
-columns, every 21.6 um along each rail. Like the power, these drops are
-estimates.
+must be budgeted separately. The clean-checkout run of release 1.1 measured
+1.20% (VDD) and 1.37% (VSS) at the base and 1.19% and 1.22% at the final.
+The rails in the pin bands over the buffer pair are fed by via stacks on
+alternate strap columns, every 21.6 um along each rail. Like the power,
+these drops are estimates.
 
 Hand-off views
 ==============
@@ -392,21 +468,21 @@ What was run
 ============
 
 The hand-off run is the ``make handoff`` and ``make handoff-bad`` steps of
-``make signoff`` on a clean clone at commit cd22b6c, for both levels from
-their routed databases, run again on the same build at commit 252b864
-(whose changes the build does not read). It built every view above, read the LEF and the three
-Liberty views back, and passed the view check at both levels. The final's
-1,182 LEF pins and 1,243 pin-order entries equal the base's, pin for pin.
-Each spoiled view set of ``make handoff-bad`` failed exactly the checks its
-case lists, and the level comparison passed on a copy of the views and
-failed on a copy with one pin moved and on a missing level.
+the release 1.1 run, ``make signoff`` on a clean clone at the release commit
+(``runs/release_1_1.rst``), for both levels from their routed databases. It
+built every view above, read the LEF and the three Liberty views back, and
+passed the view check at both levels. The final's 1,182 LEF pins and 1,245
+pin-order entries equal the base's, pin for pin. Each spoiled view set of
+``make handoff-bad`` failed exactly the checks its case lists, and the level
+comparison passed on a copy of the views and failed on a copy with one pin
+moved and on a missing level.
 
 ========================================= ======================== ======================
 Item                                      Base                     Final
 ========================================= ======================== ======================
 full sign-off run (clean checkout,        SIGNOFF PASS, 27 passed  SIGNOFF PASS, 28 passed
-commit cd22b6c)
-release run (``signoff run --release``)   not run on cd22b6c       not run on cd22b6c
+release commit)
+release run (``signoff run --release``)   SIGNOFF PASS, 29 passed  SIGNOFF PASS, 30 passed
 hand-off views, read-back and view check  pass                     pass
 level comparison with the base            pass                     pass
 upgrade rate at round trips 8 to 20       measured (above)         measured (above)

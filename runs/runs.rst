@@ -346,3 +346,23 @@ The utilization of each outline is in its run record.
      - n/a
      - not counted
      - outline_1_1.rst
+   * - base, release 1.1 (``make signoff``, clean checkout; sign-off figures)
+     - d2830e8
+     - GDS, sign-off and release run
+     - +41.2
+     - 0
+     - +3.5
+     - 0 edges
+     - 0
+     - 77,876
+     - release_1_1.rst
+   * - final, release 1.1 (the same)
+     - d2830e8
+     - GDS, sign-off and release run
+     - +45.1
+     - 0
+     - +3.9
+     - 0 edges
+     - 0
+     - 83,201
+     - release_1_1.rst
