@@ -146,8 +146,8 @@ Release 1.1 is commit d2830e8, with both revisions. `make signoff` from a
 clean checkout at that commit rebuilt both levels to GDS and the hand-off
 views, passed every own check and ended in SIGNOFF PASS at both levels; on
 the same checkout, `signoff run signoff/LEVEL.toml --release` then ended in
-SIGNOFF PASS at the base (29 passed) and the final (30
-passed). Both runs, their verdict lines, run times and what was not
+SIGNOFF PASS at the base (29 passed) and the final (30 passed), lock and
+record included. Both runs, their verdict lines, run times and what was not
 applicable or not run are in runs/release_1_1.rst.
 
 Changes from release 1.0 (commit faf5ce4), and why:
