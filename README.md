@@ -188,9 +188,10 @@ equivalence proof of the placed netlist; the early sign-off run on the placed
 DEF; the floorplan check with the frozen comparison; and the scan-shift,
 four-state and Vt-share checks. Every step runs even when an earlier one
 fails, and each level's log ends with its count of passed and failed steps.
-On a clean clone at commit d2830e8, with an empty environment and HOME, it
-took 24 minutes on 15 cores beside the release 1.1 run, and both levels
-passed 6 of 6 steps.
+On a clean clone at commit 28597c1, with an empty environment and HOME, it
+took 21 minutes on 15 cores, and both levels passed 6 of 6 steps; at the
+release commit d2830e8 it took 24 minutes beside the release 1.1 run, with
+the same result.
 
 Every target takes `LEVEL=kudu_sgw_base` (the default) or
 `LEVEL=kudu_sgw_final`:
