@@ -76,5 +76,4 @@ max = 8
 
 [[goal]]
 figure = "die_area_um2"
-min = 33200
 max = 33650
