@@ -112,3 +112,22 @@ clock-report-bad: $(LAYOUT_DIR)/final.def scripts/clock_report.tcl flow/clock_ne
 	  > $(LAYOUT_DIR)/clock_report_bad.log 2>&1
 	grep "^FAIL .*port register" $(LAYOUT_DIR)/clock_report_bad.log
 	@echo "clock-report-bad: the 1 ps port-skew limit failed as expected"
+
+# SIZE REPORT
+# Cells by unit from the synthesized netlist, and by class at each layout
+# stage (scripts/stage_cells.tcl names the classes).
+SIZE_STAGES = 3_scan 5_place 6_cts 7_grt 9_eco final
+SIZE_REPORT = $(LAYOUT_DIR)/size_report.txt
+.PHONY: size-report
+size-report: $(SIZE_REPORT)
+$(SIZE_REPORT): scripts/size_report.py scripts/stage_cells.tcl $(SYNTH_NETLIST) \
+	  $(foreach stage,$(SIZE_STAGES),$(LAYOUT_DIR)/$(stage).odb)
+	rm -f $@.stages
+	for stage in $(SIZE_STAGES); do \
+	  STAGE_DB=$(abspath $(LAYOUT_DIR))/$$stage.odb $(LAYPNR) -threads $(LAYOUT_THREADS) -no_splash -exit \
+	    scripts/stage_cells.tcl > $(LAYOUT_DIR)/size_$$stage.log 2>&1 || exit 1; \
+	  grep "^stage_cells:" $(LAYOUT_DIR)/size_$$stage.log >> $@.stages || exit 1; \
+	done
+	$(PYTHON_EXE) scripts/size_report.py $(SYNTH_NETLIST) --stages $@.stages > $@.new
+	mv $@.new $@
+	cat $@
