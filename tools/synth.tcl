@@ -40,11 +40,12 @@ set_dont_use {
 }
 
 # REGISTERS
-# Registers keep their names and stored polarity, and equal or constant ones
-# stay, so that the RTL-to-layout check can pair them one to one.
+# Registers keep their names and stored polarity, so that the RTL-to-layout
+# check can pair them one to one. Registers that hold a constant from reset
+# go: 410 bits, mostly the zero fields of the output messages, whose ports are
+# tied low (runs/area_1_2.rst).
 set_design_rules -same_polarity
 set_register_policy keep
-set_keep_registers
 set_reset_inputs {rst_core_n rst_reg_n}
 set_thread_count 4
 
@@ -52,9 +53,10 @@ set_thread_count 4
 read_rtl -top $top {*}$sources
 read_sdc -read_dir /opt/signoff $sdc_file
 
-# Synthesis aims 5% beyond the sign-off derates, because placement and the
-# clock tree take back part of the slack that synthesis leaves.
-set_timing_derate -late 1.10 -cell_delay
+# Logic is timed at the sign-off derate. At 10% it was sized up for slack
+# that the placed paths did not need (runs/area_1_2.rst). The SRAMs keep 5%
+# beyond theirs, because no repair shortens their read.
+set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -late 1.15 -cell_delay [get_lib_cells {*/fakeram_256x64 */fakeram7_64x256}]
 
 # The clock gates of the source stay as placed, even where an enable turns
