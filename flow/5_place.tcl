@@ -63,7 +63,11 @@ foreach inst [$block getInsts] {
 # take about four M3 tracks (runs/outline_1_1.rst).
 source $::env(FLOW_DIR)/route_checks.tcl
 global_route_adjustments
-global_placement -timing_driven -routability_driven -density $place_density
+# Timing-driven placement buffers and sizes during its passes, and kept
+# 7,300 buffers at the base of release 1.1, on wires that the final places
+# do not have. It now only weights nets, and the repair below buffers the
+# placed wires (runs/area_1_2.rst).
+global_placement -timing_driven -routability_driven -density $place_density -keep_resize_below_overflow 0
 foreach blockage $pin_blockages {
   odb::dbBlockage_destroy $blockage
 }

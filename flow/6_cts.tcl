@@ -15,8 +15,14 @@ set start [clock seconds]
 # register. Ports that meet anything else get a buffer of their own beside
 # the pin, so the step adds nothing where placement has buffered them. They
 # are kept out of later repairs, which would otherwise remove them.
+# An input that meets only pin registers gets a delay cell instead. Its
+# budget at the fast corner starts at 0 ps, so hold repair added one to three
+# delay cells behind each such buffer (830 in all at the base of release
+# 1.1); the port's own cell now gives that delay (runs/area_1_2.rst).
 set port_buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+set port_delay_master [[ord::get_db] findMaster HB3xp67_ASAP7_75t_R]
 set port_buffers 0
+set port_delay_buffers 0
 set port_cells_moved 0
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
@@ -46,7 +52,20 @@ foreach bterm [$block getBTerms] {
     }
     continue
   }
-  set buffer [odb::dbInst_create $block $port_buffer_master port_buffer_$port_buffers]
+  set master $port_buffer_master
+  if {[$bterm getIoType] eq "INPUT"} {
+    set registers_only 1
+    foreach iterm [$net getITerms] {
+      if {![string match SDF* [[[$iterm getInst] getMaster] getName]] || [[$iterm getMTerm] getName] ne "D"} {
+        set registers_only 0
+      }
+    }
+    if {$registers_only} {
+      set master $port_delay_master
+      incr port_delay_buffers
+    }
+  }
+  set buffer [odb::dbInst_create $block $master port_buffer_$port_buffers]
   set port_net [odb::dbNet_create $block port_net_$port_buffers]
   $bterm connect $port_net
   if {[$bterm getIoType] eq "INPUT"} {
@@ -76,7 +95,7 @@ foreach bterm [$block getBTerms] {
 }
 global_connect
 detailed_placement
-puts "cts: $port_buffers ports buffered, $port_cells_moved port cells moved beside their pins"
+puts "cts: $port_buffers ports buffered ($port_delay_buffers by delay cells), $port_cells_moved port cells moved beside their pins"
 
 # SRAM CLOCK PINS
 # Left on the net, the SRAMs would get a macro tree of their own, balanced
@@ -109,13 +128,15 @@ set built [clock seconds]
 # SRAM CLOCKS HUNG BACK
 # Each SRAM gets a buffer of its own beside its clock pin, which carries
 # 25 fF, fed from a net of the ungated core tree. Of the tree nets within
-# reach, the one that brings the pin closest to 60 ps before the register mean
-# at the slow corner is kept, which covers part of the SRAMs' 50 ps hold.
+# reach, the one that brings the pin closest to 100 ps before the register
+# mean at the slow corner is kept, which covers the SRAMs' 50 ps hold. At
+# 60 ps hold repair put 405 delay cells on SRAM inputs, whose setup had 80 ps
+# and more to spare (runs/area_1_2.rst).
 # Trials go in the order that the buffer, about 45 ps, and the wire to it
 # predict. The east end of the strip lies farthest from the clock pin, and
 # its ungated nets within 60 um came 25 ps after the mean, so the reach is
 # 130 um.
-set sram_lead 60.0
+set sram_lead 100.0
 set sram_allowance 45.0
 set sram_reach 130.0
 set sram_wire_delay 0.3                   ;# ps per um, predicted

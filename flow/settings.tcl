@@ -15,15 +15,14 @@ set thread_count 4
 # taps estimated as tapcell places them), and is frozen at the figures that
 # the floorplan stage printed with core_width_frozen 0 on the base netlist
 # (plan, section Core size). Both revisions use the frozen core; set
-# core_width_frozen to 0 to let the stage size it again. The die is the
-# chip's allotment (33,200 to 33,650 um2 in the locked limits): the margin is
-# the smallest, alike on all sides, on the site and row grid that puts the
-# die inside it.
+# core_width_frozen to 0 to let the stage size it again. The die is at most
+# the chip's allotment of 33,650 um2 (the locked limits), with the plan's
+# margin of 1.08 um on all sides.
 set core_utilization 0.50
 set core_aspect 4.0
-set core_margin 1.35                    ;# die to core, all sides: 25 sites, 5 rows
-set core_width_frozen 357.642          ;# 6,623 sites
-set core_height_frozen 89.64           ;# 332 rows
+set core_margin 1.08                    ;# die to core, all sides: 20 sites, 4 rows
+set core_width_frozen 354.618           ;# 6,567 sites
+set core_height_frozen 88.83            ;# 329 rows
 set band_height 14.0                    ;# pin register band above and below the macro row
 
 # FLOORPLAN: MACRO ROW

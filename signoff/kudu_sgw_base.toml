@@ -110,6 +110,41 @@ scheme = "qualified"
 from = ["u_reg_port.we", "u_reg_port.addr", "u_reg_port.wdata", "u_reg_file.rdata"]
 reason = "write enable, address and write data are held while the synchronized request is high, and read data while the synchronized acknowledge is high"
 
+# PORT BITS THAT ARE CONSTANT
+[[allow]]
+what = "constant_output"
+names = [
+  "l2_gnt_data[10]", "l2_gnt_data[11]", "l2_gnt_data[12]", "l2_gnt_data[13]", "l2_gnt_data[14]", "l2_gnt_data[15]", "l2_gnt_data[16]", "l2_gnt_data[17]",
+  "l2_gnt_data[18]", "l2_gnt_data[19]", "l2_gnt_data[20]", "l2_gnt_data[21]", "l2_gnt_data[22]", "l2_gnt_data[23]", "l2_gnt_data[24]", "l2_gnt_data[25]",
+  "l2_gnt_data[26]", "l2_gnt_data[27]", "l2_gnt_data[28]", "l2_gnt_data[29]", "l2_gnt_data[30]", "l2_gnt_data[31]", "l2_snp_data[58]", "l2_snp_data[59]",
+  "l2_snp_data[60]", "l2_snp_data[61]", "l2_snp_data[62]", "l2_snp_data[63]", "l2_snp_data[64]", "l2_snp_data[65]", "l2_snp_data[66]", "l2_snp_data[67]",
+  "l2_snp_data[68]", "l2_snp_data[69]", "l2_snp_data[70]", "l2_snp_data[71]", "l2_snp_data[72]", "l2_snp_data[73]", "l2_snp_data[74]", "l2_snp_data[75]",
+  "l2_snp_data[76]", "l2_snp_data[77]", "l2_snp_data[78]", "l2_snp_data[79]", "l2_snp_data[80]", "l2_snp_data[81]", "l2_snp_data[82]", "l2_snp_data[83]",
+  "l2_snp_data[84]", "l2_snp_data[85]", "l2_snp_data[86]", "l2_snp_data[87]", "l2_snp_data[88]", "l2_snp_data[89]", "l2_snp_data[90]", "l2_snp_data[91]",
+  "l2_snp_data[92]", "l2_snp_data[93]", "l2_snp_data[94]", "l2_snp_data[95]", "lnk_req_data[60]", "lnk_req_data[61]", "lnk_req_data[62]", "lnk_req_data[63]",
+  "lnk_req_data[64]", "lnk_req_data[65]", "lnk_req_data[66]", "lnk_req_data[67]", "lnk_req_data[68]", "lnk_req_data[69]", "lnk_req_data[70]", "lnk_req_data[71]",
+  "lnk_req_data[72]", "lnk_req_data[73]", "lnk_req_data[74]", "lnk_req_data[75]", "lnk_req_data[76]", "lnk_req_data[77]", "lnk_req_data[78]", "lnk_req_data[79]",
+  "lnk_req_data[80]", "lnk_req_data[81]", "lnk_req_data[82]", "lnk_req_data[83]", "lnk_req_data[84]", "lnk_req_data[85]", "lnk_req_data[86]", "lnk_req_data[87]",
+  "lnk_req_data[88]", "lnk_req_data[89]", "lnk_req_data[90]", "lnk_req_data[91]", "lnk_req_data[92]", "lnk_req_data[93]", "lnk_req_data[94]", "lnk_req_data[95]",
+  "lnk_rsp_data[16]", "lnk_rsp_data[17]", "lnk_rsp_data[18]", "lnk_rsp_data[19]", "lnk_rsp_data[20]", "lnk_rsp_data[21]", "lnk_rsp_data[22]", "lnk_rsp_data[23]",
+  "lnk_rsp_data[24]", "lnk_rsp_data[25]", "lnk_rsp_data[26]", "lnk_rsp_data[27]", "lnk_rsp_data[28]", "lnk_rsp_data[29]", "lnk_rsp_data[30]", "lnk_rsp_data[31]",
+]
+reason = "message bits outside every field, which the interface sends as 0; their output registers held 0 from reset and synthesis ties the pins low"
+
+[[allow]]
+what = "constant_output"
+names = [
+  "lnk_req_data[53]",
+]
+reason = "op bit 2 of lnk_req, 0 for each of the three ops"
+
+[[allow]]
+what = "constant_output"
+names = [
+  "lnk_req_data[49]",
+]
+reason = "upgrade ID bit 5 is bit 5 of the table index, 0 at UPG_DEPTH 32 (the index has room for 48 entries)"
+
 # PORT BITS THAT NOTHING READS
 [[allow]]
 what = "unread_input"
