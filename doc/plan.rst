@@ -336,8 +336,10 @@ synchronizer, with address and data held stable while the request is high.
 from that pin, with the clock wire's RC set for M5 and a double-width,
 double-space rule on the root and trunk. Clock gates are nodes of the tree with
 their own buffers below (DR-13). The SRAM clock pins are taken off before the
-tree and hung back about 60 ps earlier than the register mean, which covers
-part of the macros' 50 ps hold requirement.
+tree and hung back about 100 ps earlier than the register mean, which covers
+the macros' 50 ps hold requirement. Their input paths keep at least 80 ps of
+setup slack at 60 ps, so the extra lead costs no setup and saves about 400
+hold cells (``runs/area_1_2.rst``).
 
 Both resets are active low and asynchronous at the pin. Each is synchronized by
 two flops in its own domain and then used as a synchronous reset, because the
@@ -401,38 +403,37 @@ upgrade rate (a second issue slot) and the snoop rate (24 host tracker
 entries) to 67,038 synthesized cells, and that core started the base at
 56.5% and the final at about 60%.
 
-The outline is now sized from the base netlist as built, by the floorplan
+The outline is sized from the base netlist as built, by the floorplan
 stage's formula (``flow/2_floorplan.tcl``, run once with
-``core_width_frozen 0``), and frozen at its result:
+``core_width_frozen 0``), and frozen at its result. Release 1.1 sized it
+from 67,038 synthesized cells. Release 1.2 sized it again from the netlist of
+the area recovery (``runs/area_1_2.rst``), 65,194 cells:
 
 ==================================================== ============
 Item                                                 Area (um2)
 ==================================================== ============
-standard cells, flops at their scan twins            10,208
-taps and endcaps, estimated as tapcell places them   125
-cells at 50% ((10,208 + 125) / 0.5)                  20,666
+standard cells, flops at their scan twins            9,938
+taps and endcaps, estimated as tapcell places them   123
+cells at 50% ((9,938 + 123) / 0.5)                   20,122
 tag SRAMs, 8 x 16.72 x 42.0 um (8 x 702)             5,618
 buffer SRAMs, 2 x 33.25 x 46.8 um (2 x 1,556)        3,112
 halos of 2 um inside the core (B1's east halo lies    2,578
 outside it)
-core                                                 31,974
+core                                                 31,430
 ==================================================== ============
 
-A 4:1 core of 31,974 um2 is 357.6 um long and 89.4 um high; rounded up to
-the site and row grid it is 357.642 x 89.64 um (6,623 sites, 332 rows,
-32,059 um2). The tap estimate counts what tapcell does: one tap every
+A 4:1 core of 31,430 um2 is 354.6 um long and 88.6 um high; rounded up to
+the site and row grid it is 354.618 x 88.83 um (6,567 sites, 329 rows,
+31,501 um2). The tap estimate counts what tapcell does: one tap every
 50 um along each row (neighbouring rows staggered by 25 um) over the row's
 free width, and an endcap at each end of each row segment, eight segments
-in the rows across the tag SRAMs. The first formula counted a tap every
-25 um in every row and twice the endcaps beside the macros, 281 um2 where
-tapcell places 131 um2, and a core sized by it would start the base at
-48.9%.
+in the rows across the tag SRAMs.
 
-The die is the chip's allotment, 33,200 to 33,650 um2 (the locked limits).
-The core at 50% with the first margin of 1.08 um would give a die of
-33,030 um2, so the margin is the smallest, alike on all sides, on the site
-and row grid that puts the die inside the allotment: 1.35 um (25 sites,
-5 rows). The die is 360.342 x 92.34 um, 33,274 um2.
+The die is at most the chip's allotment of 33,650 um2 (the locked limits).
+The core keeps a margin of 1.08 um (20 sites, 4 rows) on every side, so the
+die is 356.778 x 90.99 um, 32,463 um2. Release 1.1's die of 360.342 x
+92.34 um had a margin of 1.35 um, the smallest that reached the allotment's
+lower bound of that time.
 
 Measured on the grid checkpoint (flops at their scan twins, taps placed, no
 cell placed yet) by the floorplan check, over the core less the macros and
@@ -441,8 +442,8 @@ their halos clipped to the core (11,309 um2):
 ================ ============ =============== ================================
 Level            cells (um2)  start           target (floorplan check)
 ================ ============ =============== ================================
-base             10,339       49.82%          50% within 0.5 points
-final            10,928       52.66%          51% to 57% (near 54%)
+base             10,068       49.86%          50% within 0.5 points
+final            10,743       53.20%          51% to 57% (near 54%)
 ================ ============ =============== ================================
 
 The utilization as placed is reported beside it (section Measured size).
@@ -451,8 +452,8 @@ Macro row
 ---------
 
 The ten SRAMs sit in one row at mid-height. The buffer SRAM with its halos is
-50.8 um high, which leaves 19.4 um bands above and below in the 89.64 um
-core. The tag SRAMs are 46 um high with halos, so their bands are 21.8 um. The
+50.8 um high, which leaves 19.0 um bands above and below in the 88.83 um
+core. The tag SRAMs are 46 um high with halos, so their bands are 21.4 um. The
 bands hold the pin registers and skid buffers of each long edge. The macros
 block M1 to M4 only, so north-south buses cross them on M5 and M7 and
 east-west buses on M6.
@@ -463,23 +464,24 @@ in the grid checkpoint of the base, from the die's west edge):
 ===================================================== =======
 Segment                                               Width
 ===================================================== =======
-core margin and register-port corner                  9.34
+core margin and register-port corner                  9.07
 tag pair T0 T1 around a 6 um channel                  39.45
 gap between pairs (two halos)                         4.02
 tag pair T2 T3                                        39.40
-west cluster (upgrade table, walker, L2 request pins)  83.40
+west cluster (upgrade table, walker, L2 request pins)  80.37
 tag pair T4 T5                                        39.45
 gap between pairs                                     4.02
 tag pair T6 T7                                        39.40
 east cluster (tracker, response builder)              22.00
 B0, 12 um data channel, B1, flush with the core edge  78.50
-core margin                                           1.36
+core margin                                           1.09
 ===================================================== =======
 
 The row's segments are set by the floorplan stage's settings (register
 corner, channels, the 18 um response field east of the east tag group and
-the buffer pair at the east core edge), so the length that the outline of
-release 1.1 added went to the west cluster, 71.5 um before and 83.4 um now.
+the buffer pair at the east core edge), so the west cluster takes what is
+left of the row: 71.5 um in the first outline, 83.4 um in release 1.1 and
+80.4 um in release 1.2.
 That is where the data flow is densest: in the placed base of the previous
 outline, ``scripts/cut_nets.py`` counted 2,000 to 2,600 nets across each
 line through the west cluster (x = 100 to 140 um), against at most 1,400
@@ -565,8 +567,9 @@ SRAMs, and the far end of the row dropped 38.6 mV on VSS (``runs/ir_drop.rst``).
 The rows in the 12 um channel between the buffer SRAMs reach the grid through
 one M5 strap of each net, which the grid stage checks. The M5 offset is
 derived from the pair's place: the straps of VDD and VSS stand a quarter
-pitch either side of the channel's centre, at 317.03 and 322.43 um in the
-outline of release 1.1 (offset 2.48 um from the core's west edge).
+pitch either side of the channel's centre, at 313.73 and 319.13 um in the
+outline of release 1.2 (the grid stage prints an offset of 10.25 um from the
+core's west edge).
 
 Each via stack from an M5 strap down to a rail has three cuts at V2, and its
 M3 pads (90 nm wide) take about four M3 tracks along the strap column, so
@@ -707,23 +710,25 @@ Measured size
 The first estimate above counted 30,000 logic cells and 9,800 flops, and
 48,000 cells as placed. The RTL as built synthesizes larger. We count cells by
 the unit of the registers whose input cone they lie in (a cell shared by
-cones goes to the first), from the base's synthesized netlist:
+cones goes to the first in name order), from the base's synthesized netlist
+(``make size-report``):
 
-======================= =========== ======
-Unit                    Cells       Flops
-======================= =========== ======
-tag banks (8)           21,864      3,992
-upgrade table           18,706      2,401
-link port               5,118       1,281
-snoop tracker           4,918       1,840
-dirty buffer            4,639       745
-response builder        3,981       1,022
-L2 port                 3,285       717
-snoop ingress           1,374       798
-register file and port  1,514       279
-only to outputs         1,619       0
-total                   67,038      13,086
-======================= =========== ======
+======================= ============= ====== ============= ======
+Unit                    Release 1.1   Flops  Release 1.2   Flops
+======================= ============= ====== ============= ======
+tag banks (8)           21,865        3,992  21,287        3,944
+upgrade table           18,706        2,401  18,687        2,389
+link port               5,118         1,281  4,794         1,117
+snoop tracker           4,919         1,840  4,837         1,837
+dirty buffer            4,639         745    4,373         745
+response builder        3,981         1,022  3,918         1,022
+L2 port                 3,285         717    2,881         536
+only to outputs         1,617         0      1,558         0
+register file and port  1,514         279    1,469         279
+snoop ingress           1,374         798    1,370         797
+top level               20            11     20            11
+total                   67,038        13,086 65,194        12,677
+======================= ============= ====== ============= ======
 
 Three things put the base above the first estimate. The upgrade table's
 one-cycle conflict check, with the allocated upgrade, the head snoop and the
@@ -733,12 +738,27 @@ snoop tracker and response builder grew by 8 host entries (4,400 cells) so
 that one snoop a cycle holds with 12.8 GB/s of dirty data, where 16 entries
 gave 0.989 over the 10,000-cycle window. And every bank's read, merge and
 write of whole rows with its owed-write queue and two upgrade places costs
-about 2,700 cells a bank. The final revision adds 3,992 synthesized cells
-(6%) for range flush: the walker, each way's range compare in every bank and
-the walk's reserved and pending masks in the table.
+about 2,700 cells a bank. The final revision adds synthesized cells for
+range flush: the walker, each way's range compare in every bank and the
+walk's reserved and pending masks in the table. That was 3,992 cells in
+release 1.1 and is 5,601 in release 1.2, because the new synthesis settings
+saved 1,844 cells at the base and only 235 at the final.
 
-The layout adds cells after synthesis: the run records give the counts of
-each stage (timing repair buffers, hold cells, clock tree and port buffers).
+The layout adds cells after synthesis. At the base of release 1.2 it adds
+9,097 to the 65,184 synthesized standard cells, by the cause of each cell as routed:
+3,407 timing buffers, 2,771 slew and load buffers, 2,057 clock buffers and
+gates of the tree, 574 hold cells, 453 port buffers and 44 tie cells, and
+the repairs remove 209 synthesized cells.
+
+Release 1.2 recovered area in three attempts (``runs/area_1_2.rst``). Synthesis
+now times the logic at the sign-off derate and drops the 409 registers that
+hold a constant from reset, and the layout keeps no buffers of the placer's
+timing mode, gives the pin-register inputs delay cells as port buffers and
+hangs the SRAM clocks back further. The base went from 67,038 to 65,194
+cells synthesized and from 77,876 to 74,281 as placed, and the final from
+71,030 to 70,795 and from 83,201 to 80,818. A conflict matrix for the upgrade
+table costs more flops than it saves and was rejected, so the RTL is that of
+release 1.1.
 
 Protocol models
 ===============

@@ -5,10 +5,11 @@ Usage:
       every port: name, direction, edge, layer and the centre of its pin in
       microns, in the order of the hand-off pin order (west to east on the
       long edges, south to north on the west edge), then the supply pins
-  python3 scripts/pin_summary.py --summary DEF [--old OLD_DEF]
+  python3 scripts/pin_summary.py --summary DEF [--old OLD_DEF [--old-name NAME]]
       an RST table of each interface's pins: edge, count, layer, the span of
       their centres along the edge and the pitch; with --old, the span in
-      OLD_DEF beside it and the shift of the span's first pin
+      OLD_DEF (headed NAME, "previous" by default) beside it and the shift of
+      the span's first pin
 
 An interface is a port prefix: the channel for lnk_ and l2_ ports (lnk_snp,
 l2_dat, ...), reg_ for the register port, and the port itself for clocks,
@@ -113,19 +114,22 @@ def main(argv):
         for name, layer, x, length in sorted(supplies, key=lambda s: s[2]):
             print(f"{name:<24} {'inout':<6} {'area':<5} {layer:<5} {x:10.3f} {'strap':>10} {length:.3f} um long")
         return 0
-    if len(argv) in (2, 4) and argv[0] == "--summary":
+    if len(argv) in (2, 4, 6) and argv[0] == "--summary":
         die, pins, _ = parse(argv[1])
         new = spans(pins)
         old = None
-        if len(argv) == 4:
-            if argv[2] != "--old":
+        old_name = "previous"
+        if len(argv) >= 4:
+            if argv[2] != "--old" or (len(argv) == 6 and argv[4] != "--old-name"):
                 sys.exit(__doc__)
+            if len(argv) == 6:
+                old_name = argv[5]
             old = spans(parse(argv[3])[1])
             if set(old) != set(new) or any(old[k]["count"] != new[k]["count"] for k in new):
                 sys.exit("the two DEFs have different interfaces or pin counts")
         header = ["Interface", "Edge", "Pins", "Layer", "Centres (um)", "Pitch (um)"]
         if old:
-            header += ["Release 1.0 (um)", "Shift (um)"]
+            header += [f"{old_name} (um)", "Shift (um)"]
         rows = [header]
         order = {"north": 0, "south": 1, "west": 2, "east": 3}
         for name in sorted(new, key=lambda k: (order.get(new[k]["edge"], 9), new[k]["low"])):

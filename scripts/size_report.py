@@ -2,8 +2,9 @@
 """Cells of a flat netlist by unit and register group, and by layout stage.
 
 Each register, clock gate and SRAM is a sink. A combinational cell belongs
-to the unit of the first sink, in netlist order, whose input cone reaches
-it; cells that reach only outputs are counted apart. Run as
+to the unit of the first sink, in name order, whose input cone reaches it,
+so that two netlists of one RTL share their cells out alike; cells that
+reach only outputs are counted apart. Run as
 
     size_report.py NETLIST [--unit u_upg_table] [--top 30] [--stages FILE]
 
@@ -96,7 +97,7 @@ def main():
                 driver[net] = name
 
     owner = {}
-    sinks = [name for name in order if is_sink(cells[name][0])]
+    sinks = sorted(name for name in order if is_sink(cells[name][0]))
     for sink in sinks:
         owner[sink] = sink
         stack = [net for pin, net in cells[sink][1].items() if pin not in OUTPUT_PINS]

@@ -23,6 +23,13 @@ both levels on the same commit (runs/release_1_1.rst). One requirement is
 missed: the size, 77,876 and 83,201 cells as placed against about 52,000,
 which stands in `signoff/pending` (see Open).
 
+Main holds the work toward release 1.2, which has not had its release runs
+yet: synthesis at the sign-off derate without the registers that hold a
+constant, and a layout that adds fewer cells, bring the base to 65,194
+cells synthesized and 74,281 as placed and the final to 70,795 and 80,818,
+in an outline sized again at 50% (runs/area_1_2.rst, at commit 47f7c32).
+The tables below are those of release 1.1.
+
 | base | final (range flush) |
 |---|---|
 | ![Base revision, placed](doc/images/kudu_sgw_base.png) | ![Final revision, placed](doc/images/kudu_sgw_final.png) |
