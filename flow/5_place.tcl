@@ -68,9 +68,6 @@ global_route_adjustments
 # do not have. It now only weights nets, and the repair below buffers the
 # placed wires (runs/area_1_2.rst).
 global_placement -timing_driven -routability_driven -density $place_density -keep_resize_below_overflow 0
-foreach blockage $pin_blockages {
-  odb::dbBlockage_destroy $blockage
-}
 set placed [clock seconds]
 
 # SCAN CHAINS
@@ -82,6 +79,21 @@ set stitched [clock seconds]
 # REPAIR
 # Setup repair here is limited to sizing and buffering on the placed wires;
 # the clock tree stage repairs again with the real tree.
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -skip_pin_swap -max_passes 5
+
+# SPREADING THE REPAIR
+# Repair adds about 5,000 buffers to a placement spread without them, and
+# legalization alone left them where they landed: global route of the final
+# then ended 8 edges over at one seed, with 14% of the die above what
+# detailed routing can fill. An incremental pass of the placer, aiming at
+# 90% of the route capacity, spreads them before the blockages go, and
+# repair then mends the wires that the pass stretched (runs/area_1_2.rst).
+global_placement -incremental -routability_driven -density $place_density -routability_target_rc_metric 0.9
+foreach blockage $pin_blockages {
+  odb::dbBlockage_destroy $blockage
+}
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -skip_pin_swap -max_passes 5

@@ -219,6 +219,52 @@ Placement now leaves more slew and load buffers for the repair after it
 but in all it adds 2,818 fewer cells. The placement stage's setup slack rose
 from +57.0 to +61.3 ps, and global route stayed at 0 edges.
 
+Global route at other seeds
+---------------------------
+
+With attempts 2 and 3 in the new outline, global route ended at 0 edges at
+seed 1 at both levels, and ``make grt-seed`` gave 0 at seeds 2 and 3 at the
+base, but the final went 8 edges over at seed 2, in the M5 strap column at
+x = 135.5 um in the north band over the west cluster, and the share of the
+die above what detailed routing can fill rose from 5.9% (final of release
+1.1) to 10.4% to 14.4%. The repairs after placement add about 5,600 buffers
+at the final (2,744 for timing and 2,930 for slew and load) to a placement
+spread without them, and legalization left them where they landed, while
+the placer's timing mode of release 1.1 had placed its buffers with the rest
+of the cells. Trials at the final's worst draw, each a scratch copy of the
+placement stage at 30e3226 with one change, then the clock tree stage and
+global route:
+
+============================================== ============ ============ ================ ==============
+Placement stage                                final seed 2 other draws  setup at global  placed at
+                                                                         route (seed 2)   global route
+                                                                                          (seed 2)
+============================================== ============ ============ ================ ==============
+attempt 3 as first taken                       8 (13.9%)    final 1: 0   not compared     79,731
+                                                            (10.4%), 3: 0
+                                                            (14.4%)
+repair passes of the placer kept at 0.18       2 (9.7%)                  +21.4 ps         82,244
+placer aiming at 90% of the route capacity     1 (12.7%)                 +49.4 ps         not counted
+placer keeps its buffers (release 1.1)         0 (6.6%)     final 1: 0,  +10.4 ps         82,420
+                                                            3: 1 (6.3%)
+an incremental pass of the placer after        0 (7.9%)     base 1: 1    +14.6 ps         81,055
+repair                                                      (3.3%); final
+                                                            1, 3: 0
+the same, aiming at 90% of the route           0 (5.2%)     base 1: 0    +33.4 ps (base   not counted
+capacity                                                    (0.2%)       1: +0.4 ps)
+and repair again after the pass (taken)        0 (6.0%)     base 1: 0    +6.8 ps (base 1: not counted
+                                                            (0.5%)       +25.9 ps)
+============================================== ============ ============ ================ ==============
+
+Figures are edges over the reserved share and, in brackets, the share of
+the die above what detailed routing can fill. The incremental pass spreads
+the repair's buffers for routes, and aiming it at 90% of the capacity took
+the base's seed-1 draw from one edge over to 0. That pass stretched some
+repaired wires, so the placement stage's setup slack at the base fell to
+-282 ps, which the clock tree stage's repair recovered (+27.0 ps at the
+end); the taken stage repairs again after the pass, and places its
+database with the slack that the table at the top of this record gives.
+
 Result
 ------
 
