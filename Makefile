@@ -15,6 +15,7 @@ help:
 	@echo "make final        clock trees, routing, ECO and the final database; make gds"
 	@echo "make grt-seed SEED=n  placement at another seed through global route, in $(BUILD)/seed_n"
 	@echo "make handoff      GDS, netlist, abstract, timing models, SPEF, SDC, pin order"
+	@echo "make check-model  the timing models against the routed block's port timing"
 	@echo "make ci           the checks that CI runs on every landing"
 	@echo "make sim TEST=x   one testbench run in the simulator"
 	@echo "make model        the protocol models (outside CI)"

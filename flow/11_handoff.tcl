@@ -234,9 +234,10 @@ if {$step eq "abstract"} {
 }
 
 # TIMING MODEL AND PARASITICS OF ONE CORNER
-# Each corner has a session of its own. With several corners loaded, every
-# model would take the slow corner's clock-to-output.
+# Each corner and mode has a session of its own. With several corners loaded,
+# every model would take the slow corner's clock-to-output.
 set corner $::env(HANDOFF_CORNER)
+set mode $::env(HANDOFF_MODE)
 set process [dict get $corners $corner]
 foreach flavor {RVT LVT SLVT} {
   foreach group {AO INVBUF OA SIMPLE} {
@@ -260,12 +261,20 @@ foreach clock {clk_core clk_reg} {
 }
 
 # The kit has one set of extraction rules, so the three corners share the
-# same wires and differ only in their cells.
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $handoff_dir/${top}_$corner.spef
+# same wires and differ only in their cells. The functional session extracts
+# them, and the shift session of the same corner reads its SPEF.
+if {$mode eq "func"} {
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $handoff_dir/${top}_$corner.spef
+}
 read_spef $handoff_dir/${top}_$corner.spef
 
-write_timing_model -library_name ${top}_$corner -cell_name $top $handoff_dir/${top}_$corner.lib
+# The functional models keep their names; the others carry the mode.
+set model ${top}_$corner
+if {$mode ne "func"} {
+  append model _$mode
+}
+write_timing_model -library_name $model -cell_name $top $handoff_dir/$model.lib
 report_worst_slack -max
 report_worst_slack -min
-puts "handoff: $corner model written"
+puts "handoff: $corner $mode model written"
