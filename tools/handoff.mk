@@ -8,10 +8,11 @@ HANDOFF_TOP = $(SYNTH_TOP)
 HANDOFF_CORNERS = slow typical fast
 HANDOFF_MODES = $(basename $(notdir $(wildcard constraints/*.sdc)))
 HANDOFF_LIBERTY = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(HANDOFF_TOP)_$(corner).lib)
+HANDOFF_SHIFT_LIBERTY = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(HANDOFF_TOP)_$(corner)_shift.lib)
 HANDOFF_SPEF = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(HANDOFF_TOP)_$(corner).spef)
 HANDOFF_ABSTRACT = $(HANDOFF_DIR)/$(HANDOFF_TOP).lef $(HANDOFF_DIR)/pin_order.txt $(HANDOFF_DIR)/$(HANDOFF_TOP).v \
 	$(HANDOFF_DIR)/$(HANDOFF_TOP)_pg.v
-HANDOFF_VIEWS = $(HANDOFF_DIR)/$(HANDOFF_TOP).gds $(HANDOFF_ABSTRACT) $(HANDOFF_LIBERTY) $(HANDOFF_SPEF) \
+HANDOFF_VIEWS = $(HANDOFF_DIR)/$(HANDOFF_TOP).gds $(HANDOFF_ABSTRACT) $(HANDOFF_LIBERTY) $(HANDOFF_SHIFT_LIBERTY) $(HANDOFF_SPEF) \
 	$(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/$(mode).sdc)
 HANDOFF_ENV = FLOW_DIR=$(CURDIR)/flow PLATFORM_DIR=$(PLATFORM_DIR) HANDOFF_TOP=$(HANDOFF_TOP)
 
@@ -42,21 +43,33 @@ $(HANDOFF_ABSTRACT) &: flow/11_handoff.tcl flow/settings.tcl $(LAYOUT_DIR)/final
 
 # TIMING MODELS AND PARASITICS
 # The models count the clock port's driving cell into every arc, so they are
-# timed with a copy of the functional constraints that leaves set_driving_cell
-# out. The chip's constraints give the real driver at the block's pins.
+# timed with copies of the mode constraints that leave set_driving_cell out.
+# The chip's constraints give the real driver at the block's pins.
 HANDOFF_SDC = $(HANDOFF_WORK)/func_model.sdc
-$(HANDOFF_SDC): constraints/func.sdc
+HANDOFF_SHIFT_SDC = $(HANDOFF_WORK)/shift_model.sdc
+$(HANDOFF_WORK)/%_model.sdc: constraints/%.sdc
 	@mkdir -p $(@D)
 	grep -v "^[[:space:]]*set_driving_cell" $< > $@
 	! grep -n "set_driving_cell" $@
 
+# handoff_model CORNER MODE SDC LOG: one model in a session of its own
+handoff_model = $(HANDOFF_ENV) HANDOFF_STEP=corner HANDOFF_CORNER=$(1) HANDOFF_MODE=$(2) HANDOFF_DIR=$(abspath $(HANDOFF_DIR)) \
+	HANDOFF_DB=$(abspath $(LAYOUT_DIR)/final.odb) HANDOFF_SDC=$(abspath $(3)) \
+	$(LAYPNR) -threads $(LAYOUT_THREADS) -no_splash -exit -log $(4) flow/11_handoff.tcl > /dev/null
+
 $(HANDOFF_DIR)/$(HANDOFF_TOP)_%.lib $(HANDOFF_DIR)/$(HANDOFF_TOP)_%.spef: flow/11_handoff.tcl $(ROUTE_SCRIPTS) $(HANDOFF_SDC) \
 	  $(LAYOUT_DIR)/final.odb
 	@mkdir -p $(HANDOFF_WORK)
-	$(HANDOFF_ENV) HANDOFF_STEP=corner HANDOFF_CORNER=$* HANDOFF_DIR=$(abspath $(HANDOFF_DIR)) \
-	  HANDOFF_DB=$(abspath $(LAYOUT_DIR)/final.odb) HANDOFF_SDC=$(abspath $(HANDOFF_SDC)) \
-	  $(LAYPNR) -threads $(LAYOUT_THREADS) -no_splash -exit -log $(HANDOFF_WORK)/$*.log flow/11_handoff.tcl > /dev/null
+	$(call handoff_model,$*,func,$(HANDOFF_SDC),$(HANDOFF_WORK)/$*.log)
 	@grep -E "^handoff:|^worst slack" $(HANDOFF_WORK)/$*.log
+
+# The shift models read the functional session's parasitics of their corner.
+.PHONY: handoff-shift
+handoff-shift: $(HANDOFF_SHIFT_LIBERTY)
+$(HANDOFF_SHIFT_LIBERTY): $(HANDOFF_DIR)/$(HANDOFF_TOP)_%_shift.lib: flow/11_handoff.tcl $(ROUTE_SCRIPTS) $(HANDOFF_SHIFT_SDC) \
+	  $(LAYOUT_DIR)/final.odb $(HANDOFF_DIR)/$(HANDOFF_TOP)_%.spef
+	$(call handoff_model,$*,shift,$(HANDOFF_SHIFT_SDC),$(HANDOFF_WORK)/$*_shift.log)
+	@grep -E "^handoff:|^worst slack" $(HANDOFF_WORK)/$*_shift.log
 
 # READ-BACK CHECKS
 # check_lef and check_liberty LOG DIR: exit status and log both count, and a
@@ -188,6 +201,105 @@ handoff-levels-test: $(HANDOFF_WORK)/views.passed
 	grep "^FAIL  level .*absent/$(HANDOFF_TOP).lef is missing" $(HANDOFF_LEVEL_TEST)/absent.log
 	@echo "handoff-levels-test: the copy passed, the moved pin and the missing level failed"
 
+# MODEL CHECK
+# Each timing model of the slow and fast corners, in both modes, against the
+# routed block's own timing at its ports: the block's netlist and SPEF and the
+# model in a wrapper are timed by the static timer with the SDC that the
+# model was written from, and each port's setup, hold and clock-to-output
+# arcs are compared (scripts/check_model.py). Every case runs, and only a
+# clean run of all of them passes.
+MODEL_CHECK_DIR = $(HANDOFF_WORK)/model_check
+MODEL_CHECK_CORNERS = slow fast
+MODEL_CHECK_CASES = $(foreach corner,$(MODEL_CHECK_CORNERS),$(foreach mode,$(HANDOFF_MODES),$(corner)_$(mode)))
+MODEL_CHECK_TIMEOUT = 900
+
+# An arc fails where the model gives the chip more than 2 ps of slack that
+# the block does not have, or takes away more than 15 ps. Table lookups at
+# the ports' own slews and load, and the rounding of the path reports, stay
+# within 1.5 ps. On the slow-slew nets behind four ready inputs, laypnr's
+# delay calculation, which writes the models, ran up to 12.4 ps slower than
+# the open timer's, which only makes the models pessimistic
+# (runs/model_check.rst).
+MODEL_CHECK_OPTIMISTIC_PS = 2
+MODEL_CHECK_PESSIMISTIC_PS = 15
+MODEL_CHECK_RUN = $(PYTHON_EXE) scripts/check_model.py
+model_process = $(if $(filter slow,$(1)),SS,FF)
+model_liberty = $(HANDOFF_DIR)/$(HANDOFF_TOP)_$(1)$(if $(filter-out func,$(2)),_$(2)).lib
+
+# Copies of the sequential libraries without the clock gates' conditional
+# clock arcs, for the block's timing (scripts/model_ports.tcl says why).
+MODEL_CHECK_SEQUENTIAL = $(MODEL_CHECK_DIR)/sequential
+MODEL_CHECK_SEQUENTIAL_LIBERTY = $(addprefix $(MODEL_CHECK_SEQUENTIAL)/,$(notdir $(foreach process,SS FF,$(foreach flavor,RVT LVT SLVT,\
+	$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_$(flavor)_$(process)_nldm_*.lib)))))
+$(MODEL_CHECK_SEQUENTIAL)/%.lib: $(PLATFORM_DIR)/lib/NLDM/%.lib scripts/check_model.py
+	@mkdir -p $(@D)
+	@$(MODEL_CHECK_RUN) clock-gates --liberty $< --out $@
+
+# model_ports VIEW CORNER MODE DIR: one view's port reports in DIR/CORNER_MODE_VIEW.txt
+model_ports = $(HANDOFF_ENV) MODEL_VIEW=$(1) MODEL_PROCESS=$(call model_process,$(2)) \
+	MODEL_SEQUENTIAL_DIR=$(abspath $(MODEL_CHECK_SEQUENTIAL)) \
+	MODEL_NETLIST=$(abspath $(HANDOFF_DIR)/$(HANDOFF_TOP).v) MODEL_SPEF=$(abspath $(HANDOFF_DIR)/$(HANDOFF_TOP)_$(2).spef) \
+	MODEL_LIBERTY=$(abspath $(4)/$(2)_$(3).lib) MODEL_WRAPPER=$(abspath $(4)/$(2)_$(3)_wrapper.v) \
+	MODEL_SDC=$(abspath $(HANDOFF_WORK)/$(3)_model.sdc) MODEL_DUMP=$(abspath $(4)/$(2)_$(3)_$(1).txt) \
+	timeout $(MODEL_CHECK_TIMEOUT) sta -threads $(LAYOUT_THREADS) -no_splash -exit scripts/model_ports.tcl \
+	> $(4)/$(2)_$(3)_$(1).log 2>&1 || { echo "FAIL  $(LEVEL) $(2) $(3): the $(1)'s timing session ended with $$?"; false; }
+
+# model_compare CORNER MODE DIR
+model_compare = $(MODEL_CHECK_RUN) compare --block $(3)/$(1)_$(2)_block.txt --model $(3)/$(1)_$(2)_model.txt \
+	--allow $(SIGNOFF_CONFIG) --optimistic $(MODEL_CHECK_OPTIMISTIC_PS) --pessimistic $(MODEL_CHECK_PESSIMISTIC_PS) \
+	--label "$(LEVEL) $(1) $(2)" \
+	--table $(3)/$(1)_$(2).tsv > $(3)/$(1)_$(2).log 2>&1
+
+# model_case CORNER MODE DIR: the shell lines of one case; a failed step counts the case as failed
+define model_case
+	rm -f $(3)/$(1)_$(2)_*.txt $(3)/$(1)_$(2)_wrapper.v $(3)/$(1)_$(2).tsv; \
+	ln -sf $(abspath $(call model_liberty,$(1),$(2))) $(3)/$(1)_$(2).lib; \
+	case_failed=0; \
+	$(MODEL_CHECK_RUN) wrapper --liberty $(3)/$(1)_$(2).lib --top $(HANDOFF_TOP) --out $(3)/$(1)_$(2)_wrapper.v \
+	  > $(3)/$(1)_$(2)_wrapper.log 2>&1 || { cat $(3)/$(1)_$(2)_wrapper.log; case_failed=1; }; \
+	$(call model_ports,block,$(1),$(2),$(3)) || case_failed=1; \
+	$(call model_ports,model,$(1),$(2),$(3)) || case_failed=1; \
+	$(call model_compare,$(1),$(2),$(3)) || case_failed=1; \
+	grep -E "^(FAIL|PASS)" $(3)/$(1)_$(2).log | head -24; \
+	grep -E "^INFO" $(3)/$(1)_$(2).log | cut -c1-400; \
+	failed=$$((failed + case_failed));
+endef
+
+MODEL_CHECK_INPUTS = scripts/check_model.py scripts/model_ports.tcl scripts/check_views.py flow/settings.tcl $(SIGNOFF_CONFIG) \
+	$(MODEL_CHECK_SEQUENTIAL_LIBERTY) \
+	$(HANDOFF_DIR)/$(HANDOFF_TOP).v $(HANDOFF_SPEF) $(HANDOFF_LIBERTY) $(HANDOFF_SHIFT_LIBERTY) \
+	$(foreach mode,$(HANDOFF_MODES),$(HANDOFF_WORK)/$(mode)_model.sdc)
+
+.PHONY: check-model check-model-bad
+check-model: $(MODEL_CHECK_INPUTS)
+	@mkdir -p $(MODEL_CHECK_DIR)
+	@failed=0; \
+	$(foreach corner,$(MODEL_CHECK_CORNERS),$(foreach mode,$(HANDOFF_MODES),$(call model_case,$(corner),$(mode),$(MODEL_CHECK_DIR)))) \
+	echo "model check: $(LEVEL), $$failed of $(words $(MODEL_CHECK_CASES)) cases failed"; \
+	test $$failed -eq 0
+
+# The slow functional model with every setup value 40 ps lower, written at
+# run time, must fail on its setup arcs alone, every one of them optimistic
+# beyond the tolerance.
+MODEL_CHECK_BAD = $(MODEL_CHECK_DIR)/bad
+MODEL_CHECK_BAD_PS = -40
+MODEL_CHECK_BAD_LOG = $(MODEL_CHECK_BAD)/slow_func.log
+check-model-bad: $(MODEL_CHECK_INPUTS)
+	rm -rf $(MODEL_CHECK_BAD) && mkdir -p $(MODEL_CHECK_BAD)
+	$(MODEL_CHECK_RUN) spoil --liberty $(call model_liberty,slow,func) --out $(MODEL_CHECK_BAD)/slow_func.lib \
+	  --timing-type setup_rising --shift $(MODEL_CHECK_BAD_PS)
+	$(MODEL_CHECK_RUN) wrapper --liberty $(MODEL_CHECK_BAD)/slow_func.lib --top $(HANDOFF_TOP) \
+	  --out $(MODEL_CHECK_BAD)/slow_func_wrapper.v
+	@$(call model_ports,block,slow,func,$(MODEL_CHECK_BAD))
+	@$(call model_ports,model,slow,func,$(MODEL_CHECK_BAD))
+	! $(call model_compare,slow,func,$(MODEL_CHECK_BAD))
+	@grep -E "^(FAIL|INFO  .*: (setup|hold|max|min):)" $(MODEL_CHECK_BAD_LOG) | head -12; tail -1 $(MODEL_CHECK_BAD_LOG)
+	grep -q "^INFO  .*: setup: \([0-9]*\) arcs, \1 beyond the tolerance" $(MODEL_CHECK_BAD_LOG)
+	for arc in hold max min; do grep -q "^INFO  .*: $$arc: [0-9]* arcs, 0 beyond the tolerance" $(MODEL_CHECK_BAD_LOG) || exit 1; done
+	grep -q "^FAIL  .* arcs beyond it; [0-9]* ports without arcs; 0 other failures$$" $(MODEL_CHECK_BAD_LOG)
+	! grep -q "pessimistic beyond" $(MODEL_CHECK_BAD_LOG)
+	@echo "check-model-bad: every setup arc of the spoiled model failed as optimistic, and nothing else failed"
+
 # SIGN-OFF
 # Both levels are rebuilt with their views first, the base before the final,
 # whose floorplan, frozen table and view comparison come from the base. Each
@@ -196,7 +308,7 @@ handoff-levels-test: $(HANDOFF_WORK)/views.passed
 # THREADS threads. SIGNOFF_RECORD=1 renews runs/signoff.csv after a change
 # that moves the figures.
 SIGNOFF_BUILD_STEPS = synth place final gds handoff
-SIGNOFF_CHECK_STEPS = check-floorplan clock-report scan-checks handoff handoff-bad
+SIGNOFF_CHECK_STEPS = check-floorplan clock-report scan-checks handoff handoff-bad check-model check-model-bad
 SIGNOFF_LOG = $(BUILD)/signoff.log
 SIGNOFF_LEVELS = kudu_sgw_base kudu_sgw_final
 
