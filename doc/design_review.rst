@@ -356,7 +356,8 @@ Review of the base as landed
 The signed-off base was reviewed again before the final revision, against the
 requirements and the plan. Five findings came back (R-1 to R-5). A review of
 commit 666bc94, with both revisions signed off after the buffer pair's move,
-added R-6 to R-10, which release 1.1 answers.
+added R-6 to R-10, which release 1.1 answers. A review of release 1.1
+(d2830e8) added R-11 to R-13, which release 1.2 answers.
 
 .. list-table::
    :header-rows: 1
@@ -471,6 +472,46 @@ added R-6 to R-10, which release 1.1 answers.
        placer now gets global route's layer reserves, and every draw ends at
        0.
      - ``runs/outline_1_1.rst``, section Global route in the new outline
+   * - R-11
+     - The base placed 77,876 cells and the final 83,201, against the
+       plan's 48,000 and about 52,000 in the requirements, and only two
+       attempts aimed at the size were on record.
+     - moderate
+     - Three attempts of different kinds, each measured at synthesis and
+       placement: the upgrade table's conflict check (rejected, a conflict
+       matrix costs more flops than it saves), synthesis at the sign-off
+       derate without the constant registers, and fewer cells added by the
+       layout. The base places 75,094 and the final 81,475 cells in an
+       outline sized again at 50%. The size stays open in
+       ``signoff/pending`` with what limits each attempt.
+     - ``runs/area_1_2.rst``; the release 1.2 run
+   * - R-12
+     - The layout added 10,848 cells (16%) to the base netlist, and no
+       record broke them down by stage or cause.
+     - moderate
+     - ``make size-report`` counts the cells of every layout stage by cause.
+       Placement no longer keeps the buffers of its timing mode and spreads
+       the repair's buffers in a pass of its own, pin-register inputs get
+       delay cells as port buffers, and the SRAM clocks hang back 100 ps.
+       The layout now adds 9,910 cells at the base, with 552 hold cells where
+       there were 1,555.
+     - ``make size-report`` at both levels; ``runs/area_1_2.rst``, section
+       Attempt 3
+   * - R-13
+     - The timing model handed to chip integration had not been compared
+       with the block's own timing.
+     - moderate
+     - ``make check-model`` times each slow and fast timing model, in the
+       functional views and in new shift views, in a wrapper, and the routed
+       block with its SPEF, in the open timer with the same constraints, and
+       compares every port's setup, hold and clock-to-output arcs. An arc
+       fails where the model is more than 2 ps optimistic or 15 ps
+       pessimistic, and a port without arcs needs a reason. The largest
+       difference in release 1.2 is +11.94 ps (pessimistic) on the final's
+       ``reg_addr[8]`` setup at the slow corner.
+     - ``make check-model`` and ``make check-model-bad`` (every setup 40 ps
+       lower must fail) in ``make signoff`` at both levels;
+       ``runs/model_check.rst``
 
 Review of range flush and the second issue slot
 ===============================================

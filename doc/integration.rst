@@ -45,9 +45,9 @@ reading it back.
 Outline and pins
 ================
 
-The die is 360.342 x 92.34 um (33,274 um2), a 4:1 strip, with a core of
-357.642 x 89.64 um 1.35 um inside each die edge (LEF view and DEF of the
-release 1.1 run, ``runs/release_1_1.rst``). The ten SRAMs stand in one row at
+The die is 356.778 x 90.99 um (32,463 um2), a 4:1 strip, with a core of
+354.618 x 88.83 um 1.08 um inside each die edge (LEF view and DEF of the
+release 1.2 run, ``runs/release_1_2.rst``). The ten SRAMs stand in one row at
 mid-height. From west to east the row holds the register-port corner, the
 tag SRAM pairs T0 T1 and T2 T3, the west logic cluster, the tag pairs T4 T5
 and T6 T7, the east logic cluster and the buffer SRAM pair flush with the
@@ -74,74 +74,73 @@ the port names (for ``lnk_snp``: ``lnk_snp_credit``, ``lnk_snp_data[0]`` to
 long edges and from north to south on the west edge. The table gives the centres of the
 first and last pin along the edge (x on the long edges, y on the west edge,
 in um from the die's south-west corner) and the mean pitch, with release
-1.0's span beside it:
+1.1's span beside it:
 
 ============== ===== ==== ===== ================== ========== ================== ==========
-Interface      Edge  Pins Layer Centres (um)       Pitch (um) Release 1.0 (um)   Shift (um)
+Interface      Edge  Pins Layer Centres (um)       Pitch (um) Release 1.1 (um)   Shift (um)
 ============== ===== ==== ===== ================== ========== ================== ==========
-``lnk_snp``    north 99   M5    2.748 to 76.236    0.750      2.364 to 57.756    +0.384
-``lnk_req``    north 98   M5    77.004 to 149.724  0.750      58.332 to 113.196  +18.672
-``lnk_gnt``    north 34   M5    150.492 to 175.260 0.751      113.724 to 132.396 +36.768
-``lnk_rsp``    north 34   M5    194.076 to 260.076 2.000      247.500 to 313.500 -53.424
-``lnk_dat``    north 265  M5    278.652 to 360.300 0.309      132.828 to 215.052 +145.824
-``l2_req``     south 98   M5    2.988 to 130.332   1.313      2.556 to 98.556    +0.432
-``l2_gnt``     south 34   M5    131.628 to 174.972 1.313      99.516 to 132.204  +32.112
-``l2_snp``     south 98   M5    175.980 to 251.580 0.779      215.676 to 311.676 -39.696
-``l2_rsp``     south 34   M5    252.396 to 278.124 0.780      312.636 to 345.276 -60.240
-``l2_dat``     south 265  M5    278.652 to 360.300 0.309      132.828 to 215.052 +145.824
-``scan_out``   west  16   M4    2.940 to 21.324    1.226      2.652 to 20.364    +0.288
-``scan_in``    west  16   M4    22.524 to 40.908   1.226      21.564 to 39.276   +0.960
-``test_mode``  west  1    M4    42.108 to 42.108   0.000      40.476 to 40.476   +1.632
-``scan_en``    west  1    M4    43.356 to 43.356   0.000      41.628 to 41.628   +1.728
-``rst_core_n`` west  1    M4    44.556 to 44.556   0.000      42.828 to 42.828   +1.728
-``clk_core``   west  1    M4    46.188 to 46.188   0.000      44.412 to 44.412   +1.776
-``rst_reg_n``  west  1    M4    47.436 to 47.436   0.000      45.660 to 45.660   +1.776
-``clk_reg``    west  1    M4    47.916 to 47.916   0.000      46.140 to 46.140   +1.776
-``reg_``       west  83   M4    48.444 to 89.724   0.503      46.620 to 86.508   +1.824
+``lnk_snp``    north 99   M5    2.460 to 74.652    0.737      2.748 to 76.236    -0.288
+``lnk_req``    north 98   M5    75.420 to 146.892  0.737      77.004 to 149.724  -1.584
+``lnk_gnt``    north 34   M5    147.612 to 171.948 0.737      150.492 to 175.260 -2.880
+``lnk_rsp``    north 34   M5    190.764 to 256.764 2.000      194.076 to 260.076 -3.312
+``lnk_dat``    north 265  M5    275.340 to 356.748 0.308      278.652 to 360.300 -3.312
+``l2_req``     south 98   M5    2.748 to 127.836   1.290      2.988 to 130.332   -0.240
+``l2_gnt``     south 34   M5    129.132 to 171.660 1.289      131.628 to 174.972 -2.496
+``l2_snp``     south 98   M5    172.716 to 248.316 0.779      175.980 to 251.580 -3.264
+``l2_rsp``     south 34   M5    249.084 to 274.812 0.780      252.396 to 278.124 -3.312
+``l2_dat``     south 265  M5    275.340 to 356.748 0.308      278.652 to 360.300 -3.312
+``scan_out``   west  16   M4    2.700 to 20.844    1.210      2.940 to 21.324    -0.240
+``scan_in``    west  16   M4    22.092 to 40.236   1.210      22.524 to 40.908   -0.432
+``test_mode``  west  1    M4    41.484 to 41.484   0.000      42.108 to 42.108   -0.624
+``scan_en``    west  1    M4    42.684 to 42.684   0.000      43.356 to 43.356   -0.672
+``rst_core_n`` west  1    M4    43.884 to 43.884   0.000      44.556 to 44.556   -0.672
+``clk_core``   west  1    M4    45.516 to 45.516   0.000      46.188 to 46.188   -0.672
+``rst_reg_n``  west  1    M4    46.764 to 46.764   0.000      47.436 to 47.436   -0.672
+``clk_reg``    west  1    M4    47.244 to 47.244   0.000      47.916 to 47.916   -0.672
+``reg_``       west  83   M4    47.724 to 88.668   0.499      48.444 to 89.724   -0.720
 ============== ===== ==== ===== ================== ========== ================== ==========
 
 The table is written by ``scripts/pin_summary.py --summary`` from the
 grid checkpoint of the base (``build/kudu_sgw_base/4_pdn.def``) and from the
-floorplan stage of commit faf5ce4 run on the same netlist, and the final's
+same checkpoint of release 1.1 (d2830e8) built again, and the final's
 pins equal the base's (``make handoff-levels``). The position of every port
 is listed in ``doc/pin_positions.txt``, which ``scripts/pin_summary.py
 --list`` wrote from the base's final DEF of the release run; it gives each
 port's direction, edge, layer and the centre of its pin.
 
 The supply pins are the block's own M9 straps, 1.6 um wide, 32 of VDD and 33
-of VSS, alternating every 5.4 um from x = 9.35 um (VSS) to 354.95 um (VSS),
-each running from y = 1.341 to 90.999 um. The chip's grid lands on them from
+of VSS, alternating every 5.4 um from x = 9.08 um (VSS) to 354.68 um (VSS),
+each running from y = 1.071 to 89.919 um. The chip's grid lands on them from
 above. M8 and M9 are blocked in the LEF view only where the block's straps
 run, so chip straps can pass between them.
 
-Changes from release 1.0
+Changes from release 1.1
 ------------------------
 
-Release 1.0 is commit faf5ce4; release 1.1 is named in the README and in
-``runs/release_1_1.rst``. A chip floorplan made from release 1.0's LEF and
+Release 1.1 is commit d2830e8; release 1.2 is named in the README and in
+``runs/release_1_2.rst``. A chip floorplan made from release 1.1's LEF and
 pin order must take these changes:
 
-* Outline: the die grows from 347.868 x 88.830 um (30,901 um2) to 360.342 x
-  92.34 um (33,274 um2), 12.474 um longer and 3.51 um higher, so that the
-  base starts at 50% (block plan, section Core size). The core's margin
-  grows from 1.08 to 1.35 um. The edges that carry pins, the pin counts,
-  layers and shapes, and the empty east edge do not change.
-* Buffer pair and data pins: the buffer SRAM pair moved from the middle of
-  the row to the east end, so ``lnk_dat`` and ``l2_dat`` now lie over it at
-  the east end of the long edges (278.652 to 360.300 um, against 132.828 to
-  215.052 um), at 0.309 um a pin.
-* Response pins: ``lnk_rsp``, ``l2_snp`` and ``l2_rsp`` moved west of the
-  data pins, between the east tag group and the pair (175.980 to
-  278.124 um, against 215.676 to 345.276 um).
-* Request and grant pins: ``lnk_snp``, ``lnk_req``, ``lnk_gnt``, ``l2_req``
-  and ``l2_gnt`` stay at the west of the long edges, but spread over the
-  longer field west of the east tag group (to about 175 um, against about
-  132 um), so every pin after the first few moved east.
-* West edge: the 121 pins keep their order and rise by 0.3 to 1.8 um with
-  the taller die; ``clk_core`` is at y = 46.188 um (was 44.412 um).
-* Power pins: 32 VDD and 33 VSS straps on M9 (31 and 32 before), shifted
-  0.27 um east with the wider margin and 2.97 um longer (y = 1.341 to
-  90.999 um, against 1.07 to 87.76 um).
+* Outline: the die shrinks from 360.342 x 92.34 um (33,274 um2) to 356.778
+  x 90.99 um (32,463 um2), 3.564 um shorter and 1.35 um lower, because the
+  core was sized again at 50% from the smaller netlist of release 1.2 and
+  the margin went back from 1.35 to 1.08 um (block plan, section Core size).
+  The edges that carry pins, the pin counts, layers and shapes, and the
+  empty east edge do not change.
+* Long edges: every interface keeps its place in the order. Each span
+  starts 0.24 to 3.31 um further west, the data pins over the buffer pair by
+  3.312 um, and the pitch of the request and grant fields tightens by
+  about 2% (table above).
+* West edge: the 121 pins keep their order and drop by 0.24 to 0.72 um;
+  ``clk_core`` is at y = 45.516 um (was 46.188 um).
+* Power pins: the same 32 VDD and 33 VSS straps on M9, shifted 0.27 um west
+  with the smaller margin and 0.81 um shorter (y = 1.071 to 89.919 um).
+* Output bits tied low: 114 output bits that no message field uses are now
+  driven by tie cells, because synthesis no longer keeps the registers that
+  held them at 0 (``l2_gnt_data[31:10]``, ``l2_snp_data[95:58]``,
+  ``lnk_req_data[95:60]``, ``lnk_req_data[53]``, ``lnk_req_data[49]`` and
+  ``lnk_rsp_data[31:16]``). The interface specification has them at 0 as
+  before; they have no timing arc in the views.
 
 Clocks and resets
 =================
@@ -234,12 +233,17 @@ one core period and need nothing from the chip.
 Timing views
 ------------
 
-The Liberty views hold the block as one cell for the functional mode, one
-file a corner, each written in a session with only its own corner loaded.
-They are written from a copy of the functional constraints without
-``set_driving_cell``, because the model would otherwise count the driving
-cell of the clock port into every arc. The chip's constraints give the real
-driver at the block's pins.
+The Liberty views hold the block as one cell, one file a corner and mode,
+each written in a session with only its own corner loaded. They are written
+from copies of the mode's constraints without ``set_driving_cell``, because
+the model would otherwise count the driving cell of the clock port into
+every arc. The chip's constraints give the real driver at the block's pins.
+The shift views take the SPEF of their corner's functional session.
+
+``make check-model`` compares the slow and fast views of both modes with the
+routed block's own timing at its ports, arc by arc, and ``make
+check-model-bad`` shows that it fails on a spoiled view
+(``runs/model_check.rst``).
 
 The clock insertion in the views of release 1.1, from the clock pin to the
 earliest and the latest clock sink with the 5% derates, for a rising edge
@@ -426,7 +430,9 @@ LEF                 ``kudu_sgw.lef``, outline, signal pins, supply pins on M9,
                     M1 to M7 closed over the outline, M8 and M9 blocked over the
                     straps
 Liberty             ``kudu_sgw_slow.lib``, ``_fast.lib`` and ``_typical.lib``,
-                    functional mode (see Timing views)
+                    functional mode, and ``kudu_sgw_slow_shift.lib``,
+                    ``_fast_shift.lib`` and ``_typical_shift.lib``, scan shift
+                    (see Timing views)
 netlist             ``kudu_sgw.v`` without supply pins and ``kudu_sgw_pg.v``
                     with them, both from the routed database
 SPEF                ``kudu_sgw_slow.spef``, ``_typical.spef`` and ``_fast.spef``.

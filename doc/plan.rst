@@ -745,18 +745,19 @@ release 1.1 and is 5,601 in release 1.2, because the new synthesis settings
 saved 1,844 cells at the base and only 235 at the final.
 
 The layout adds cells after synthesis. At the base of release 1.2 it adds
-9,097 to the 65,184 synthesized standard cells, by the cause of each cell as routed:
-3,407 timing buffers, 2,771 slew and load buffers, 2,057 clock buffers and
-gates of the tree, 574 hold cells, 453 port buffers and 44 tie cells, and
-the repairs remove 209 synthesized cells.
+9,910 to the 65,184 synthesized standard cells, by the cause of each cell as routed:
+4,538 timing buffers, 2,614 slew and load buffers, 2,067 clock buffers and
+gates of the tree, 552 hold cells, 449 port buffers and 44 tie cells, and
+the repairs remove 354 synthesized cells.
 
 Release 1.2 recovered area in three attempts (``runs/area_1_2.rst``). Synthesis
 now times the logic at the sign-off derate and drops the 409 registers that
 hold a constant from reset, and the layout keeps no buffers of the placer's
-timing mode, gives the pin-register inputs delay cells as port buffers and
-hangs the SRAM clocks back further. The base went from 67,038 to 65,194
-cells synthesized and from 77,876 to 74,281 as placed, and the final from
-71,030 to 70,795 and from 83,201 to 80,818. A conflict matrix for the upgrade
+timing mode but spreads the repair's buffers with an incremental pass,
+gives the pin-register inputs delay cells as port buffers and hangs the SRAM
+clocks back further. The base went from 67,038 to 65,194
+cells synthesized and from 77,876 to 75,094 as placed, and the final from
+71,030 to 70,795 and from 83,201 to 81,475. A conflict matrix for the upgrade
 table costs more flops than it saves and was rejected, so the RTL is that of
 release 1.1.
 

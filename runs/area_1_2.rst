@@ -152,12 +152,15 @@ release 1.1 netlist, flow of attempt 3         75,044    +61.3 ps   0           
 5% derate only, seed 1, margin 1.35 um         not run   not run    3             stopped
 taken setting, margin 1.35 um                  73,661    +82.1 ps   0             +15.2 ps
 taken setting, margin 1.08 um (47f7c32)        74,248    +69.6 ps   0             +12.5 ps
+the same with the placement of d127db4         75,073    +60.2 ps   0             +25.9 ps
 ============================================== ========= ========== ============= ======================
 
 The 5% derate alone ran in an outline sized from its own netlist (core 357.16
 x 89.37 um) and stopped at global route with 3 edges one track over at
 (133.4, 41.0) um in the west cluster, so it was not measured further. The
-taken setting gives up none of the placed slack.
+taken setting gives up none of the placed slack. The last row has the
+placement stage that global route at other seeds called for (section
+Global route at other seeds below).
 
 Attempt 3: cells that the layout adds
 -------------------------------------
@@ -200,24 +203,27 @@ and clock sink clusters of 32 within 60 um       -109       not      0          
 The cluster setting cut 109 clock buffers but took 18.6 ps of setup slack at
 global route, and was rejected. By stage, at global route:
 
-================ ========== ============ ======================
-Class            release    attempt 3    attempts 2 and 3
-                 1.1        (1.1 RTL)    (47f7c32)
-================ ========== ============ ======================
-synthesized      65,444     66,445       64,975
-timing buffers   7,954      2,820        3,407
-slew and load    219        2,518        2,738
-port buffers     458        455          453
-tie cells        166        166          44
-clock tree       2,066      2,189        2,057
-hold cells       1,555      451          574
-placed           77,862     75,044       74,248
-================ ========== ============ ======================
+================ ========== ============ ============ ============
+Class            release    attempt 3    attempts 2   the same,
+                 1.1        (1.1 RTL)    and 3        d127db4
+                                         (47f7c32)
+================ ========== ============ ============ ============
+synthesized      65,444     66,445       64,975       64,830
+timing buffers   7,954      2,820        3,407        4,538
+slew and load    219        2,518        2,738        2,593
+port buffers     458        455          453          449
+tie cells        166        166          44           44
+clock tree       2,066      2,189        2,057        2,067
+hold cells       1,555      451          574          552
+placed           77,862     75,044       74,248       75,073
+================ ========== ============ ============ ============
 
 Placement now leaves more slew and load buffers for the repair after it
 (2,518 against 219), since its timing mode no longer buffers the long nets,
 but in all it adds 2,818 fewer cells. The placement stage's setup slack rose
-from +57.0 to +61.3 ps, and global route stayed at 0 edges.
+from +57.0 to +61.3 ps, and global route stayed at 0 edges. The pass that
+spreads the repair's buffers (d127db4) gives back 825 of the cells saved at
+the base, as timing buffers.
 
 Global route at other seeds
 ---------------------------
@@ -270,23 +276,26 @@ Result
 
 Both levels were built with the taken settings in the outline sized again
 from the new base netlist (plan, section Core size), through the whole flow
-at commit 47f7c32:
+at commit d127db4:
 
 ============================== ============ ============ ============ ============
 Figure                         base 1.1     base 1.2     final 1.1    final 1.2
 ============================== ============ ============ ============ ============
 synthesized cells, with SRAMs 67,038       65,194       71,030       70,795
 flops                          13,086       12,677       13,446       13,037
-placed, as routed              77,876       74,281       83,201       80,818
-of which added by the layout   10,848       9,097        12,181       10,033
+placed, as routed              77,876       75,094       83,201       81,475
+of which added by the layout   10,848       9,910        12,181       10,690
 core (um)                      357.642 x    354.618 x    the same     the same
                                89.64        88.83
 die (um2)                      33,274       32,463       the same     the same
 start utilization              49.82%       49.86%       52.66%       53.20%
-placed utilization             52.25%       52.24%       55.69%       55.84%
-placement setup slack          +57.0 ps     +69.6 ps     not run      +68.9 ps
+placed utilization             52.25%       52.55%       55.69%       56.04%
+placement setup slack          +57.0 ps     +60.2 ps     not run      +36.5 ps
 global route, seed 1           0 edges      0 edges      0 edges      0 edges
-setup after global route       +21.9 ps     +12.5 ps     +7.6 ps      +24.0 ps
+die above what detailed        4.5%         0.5%         5.9%         2.0%
+routing can fill, seed 1
+setup after global route       +21.9 ps     +25.9 ps     +7.6 ps      +37.3 ps
+global route, seeds 2 and 3    0, 0         0, 0         0, 0         0, 0
 ============================== ============ ============ ============ ============
 
 The figures of release 1.1 are those of its release run
@@ -294,9 +303,10 @@ The figures of release 1.1 are those of its release run
 built again at the base. The cells added by the layout are those placed less the synthesized
 standard cells (the ten SRAMs left out), so cells that the repairs removed
 count against them. By stage,
-at the final of release 1.2 as routed: 4,932 timing buffers, 2,654 slew and
-load buffers, 2,044 clock-tree cells, 464 port buffers, 384 hold cells and
-44 ties.
+at the final of release 1.2 as routed: 5,480 timing buffers, 2,510 slew and
+load buffers, 2,035 clock-tree cells, 462 port buffers, 390 hold cells and
+44 ties. Seeds 2 and 3 are ``make grt-seed`` at d127db4, with setup after
+global route of +18.1 and +14.0 ps (base) and +6.8 and +15.5 ps (final).
 
 What limits each attempt
 ------------------------
@@ -309,10 +319,11 @@ What limits each attempt
   for area or narrower cells gave nothing. Only the free register policy
   saves more, and sign-off's RTL check can't pair its registers with the
   RTL.
-* Attempt 3: the layout now adds about 9,300 cells to 65,194, and most of
-  them are the clock tree (2,057, one buffer for about six registers), timing
-  and slew buffers (6,145) that the setup repair needs at the slow corner, and
-  454 port buffers that every port must have.
+* Attempt 3: the layout now adds 9,910 cells to 65,184 at the base, and
+  most of them are the clock tree (2,067, one buffer for about six
+  registers), timing and slew buffers (7,152) that the setup repair needs at
+  the slow corner and that the spreading pass needs to keep global route
+  clear, and 449 port buffers that every port must have.
 
 The gap to about 52,000 is in the RTL: 65,194 synthesized cells with 12,677
 flops, of which the rate targets need the second issue slot, the 24 host

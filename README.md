@@ -26,8 +26,8 @@ which stands in `signoff/pending` (see Open).
 Main holds the work toward release 1.2, which has not had its release runs
 yet: synthesis at the sign-off derate without the registers that hold a
 constant, and a layout that adds fewer cells, bring the base to 65,194
-cells synthesized and 74,281 as placed and the final to 70,795 and 80,818,
-in an outline sized again at 50% (runs/area_1_2.rst, at commit 47f7c32).
+cells synthesized and 75,094 as placed and the final to 70,795 and 81,475,
+in an outline sized again at 50% (runs/area_1_2.rst, at commit d127db4).
 The tables below are those of release 1.1.
 
 | base | final (range flush) |
@@ -208,7 +208,8 @@ Every target takes `LEVEL=kudu_sgw_base` (the default) or
 | `make synth` | synthesis into `build/LEVEL/synth/` |
 | `make place` | floorplan (the final's from the base's grid checkpoint), scan flops, power grid, placement with scan stitching |
 | `make final gds` | clock trees, routing, ECO, final database, netlist and GDS |
-| `make handoff` | GDS, netlists, abstract, timing models, SPEF, SDC and pin order, with the view check |
+| `make handoff` | GDS, netlists, abstract, timing models of both modes, SPEF, SDC and pin order, with the view check |
+| `make check-model` | each slow and fast timing model of both modes against the routed block's own port timing (`runs/model_check.rst`); `make check-model-bad` runs it on a spoiled model, which must fail |
 | `make signoff` | both levels from the sources, their own checks, and the sign-off command at both |
 | `make grt-seed SEED=3` | a margin check of global route: the placement stage at another seed, the clock tree and global route in `build/LEVEL/seed_3/`, with the edges over and the tightest area |
 | `make sim TEST=races` | one testbench run in the four-state simulator |
