@@ -8,11 +8,11 @@ set_propagated_clock [all_clocks]
 
 # LIMITS
 # Port registers must lie within the specification's 30 ps of the mean. The
-# SRAM clock pins are hung back about 60 ps early at the slow corner, and
+# SRAM clock pins are hung back about 100 ps early at the slow corner, and
 # must never come after the mean at either corner.
 set port_skew_limit [expr {[info exists ::env(CLOCK_PORT_SKEW_PS)] ? $::env(CLOCK_PORT_SKEW_PS) : 30.0}]
-set sram_lead_min [expr {[info exists ::env(CLOCK_SRAM_LEAD_MIN_PS)] ? $::env(CLOCK_SRAM_LEAD_MIN_PS) : 30.0}]
-set sram_lead_max [expr {[info exists ::env(CLOCK_SRAM_LEAD_MAX_PS)] ? $::env(CLOCK_SRAM_LEAD_MAX_PS) : 90.0}]
+set sram_lead_min [expr {[info exists ::env(CLOCK_SRAM_LEAD_MIN_PS)] ? $::env(CLOCK_SRAM_LEAD_MIN_PS) : 70.0}]
+set sram_lead_max [expr {[info exists ::env(CLOCK_SRAM_LEAD_MAX_PS)] ? $::env(CLOCK_SRAM_LEAD_MAX_PS) : 130.0}]
 set corners {slow fast}
 set clock clk_core
 
