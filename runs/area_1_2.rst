@@ -308,6 +308,25 @@ load buffers, 2,035 clock-tree cells, 462 port buffers, 390 hold cells and
 44 ties. Seeds 2 and 3 are ``make grt-seed`` at d127db4, with setup after
 global route of +18.1 and +14.0 ps (base) and +6.8 and +15.5 ps (final).
 
+The release 1.2 run (``runs/release_1_2.rst``) built the same DEFs at
+f59ec46. Its sign-off figures beside release 1.1's:
+
+====================================== ============ ============ ============ ============
+Figure (sign-off)                      base 1.1     base 1.2     final 1.1    final 1.2
+====================================== ============ ============ ============ ============
+setup slack, func SS                   +41.2 ps     +59.5 ps     +45.1 ps     +66.7 ps
+hold slack, FF                         +3.5 ps      +4.1 ps      +3.9 ps      +2.7 ps
+static IR drop, VDD / VSS              1.20% /      1.65% /      1.19% /      1.49% /
+                                       1.37%        1.24%        1.22%        1.29%
+power at the workload (estimate)       73.7 mW      74.0 mW      74.4 mW      74.4 mW
+wire length                            831,452 um   835,492 um   877,901 um   906,276 um
+====================================== ============ ============ ============ ============
+
+Power at the workload, the sign-off estimate at the typical corner, moved by
+less than 1% at both levels, while the placed count fell by 3.6% (base) and
+2.1% (final): the SRAMs take 57.0 mW of it, and the cells that the attempts
+removed were mostly buffers and constant registers.
+
 What limits each attempt
 ------------------------
 

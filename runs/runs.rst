@@ -366,3 +366,83 @@ The utilization of each outline is in its run record.
      - 0
      - 83,201
      - release_1_1.rst
+   * - base, release 1.1 netlist, layout of attempt 3 (working copy at b57ea02)
+     - d2830e8 RTL
+     - global route
+     - +25.3
+     - 0
+     - +3.2
+     - 0 edges
+     - n/a
+     - 75,044
+     - area_1_2.rst
+   * - base, synthesis at 5% derate without constant registers, outline sized again, seed 1
+     - 47f7c32
+     - GDS
+     - +31.3
+     - 0
+     - +3.2
+     - 0 edges
+     - 0
+     - 74,281
+     - area_1_2.rst
+   * - final, the same
+     - 47f7c32
+     - GDS
+     - +52.5
+     - 0
+     - +3.1
+     - 0 edges (seed 2: 8)
+     - 0
+     - 80,818
+     - area_1_2.rst
+   * - final, placement trials at seed 2 (scratch copies)
+     - 30e3226 with one change each
+     - global route
+     - +6.8 to +49.4
+     - 0
+     - not compared
+     - 0 to 2 edges
+     - n/a
+     - 81,055 to 82,420 (three counted)
+     - area_1_2.rst
+   * - base, incremental placement pass after repair, seeds 1 to 3
+     - d127db4
+     - GDS (seed 1), global route (2, 3)
+     - +43.9
+     - 0
+     - +4.4
+     - 0 edges at every draw
+     - 0
+     - 75,094
+     - area_1_2.rst
+   * - final, the same
+     - d127db4
+     - GDS (seed 1), global route (2, 3)
+     - +53.8
+     - 0
+     - +2.8
+     - 0 edges at every draw
+     - 0
+     - 81,475
+     - area_1_2.rst
+   * - base, release 1.2 (``make signoff``, clean checkout; sign-off figures)
+     - f59ec46
+     - GDS, sign-off and release run
+     - +59.5
+     - 0
+     - +4.1
+     - 0 edges (seeds 2 and 3: 0)
+     - 0
+     - 75,094
+     - release_1_2.rst
+   * - final, release 1.2 (the same)
+     - f59ec46
+     - GDS, sign-off and release run
+     - +66.7
+     - 0
+     - +2.7
+     - 0 edges (seeds 2 and 3: 0)
+     - 0
+     - 81,475
+     - release_1_2.rst
