@@ -75,7 +75,8 @@ delay, or a larger earliest delay) or pessimistic by more than 15 ps.
   6.6 ps more setup and up to 12.4 ps more hold there than the block has in
   the open timer. The other three were not traced to a cell.
 
-The most optimistic arc of any run was 0.65 ps.
+The most optimistic arc of any run was 0.65 ps in the first runs and 0.52 ps
+in the release 1.2 run.
 
 Results
 -------
@@ -131,16 +132,16 @@ Spoiled model
 ``make check-model-bad`` writes a copy of the slow functional view with every
 setup value 40 ps lower into the build folder and runs the same comparison.
 It passes only when every setup arc, and nothing else, fails as optimistic.
-At the base (the final alike, with 914 setup arcs):
+At the base in the release 1.2 run (the final alike, with 914 setup arcs):
 
 ::
 
-    INFO  kudu_sgw_base slow func: setup: 866 arcs, 866 beyond the tolerance, largest difference -40.49 ps at reg_req fall setup clk_reg rise
-    FAIL  kudu_sgw_base slow func: reg_req fall setup clk_reg rise: model -8.70 ps, block 31.79 ps, -40.49 ps, optimistic beyond 2.0 ps
-    FAIL  kudu_sgw_base slow func: 1011 ports compared (432 inputs, 579 outputs), 4042 arcs, largest difference -40.49 ps ...; tolerance 2.0 ps optimistic and 15.0 ps pessimistic, 866 arcs beyond it; 169 ports without arcs; 0 other failures
+    INFO  kudu_sgw_base slow func: setup: 866 arcs, 866 beyond the tolerance, largest difference -40.48 ps at reg_wdata[5] rise setup clk_reg rise
+    FAIL  kudu_sgw_base slow func: reg_wdata[5] rise setup clk_reg rise: model -13.62 ps, block 26.86 ps, -40.48 ps, optimistic beyond 2.0 ps
+    FAIL  kudu_sgw_base slow func: 897 ports compared (432 inputs, 465 outputs), 3586 arcs, largest difference -40.48 ps ...; 866 arcs beyond it; 283 ports without arcs; 0 other failures
     check-model-bad: every setup arc of the spoiled model failed as optimistic, and nothing else failed
 
-By hand, outside the targets, the comparison also failed on the fast view
+Outside the targets, in the first runs, the comparison also failed on the fast view
 set against the slow block (363.9 ps), on the base's views set against the
 final's block (96 arcs missing and 3,205 beyond the tolerance), on a view
 with one output's arcs taken out, on a report cut short, on an unreadable
