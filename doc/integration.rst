@@ -9,10 +9,10 @@ rules are specified in the interface specification, and the structure in the
 block plan.
 
 Every figure names the run it comes from. Unless another run is named, the
-figures of both revisions come from the release 1.1 run: ``make signoff``
+figures of both revisions come from the release 1.2 run: ``make signoff``
 from a clean checkout at the release commit, with its hand-off views, and
 the release runs of the sign-off command on the same build
-(``runs/release_1_1.rst``).
+(``runs/release_1_2.rst``).
 
 Revisions
 =========
@@ -28,15 +28,15 @@ range flush                 none                     FLUSH registers, STATUS[2]
 outline, pins, macros, grid frozen                   equal to the base, checked
                                                      by ``make handoff-levels``
                                                      and sign-off's frozen check
-logic                       77,876 cells placed and  83,201 cells placed and
+logic                       75,094 cells placed and  81,475 cells placed and
                             routed                   routed
-utilization (plan's terms)  49.82% at the floorplan, 52.66% at the floorplan,
-                            52.25% placed            55.69% placed
+utilization (plan's terms)  49.86% at the floorplan, 53.20% at the floorplan,
+                            52.55% placed            56.04% placed
 =========================== ======================== ==========================
 
 The cell counts are sign-off's (standard cells as placed, without fill,
 decap, taps and endcaps), and the utilization is the floorplan check's, both
-from the release 1.1 run.
+from the release 1.2 run.
 
 In the base the FLUSH registers read 0 and ignore writes, and STATUS[2] reads
 0. Software can tell the revisions apart by writing a FLUSH base register and
@@ -195,19 +195,19 @@ Every port register is clocked on the rising edge. Every delay is counted
 from the rising edge of its clock as it arrives at the block's own registers,
 not at the clock pin. The reference is the clock pin of the register whose
 arrival is nearest the mean arrival over all registers of that clock, and is
-chosen again for each corner. In the hand-off run of release 1.1 these
+chosen again for each corner. In the hand-off run of release 1.2 these
 were (the log lines ``handoff: ... budgets count from``):
 
-========= ===== =================================================== =========================================
+========= ===== =================================================== ==========================================
 Corner    Level ``clk_core`` reference                              ``clk_reg`` reference
-========= ===== =================================================== =========================================
-slow (SS) base  ``u_upg_table.g_entry[14].tag_q[12]$_DFFE_PP_/CLK`` ``u_reg_port.reg_rdata[0]$_DFFE_PP_/CLK``
-typical   base  ``u_upg_table.g_entry[14].gen_q$_SDFF_PP0_/CLK``    ``u_reg_port.reg_rdata[0]$_DFFE_PP_/CLK``
-fast (FF) base  ``g_bank[0].u_tag_bank.snp1_tag[10]$_DFF_P_/CLK``   ``u_reg_port.reg_rdata[0]$_DFFE_PP_/CLK``
-slow (SS) final ``u_snp_tracker.g_entry[2].tag_q[15]$_DFF_P_/CLK``  ``u_reg_port.wdata[12]$_DFFE_PP_/CLK``
-typical   final ``u_upg_table.g_entry[16].set_q[0]$_DFFE_PP_/CLK``  ``u_reg_port.wdata[12]$_DFFE_PP_/CLK``
-fast (FF) final ``g_bank[2].u_tag_bank.snp1_tag[11]$_DFF_P_/CLK``   ``u_reg_port.wdata[12]$_DFFE_PP_/CLK``
-========= ===== =================================================== =========================================
+========= ===== =================================================== ==========================================
+slow (SS) base  ``g_bank[5].u_tag_bank.snp1_tag[11]$_DFF_P_/CLK``   ``u_reg_port.reg_rdata[0]$_DFFE_PP_/CLK``
+typical   base  ``u_upg_table.g_entry[17].bank_q[0]$_DFFE_PP_/CLK`` ``u_reg_port.reg_rdata[0]$_DFFE_PP_/CLK``
+fast (FF) base  ``u_upg_table.g_entry[7].tag_q[18]$_DFFE_PP_/CLK``  ``u_reg_port.addr[0]$_DFFE_PP_/CLK``
+slow (SS) final ``u_upg_table.issue2_onehot[10]$_DFF_P_/CLK``       ``u_reg_port.reg_rdata[26]$_DFFE_PP_/CLK``
+typical   final ``g_bank[2].u_tag_bank.owed0_set[0]$_DFF_P_/CLK``   ``u_reg_port.reg_rdata[26]$_DFFE_PP_/CLK``
+fast (FF) final ``u_snp_tracker.g_entry[11].tag_q[11]$_DFF_P_/CLK`` ``u_reg_port.reg_rdata[26]$_DFFE_PP_/CLK``
+========= ===== =================================================== ==========================================
 
 The chip must therefore balance its tree to that arrival, which the timing
 views give as the clock insertion (see Timing views below).
@@ -245,7 +245,7 @@ routed block's own timing at its ports, arc by arc, and ``make
 check-model-bad`` shows that it fails on a spoiled view
 (``runs/model_check.rst``).
 
-The clock insertion in the views of release 1.1, from the clock pin to the
+The clock insertion in the views of release 1.2, from the clock pin to the
 earliest and the latest clock sink with the 5% derates, for a rising edge
 with no transition time at the pin (the first entry of each
 ``min_clock_tree_path`` and ``max_clock_tree_path`` table):
@@ -253,21 +253,26 @@ with no transition time at the pin (the first entry of each
 =========== ======= ============================ ============================
 Corner      Level   ``clk_core``                 ``clk_reg``
 =========== ======= ============================ ============================
-slow (SS)   base    220.4 to 319.0 ps            81.8 to 90.8 ps
-typical     base    170.5 to 242.6 ps            62.8 to 68.7 ps
-fast (FF)   base    142.4 to 201.3 ps            51.9 to 56.6 ps
-slow (SS)   final   234.3 to 336.9 ps            92.6 to 103.9 ps
-typical     final   180.4 to 253.7 ps            70.8 to 78.7 ps
-fast (FF)   final   149.8 to 208.8 ps            58.5 to 64.8 ps
+slow (SS)   base    237.2 to 362.1 ps            80.7 to 86.7 ps
+typical     base    178.7 to 272.7 ps            61.2 to 65.4 ps
+fast (FF)   base    144.5 to 222.1 ps            50.1 to 53.4 ps
+slow (SS)   final   231.6 to 359.3 ps            85.7 to 94.4 ps
+typical     final   175.4 to 271.7 ps            64.2 to 70.2 ps
+fast (FF)   final   142.9 to 222.6 ps            51.8 to 56.9 ps
 =========== ======= ============================ ============================
 
-The final's trees are up to 18 ps longer than the base's, so a chip that
-swaps the revisions balances its clock tree again to the final's views.
+The final's ``clk_reg`` tree is up to 8 ps longer than the base's and its
+``clk_core`` tree up to 6 ps shorter, so a chip that swaps the revisions
+balances its clock tree again to the final's views.
 
 The models leave out the timing exceptions that end on a clock (the bounds
 on the crossings between the two clocks). That affects only arcs between the
-two clocks and can only make the model tighter. Flat timing of the chip with the
-netlist and SPEF views is the check of the models, and it has not been run.
+two clocks and can only make the model tighter. ``make check-model``
+compared the slow and fast views of both modes with the block's own timing
+at its ports: every arc lies within 2 ps on the optimistic side, and the
+largest difference is +11.94 ps, pessimistic, on the final's ``reg_addr[8]``
+setup at the slow corner (``runs/model_check.rst``). Flat timing of a chip
+with these views has not been run.
 
 The paths through the SRAMs use the kit's typical SRAM timing at every corner,
 under the 10% derate, because the kit ships no other SRAM views. Every
@@ -373,15 +378,18 @@ Scan
 The block has full scan in 16 chains, with its clock gates opened by
 ``scan_en``. Chain ``n`` runs from ``scan_in[n]`` to ``scan_out[n]``. The
 lengths are those of the chain lists that the placement stage wrote for the
-routed databases of the release 1.1 run:
+routed databases of the release 1.2 run:
 
-========================== ============ ============ ============ ==============
-Chains                     Clock        Base flops   Final flops  Output
-========================== ============ ============ ============ ==============
-2, 7, 12                   ``clk_core`` 867          891          inverted
-0, 1, 3-6, 8-11, 13, 14    ``clk_core`` 868          890          as shifted in
-15                         ``clk_reg``  69           93           inverted
-========================== ============ ============ ============ ==============
+====== =========================== ============ ====== ==============
+Level  Chains                      Clock        Flops  Output
+====== =========================== ============ ====== ==============
+base   0, 2, 4, ... 14             ``clk_core`` 841    inverted
+base   1, 3, 5, ... 13             ``clk_core`` 840    as shifted in
+base   15                          ``clk_reg``  69     inverted
+final  0-6, 8-14                   ``clk_core`` 863    inverted
+final  7                           ``clk_core`` 862    as shifted in
+final  15                          ``clk_reg``  93     inverted
+====== =========================== ============ ====== ==============
 
 Every scan flop drives the chain from its inverting output, so a chain of odd
 length returns its input inverted.
@@ -398,17 +406,18 @@ shift-mode constraints are ``shift.sdc`` among the views. Shift through all
 Power
 =====
 
-At the ``workload`` run's activity the base revision draws 73.7 mW and the
+At the ``workload`` run's activity the base revision draws 74.0 mW and the
 final 74.4 mW at the typical corner, of which 57 mW is in the SRAMs
-(clean-checkout run of release 1.1, ``runs/release_1_1.rst``). These
+(clean-checkout run of release 1.2, ``runs/release_1_2.rst``; release 1.1
+drew 73.7 and 74.4 mW). These
 figures are estimates, because the SRAM power comes from their typical-only
 Liberty and a fixed macro power in the sign-off configuration.
 
 The block's VDD and VSS pins are the M9 straps of its M8 and M9 mesh. The
 block's share of the static IR drop is 2% per rail (14 mV at 0.7 V), measured
 from its own M9 pins, and the chip grid's drop to those pins adds to it and
-must be budgeted separately. The clean-checkout run of release 1.1 measured
-1.20% (VDD) and 1.37% (VSS) at the base and 1.19% and 1.22% at the final.
+must be budgeted separately. The clean-checkout run of release 1.2 measured
+1.65% (VDD) and 1.24% (VSS) at the base and 1.49% and 1.29% at the final.
 The rails in the pin bands over the buffer pair are fed by via stacks on
 alternate strap columns, every 21.6 um along each rail. Like the power,
 these drops are estimates.
@@ -473,24 +482,27 @@ both fail (``make handoff-levels-test``).
 What was run
 ============
 
-The hand-off run is the ``make handoff`` and ``make handoff-bad`` steps of
-the release 1.1 run, ``make signoff`` on a clean clone at the release commit
-(``runs/release_1_1.rst``), for both levels from their routed databases. It
-built every view above, read the LEF and the three Liberty views back, and
-passed the view check at both levels. The final's 1,182 LEF pins and 1,245
-pin-order entries equal the base's, pin for pin. Each spoiled view set of
-``make handoff-bad`` failed exactly the checks its case lists, and the level
-comparison passed on a copy of the views and failed on a copy with one pin
-moved and on a missing level.
+The hand-off run is the ``make handoff``, ``make handoff-bad``, ``make
+check-model`` and ``make check-model-bad`` steps of the release 1.2 run,
+``make signoff`` on a clean clone at the release commit
+(``runs/release_1_2.rst``), for both levels from their routed databases. It
+built every view above, read the LEF and the three functional Liberty views
+back, and passed the view check at both levels. The final's 1,182 LEF pins
+and 1,245 pin-order entries equal the base's, pin for pin. Each spoiled view
+set of ``make handoff-bad`` failed exactly the checks its case lists, and the
+level comparison passed on a copy of the views and failed on a copy with one
+pin moved and on a missing level. The model check passed its four cases at
+each level and failed, as it must, on the spoiled model.
 
 ========================================= ======================== ======================
 Item                                      Base                     Final
 ========================================= ======================== ======================
-full sign-off run (clean checkout,        SIGNOFF PASS, 27 passed  SIGNOFF PASS, 28 passed
-release commit)
+full sign-off run (clean checkout,        SIGNOFF PASS, 28 passed  SIGNOFF PASS, 29 passed
+release commit)                                                    (command run again)
 release run (``signoff run --release``)   SIGNOFF PASS, 29 passed  SIGNOFF PASS, 30 passed
 hand-off views, read-back and view check  pass                     pass
 level comparison with the base            pass                     pass
+timing models against the block's ports   pass, +6.06 ps largest   pass, +11.94 ps largest
 upgrade rate at round trips 8 to 20       measured (above)         measured (above)
 power and IR drop                         estimates                estimates
 flat chip timing with these views         not run                  not run

@@ -13,28 +13,23 @@ revisions: the base (`kudu_sgw_base`) and the final with range flush
 (`kudu_sgw_final`), placed and routed inside the base's frozen outline, pins,
 macro places and power grid.
 
-**Release 1.1 is commit d2830e8, with both revisions in a new outline sized
-for a 50% start and passing sign-off.** One `make signoff` from a clean
-checkout at that commit rebuilt both levels to GDS and the hand-off views,
-passed every own check in the same run, and ended in SIGNOFF PASS at the
-base (27 checks passed) and the final (28 passed); the release runs of the
+**Release 1.2 is commit f59ec46, with both revisions in an outline sized
+again for a 50% start from the smaller netlist of the area recovery, and
+passing sign-off.** One `make signoff` from a clean checkout at that commit
+rebuilt both levels to GDS and the hand-off views, passed every own check in
+the same run, and ended in SIGNOFF PASS at the base (28 checks passed); at
+the final the sign-off command was killed for memory and, run again on the
+same build, ended in SIGNOFF PASS (29 passed). The release runs of the
 sign-off command (`signoff run --release`) then ended in SIGNOFF PASS at
-both levels on the same commit (runs/release_1_1.rst). One requirement is
-missed: the size, 77,876 and 83,201 cells as placed against about 52,000,
-which stands in `signoff/pending` (see Open).
-
-Main holds the work toward release 1.2, which has not had its release runs
-yet: synthesis at the sign-off derate without the registers that hold a
-constant, and a layout that adds fewer cells, bring the base to 65,194
-cells synthesized and 75,094 as placed and the final to 70,795 and 81,475,
-in an outline sized again at 50% (runs/area_1_2.rst, at commit d127db4).
-The tables below are those of release 1.1.
+both levels on the same commit (runs/release_1_2.rst). One requirement is
+missed: the size, 75,094 and 81,475 cells as placed against about 52,000,
+which stands in `signoff/pending` with three attempts on record (see Open).
 
 | base | final (range flush) |
 |---|---|
 | ![Base revision, placed](doc/images/kudu_sgw_base.png) | ![Final revision, placed](doc/images/kudu_sgw_final.png) |
 
-Both pictures are the placed databases of the release 1.1 run, drawn by
+Both pictures are the placed databases of the release 1.2 run, drawn by
 `scripts/layout_picture.tcl` from `build/LEVEL/5_place.def` at 0.25 um a
 pixel: the tag RAMs in facing pairs, two groups of four, and the buffer pair
 at the east end with the 256-bit data pins over it, the link pins on the
@@ -44,35 +39,37 @@ the buffer pair are kept clear of cells.
 
 ## Targets and results
 
-Figures are from the release 1.1 run: `make signoff THREADS=4
-SIGNOFF_RECORD=1` on a clean clone at commit d2830e8 (runs/release_1_1.rst),
+Figures are from the release 1.2 run: `make signoff THREADS=4
+SIGNOFF_RECORD=1` on a clean clone at commit f59ec46 (runs/release_1_2.rst),
 with the testbench figures from its bench group; the utilization is the
-floorplan check's in that run, and global route is the flow's in that run.
-The record `runs/signoff.csv` is that run's. The release runs on the same
-commit measured the same figures, and their record check passed.
+floorplan check's in that run, and global route is the flow's in that run,
+with seeds 2 and 3 from `make grt-seed` on the same DEFs (runs/area_1_2.rst).
+The record `runs/signoff.csv` is that run's. Release 1.1's figures are in
+runs/release_1_1.rst.
 
 | target | limit | base | final | from |
 |---|---|---|---|---|
-| core clock, setup at SS 0.63 V 100 C | 800 MHz, slack >= 0 | +41.2 ps (func), +552.4 ps (shift) | +45.1 ps (func), +378.0 ps (shift) | sign-off slack |
-| hold at FF (and SS) | slack >= 0 | +3.5 ps at FF, +22.3 ps at SS | +3.9 ps at FF, +21.2 ps at SS | sign-off slack |
+| core clock, setup at SS 0.63 V 100 C | 800 MHz, slack >= 0 | +59.5 ps (func), +305.6 ps (shift) | +66.7 ps (func), +515.7 ps (shift) | sign-off slack |
+| hold at FF (and SS) | slack >= 0 | +4.1 ps at FF, +6.1 ps at SS | +2.7 ps at FF, +19.8 ps at SS | sign-off slack |
 | register-port clock | 100 MHz, asynchronous | met | met | sign-off slack, crossings |
 | uncertainty | setup 30 ps, hold 10 ps | in the SDC | in the SDC | sign-off sdc |
 | link, L2 and register port budgets | 500/560, 680/625, 4,500/4,500 ps | met | met | sign-off sdc and slack |
-| port-register skew | 5% or 30 ps | 14.1 ps | 14.9 ps | sign-off clocks |
+| port-register skew | 5% or 30 ps | 10.0 ps | 12.2 ps | sign-off clocks |
 | SLVT share | at most 32% of cells | 0% | 0% | `make check-vt` |
-| static IR drop per rail | at most 2% | 1.20% VDD, 1.37% VSS | 1.19% VDD, 1.22% VSS | sign-off ir |
+| static IR drop per rail | at most 2% | 1.65% VDD, 1.24% VSS | 1.49% VDD, 1.29% VSS | sign-off ir |
 | snoop miss latency | at most 8 cycles | 7 | 7 | testbench `workload` |
 | snoop lookups per cycle | at least 1.0 | 1.0000 | 1.0000 | `workload`, 10,000 cycles |
 | upgrades per cycle | at least 1.0 | 1.0000 | 1.0000 | `workload`, host 8 cycles |
 | dirty data | at least 12.8 GB/s | 13.12 GB/s | 13.12 GB/s | `workload` |
-| cells | about 52,000 as placed; synthesized at most 1.5 x the planned 96,000 / 104,000 | 67,028 synthesized, **77,876** placed and routed | 71,020 synthesized, **83,201** placed and routed | sign-off size and placement; over the requirement |
-| die area | 33,200 to 33,650 um2 (locked limits) | 33,274 um2 (360.342 x 92.34 um) | the same | sign-off design |
-| utilization, plan's definition | 50% to start, final near 54% (51% to 57%) | 49.82% at the floorplan, 52.25% placed | 52.66% at the floorplan, 55.69% placed | `make check-floorplan` |
-| outline, pins, macros, grid of the final | equal to the base's | | pins, order, outline, V7 to M9: 0 changes; 10 macros, 344 straps equal | sign-off frozen; `make check-floorplan` |
-| power at the workload | none | 73.7 mW (an estimate) | 74.4 mW | sign-off power |
+| cells | about 52,000 as placed; synthesized at most 1.5 x the planned 96,000 / 104,000 | 65,184 synthesized, **75,094** placed and routed (77,876 in 1.1) | 70,785 synthesized, **81,475** placed and routed (83,201 in 1.1) | sign-off size and placement; over the requirement |
+| die area | at most 33,650 um2 (locked limits) | 32,463 um2 (356.778 x 90.99 um) | the same | sign-off design |
+| utilization, plan's definition | 50% to start, final near 54% (51% to 57%) | 49.86% at the floorplan, 52.55% placed | 53.20% at the floorplan, 56.04% placed | `make check-floorplan` |
+| outline, pins, macros, grid of the final | equal to the base's | | pins, order, outline, V7 to M9: 0 changes; 10 macros, 343 straps equal | sign-off frozen; `make check-floorplan` |
+| power at the workload | none | 74.0 mW (an estimate) | 74.4 mW | sign-off power |
+| timing models | none | within 2 ps optimistic, largest +6.06 ps | within 2 ps optimistic, largest +11.94 ps | `make check-model` |
 | scan | 16 chains, clock gating | 16 chains, 277 clock gates | 16 chains, 279 clock gates | scan stitch, `make scan-sim` |
 | routing layers | signals M1 to M7, M8 and M9 power | signals M2 to M7, supply pins on M9 | the same | floorplan check, sign-off routing |
-| global route | no overflow | 0 edges (seeds 2 and 3: 0) | 0 edges (seeds 2 and 3: 0) | flow (limit 0); seeds 2 and 3 in runs/outline_1_1.rst |
+| global route | no overflow | 0 edges (seeds 2 and 3: 0) | 0 edges (seeds 2 and 3: 0) | flow (limit 0) |
 | DRC, LVS | clean | pass, pass | pass, pass | sign-off |
 | coverage, mutants | 90%; 85% and 70% | 99.6% / 99.4%; 96.7% and 95% | 99.5% / 99.2%; 100% and 95% | sign-off |
 
@@ -86,8 +83,9 @@ Closed:
   both revisions in `doc/`. The two protocol models include the walk and
   pass, and each of their fifteen variants fails (`make model`).
 - RTL of every unit at full size, `UPG_DEPTH` 32, with range flush under
-  `RANGE_FLUSH` so that the base netlist is unchanged by it. The RTL and
-  both netlists are unchanged since release 1.0.
+  `RANGE_FLUSH` so that the base netlist is unchanged by it. The RTL is
+  unchanged since release 1.0; the netlists of release 1.2 come from new
+  synthesis settings and are proved equal to it.
 - Testbench: 10 runs at the base and 12 at the final pass in Verilator and in
   the four-state simulator; the workload measures over a 10,000-cycle window
   with the host granting 8 cycles after it samples `lnk_req`. The buffer
@@ -103,41 +101,55 @@ Closed:
 - R-5: the plan's size is corrected from the measured figures (plan, section
   Measured size).
 - R-6: the outline is sized from the base netlist at 50% (plan, section Core
-  size): core 357.642 x 89.64 um, die 360.342 x 92.34 um. The base starts at
-  49.82% and the final at 52.66%. The floorplan check holds the
+  size), again for release 1.2: core 354.618 x 88.83 um, die 356.778 x
+  90.99 um. The base starts at 49.86% and the final at 53.20%. The floorplan check holds the
   requirement on the grid checkpoint (base 49.5% to 50.5%, final 51% to
   57%), reports the placed figure beside it, and fails the start on an
   outline 24 rows shorter (`tests/cases/outline_bad`, in CI).
 - R-7: `signoff/pending` lists each open miss with its figure and cause.
 - R-8: the release run is one clean-checkout `make signoff` at the release
   commit in which every own check passed.
-- R-9: release 1.1 covers main, and the integration notes list every pin and
-  the changes from release 1.0.
+- R-9: release 1.2 covers main, and the integration notes list every pin and
+  the changes from release 1.1.
 - R-10: global route at two more placement seeds at both levels ended at 0
   edges over (runs/outline_1_1.rst, section Global route in the new
-  outline).
+  outline), and again at seeds 2 and 3 in the outline of release 1.2
+  (runs/area_1_2.rst).
+- R-11: three attempts of different kinds aimed at the size are recorded
+  with their figures at synthesis and placement (runs/area_1_2.rst); the
+  synthesis and layout attempts are taken and the RTL attempt was rejected.
+  The size itself stays open (below).
+- R-12: `make size-report` counts the cells of every layout stage by cause;
+  the layout adds 9,910 cells at the base, against 10,848, with 552 hold
+  cells against 1,555.
+- R-13: `make check-model` compares the slow and fast timing models of both
+  modes with the block's own port timing, and fails on a spoiled model
+  (runs/model_check.rst); it runs in `make signoff`.
 - Static IR drop within 2% at both levels: the band rails over the buffer
   pair are fed every 21.6 um by via stacks on alternate strap columns (plan,
   section Power grid).
 - The final revision takes outline, rows, pins, macros and grid from the
   base's grid checkpoint; sign-off's frozen check (pins, pin order, outline,
-  V7 to M9) and the floorplan check (10 macros, 344 straps on M5 to M7) find
+  V7 to M9) and the floorplan check (10 macros, 343 straps on M5 to M7) find
   them equal to the base's.
-- Hand-off views of both levels from `make handoff`, with a view check that
-  compares every view's ports with the netlist and the pin order, and the
-  final's pins with the base's, and fails on six spoiled inputs.
+- Hand-off views of both levels from `make handoff`, timing models of the
+  functional and the shift mode included, with a view check that compares
+  every view's ports with the netlist and the pin order, and the final's
+  pins with the base's, and fails on six spoiled inputs.
 - `make ci` runs both levels side by side (see below).
 
 Open:
 
-- Size: 77,876 cells placed and routed at the base and 83,201 at the final,
-  against about 52,000 in the requirements. The causes are in the plan,
-  section Measured size; the sign-off size check on synthesized cells
-  passes. The layout adds about 10,800 cells to a base netlist of 67,028, so
-  only an RTL change can reach the target, and the RTL is frozen for this
-  release. Two attempts aimed at the size are recorded (upgrade-table depth,
-  hold repair at failing ends only), so the row `cells_placed` in
-  `signoff/pending` does not yet meet the rule of three attempts.
+- Size: 75,094 cells placed and routed at the base and 81,475 at the final,
+  against about 52,000 in the requirements (77,876 and 83,201 in release
+  1.1). The sign-off size check on synthesized cells passes. Three attempts
+  aimed at the size are recorded in runs/area_1_2.rst, and the row
+  `cells_placed` in `signoff/pending` gives what limits each: the RTL's
+  65,184 synthesized cells with 12,677 flops carry the second issue slot,
+  the 24 host tracker entries and each bank's row read, merge and write that
+  the rates need, a conflict matrix costs more flops than it saves, and the
+  layout still adds 9,910 cells, mostly the clock tree and the setup repair
+  at the slow corner.
 - Mutants that survive and change no output seen at the ports: at the base,
   26 (buffer RAM 1's enable held at 1), which the RTL assertion of R-4
   catches in the simulator but which no check of the sign-off run can see,
@@ -149,37 +161,39 @@ Open:
 
 ## Release
 
-Release 1.1 is commit d2830e8, with both revisions. `make signoff` from a
+Release 1.2 is commit f59ec46, with both revisions. `make signoff` from a
 clean checkout at that commit rebuilt both levels to GDS and the hand-off
-views, passed every own check and ended in SIGNOFF PASS at both levels; on
-the same checkout, `signoff run signoff/LEVEL.toml --release` then ended in
-SIGNOFF PASS at the base (29 passed) and the final (30 passed), lock and
-record included. Both runs, their verdict lines, run times and what was not
-applicable or not run are in runs/release_1_1.rst.
+views and passed every own check at both levels; the sign-off command ended
+in SIGNOFF PASS at both levels (the final's run of the command was killed
+for memory and run again on the same build). On the same checkout,
+`signoff run signoff/LEVEL.toml --release` then ended in SIGNOFF PASS at
+the base (29 passed) and the final (30 passed), lock
+and record included. Both runs, their verdict lines, run times and what was
+not applicable or not run are in runs/release_1_2.rst. Release 1.1
+(d2830e8) is recorded in runs/release_1_1.rst.
 
-Changes from release 1.0 (commit faf5ce4), and why:
+Changes from release 1.1 (commit d2830e8), and why:
 
-- Outline: the die grows from 347.868 x 88.830 um (30,901 um2) to 360.342 x
-  92.34 um (33,274 um2), and the core from 345.708 x 86.67 um to 357.642 x
-  89.64 um, because the outline of release 1.0 had been sized from the
-  netlist of the RTL freeze, before the RTL grew for the upgrade and snoop
-  rates, and started the base at 56.5% against 50% (R-6). The added length
-  went to the west cluster, where the most nets cross the row.
-- Buffer pair: the two buffer SRAMs moved from the middle of the row to the
-  east end, because global route with the pair in the middle was a draw of
-  placement that ended 0 to 8 edges over (R-2, runs/closure.rst).
-- Pins: `lnk_dat` and `l2_dat` now lie over the pair at the east end,
-  `lnk_rsp`, `l2_snp` and `l2_rsp` west of them, and the request and grant
-  fields spread over the longer west part; the west edge keeps its order and
-  rises by up to 1.8 um; there is one more M9 strap of each supply. The
-  integration notes, section Outline and pins, list every port's position
-  and the changes by interface.
-- Flow: the placer gets global route's layer reserves, the grid's M5 offset
-  is derived from the pair's place, and the floorplan check holds the
-  requirement on the grid checkpoint instead of a measured figure.
-- Records: `signoff/pending` lists the open size miss; release 1.0's row
-  `grt_overflow` is closed.
-- The RTL, the netlists and the testbench are those of release 1.0.
+- Size (R-11, R-12): synthesis times the logic at the sign-off derate of
+  5% (was 10%) and no longer keeps the 409 registers that hold a constant
+  from reset, whose 114 output bits are now tied low as the interface has
+  them; placement keeps no buffers of its timing mode and spreads the
+  repair's buffers with an incremental pass; inputs that meet only pin
+  registers get a delay cell as their port buffer; the SRAM clocks hang
+  back 100 ps instead of 60. The base went from 67,028 to 65,184
+  synthesized cells and from 77,876 to 75,094 as placed, the final from
+  71,020 to 70,785 and from 83,201 to 81,475 (runs/area_1_2.rst).
+- Outline: the core was sized again at 50% from the new base netlist,
+  354.618 x 88.83 um (was 357.642 x 89.64 um), with the plan's margin of
+  1.08 um now that the allotment has no lower bound; the die is 356.778 x
+  90.99 um (32,463 um2, was 33,274 um2). The west cluster takes 80.4 um of
+  the row (was 83.4 um). Pins keep their order and edges and move by up to
+  3.3 um (integration notes, section Outline and pins).
+- Timing models (R-13): the hand-off adds shift-mode models, and
+  `make check-model` compares every model with the block's own port timing.
+- Records: `runs/area_1_2.rst` (the three attempts), `runs/model_check.rst`,
+  and the size report (`make size-report`).
+- The RTL, the testbench and the constraints are those of release 1.1.
 
 ## Using the repository
 
@@ -195,10 +209,10 @@ equivalence proof of the placed netlist; the early sign-off run on the placed
 DEF; the floorplan check with the frozen comparison; and the scan-shift,
 four-state and Vt-share checks. Every step runs even when an earlier one
 fails, and each level's log ends with its count of passed and failed steps.
-On a clean clone at commit 28597c1, with an empty environment and HOME, it
-took 21 minutes on 15 cores, and both levels passed 6 of 6 steps; at the
-release commit d2830e8 it took 24 minutes beside the release 1.1 run, with
-the same result.
+On a clean clone at commit 71c465d, with an empty environment and HOME, it
+took 24 minutes on 15 cores beside a first release run at that commit, and
+both levels passed 6 of 6 steps; the commits after it up to the release
+commit change only the clock report and documents, which CI does not run.
 
 Every target takes `LEVEL=kudu_sgw_base` (the default) or
 `LEVEL=kudu_sgw_final`:
@@ -210,6 +224,7 @@ Every target takes `LEVEL=kudu_sgw_base` (the default) or
 | `make final gds` | clock trees, routing, ECO, final database, netlist and GDS |
 | `make handoff` | GDS, netlists, abstract, timing models of both modes, SPEF, SDC and pin order, with the view check |
 | `make check-model` | each slow and fast timing model of both modes against the routed block's own port timing (`runs/model_check.rst`); `make check-model-bad` runs it on a spoiled model, which must fail |
+| `make size-report` | cells by unit of the synthesized netlist and by cause at each layout stage (`build/LEVEL/size_report.txt`) |
 | `make signoff` | both levels from the sources, their own checks, and the sign-off command at both |
 | `make grt-seed SEED=3` | a margin check of global route: the placement stage at another seed, the clock tree and global route in `build/LEVEL/seed_3/`, with the edges over and the tightest area |
 | `make sim TEST=races` | one testbench run in the four-state simulator |
