@@ -76,4 +76,5 @@ max = 8
 
 [[goal]]
 figure = "die_area_um2"
-max = 33650
+min = 32462
+max = 32465
