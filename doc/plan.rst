@@ -592,6 +592,133 @@ output stage is full the next beat is read again in every cycle, so a link
 layer that holds ``lnk_dat_ready`` low for long raises the buffer SRAMs' power
 above these figures.
 
+Spare cells
+===========
+
+A late fix after the base layers are fixed is made in metal only, from spare
+cells that the layout already holds. The size that they must serve is a
+control change: a few gates, one flop, and the hold and slew repair of the
+nets that the change lengthens. A fix draws its cells from the group nearest
+to the logic that it joins, so each group holds a whole fix's mix.
+
+Mix
+---
+
+Each group holds 12 gates, one scan flop and one tie cell, all in RVT
+(``spare_gates``, ``spare_flop`` and ``spare_tie`` in ``flow/settings.tcl``):
+
+=============== ===== ==========================================================
+Cell            Count Why
+=============== ===== ==========================================================
+NAND2x1         1     any small function in inverting logic, the fastest gate
+NOR2x1          1     the same, for active-low terms
+AND2x2          1     a qualifier (an enable, a valid) without a second stage
+OR2x2           1     a merge of two conditions without a second stage
+INVx1           2     one for a mux select, one for the flop's output: the scan
+                      flop has only QN, so a new state bit needs an inverter
+AOI21x1         1     a state bit's set-or-hold term in one stage
+OAI21x1         1     a state bit's clear term in one stage
+XOR2x1          1     a compare, toggle or parity bit
+AO22x1          1     a two-input mux (a AND s OR b AND NOT s, with an
+                      inverter), or a read-back select into a data bit
+BUFx2           1     a slew or load fix on a net that the change lengthens
+HB1xp67         1     a hold fix: the delay cell that the flow uses for hold
+SDFHx1          1     the new state bit: the scan flop type of 11,142 of the
+                      base's 12,677 registers, on ``clk_core``
+TIELOx1         1     ties every gate input and the flop's data input low
+=============== ===== ==========================================================
+
+That is 14 cells and 1.52 um2 a group (0.36 um2 of it the flop). The HB cell
+is one of the kit's ``xp`` cells, which repair does not use, so spares of it
+are the only ones on hand after the layout; the flow already places the HB3
+of that family as port buffers.
+
+Count and spread
+----------------
+
+A fix wired from a group 15 um away adds up to about 30 um of wire to each
+net that it touches, a small share of a cycle at 800 MHz, and keeps the new
+state bit beside the registers that it talks to. We state the reach as 15 um,
+as is usual on a block of this size: every ``clk_core`` register lies within
+15 um of a group's centre, measured straight from the register's centre after
+legalization.
+
+The groups stand on a staggered grid. Lines run east-west, 5 of them in the
+88.83 um core (17.77 um apart, the first and last half a pitch inside the
+core's edges); even lines take a point in the middle of each of 17 columns
+(20.86 um wide), odd lines one on each column edge, the core's edges
+included. Three neighbouring points form a triangle whose farthest point is
+at its circumcentre, 11.9 um from each; at the core's corners the farthest
+point is 13.7 um from the nearest point (10.43 um along the line and 8.88 um
+across). That leaves about 1 um for the moves of legalization. A point with
+no ``clk_core`` register within the reach is dropped (over the SRAMs), and
+a kept point moves to the nearest place, within 8 um, where the group's
+footprint is clear of the keep-outs below. In the 2 um of rows between a
+facing pair of tag SRAMs, inside their halos, a group stands as one cell a
+row (a column 1.35 um wide and 3.8 um high); elsewhere it takes two rows of
+about 4.2 um.
+
+The grid has 87 points; 12 of them are dropped (over the SRAMs with no
+register in reach, or with no clear place within 8 um), so 75 grid groups
+remain at each level. Where a grid group moved
+away from its point, or a register lies beyond 14 um of every group when
+the spares are placed, a fill-in group goes beside the farthest such
+register, until none is left: 2 at the base and 4 at the final.
+
+The control logic that the placed picture shows lies at the west end (the
+register port and the register file, beside the ``reg_`` pins), along the
+bands (the range-flush walker's per-bank state beside each tag SRAM, and its
+busy, done and walking registers near T3), and in the centre (the upgrade
+table). Groups are denser at two of these, by one focus group each at the
+centre of the registers that a late change to the register map or to the
+start of a walk would join: the register file's ``ctrl_*``, ``flush_*`` and
+``rdata*`` registers (both levels), and the walker's ``busy``, ``done`` and
+``walking`` (the final only; the base has no walker). The upgrade table's
+control is not given more: its registers lie in the central cluster, which
+the grid covers as it does the rest, and no change is expected there.
+
+No group goes into a macro's halo (2 um), the half-density rows under a data
+pin field (3 um deep along the ``lnk_dat`` and ``l2_dat`` pins), or the
+4 um corners of the buffer pair (``flow/keepouts.tcl``, the same areas that
+global placement keeps clear), and no two groups stand closer than a group's
+width.
+
+With 78 groups at the base and 81 at the final, the spares are 1,092 and
+1,134 cells, 1.4% of the placed cells rather than the usual 1%: at the
+reach of 15 um, over a core that the macro row cuts into bands and channels,
+the grid needs about 75 groups, and a group that lacks part of the mix can't
+serve a fix alone.
+
+Placement
+---------
+
+``flow/spares.tcl`` places the groups in the placement stage, after global
+placement and before the scan chains are stitched, by query from the rows,
+the macros, the keep-outs and the placed ``clk_core`` registers; no place is
+listed by hand. The groups hold their places (FIRM) through the incremental
+spreading pass and are then legalized with every other cell. Each group's
+gate inputs and the flop's data input are tied low through the group's one
+tie cell, gate outputs are left open, and the gates, ties and tie nets are
+dont_touch, so that no repair resizes, buffers or removes them. The spare
+flop is not dont_touch, since the tree builder stops on a dont_touch flop,
+and repair may size it.
+
+Each spare flop is clocked from ``clk_core`` (the port's net before the tree
+is built), takes the scan enable, and is stitched by location into the 16
+chains like any other ``clk_core`` flop, so that a flop that a fix takes is
+already clocked and scanned. The chains stay balanced (845 to 846 flops at
+the base, 868 to 869 at the final), and the scan-shift simulation
+(``make scan-sim``) shifts through every chain at its recorded length, the
+spares included.
+
+``make check-spares`` (on the placed database) and ``make
+check-spares-final`` (on the routed one) judge the groups: the mix, the ties
+and open outputs, the flop's clock and chain, dont_touch, the keep-outs and
+the reach; ``make check-spares-bad`` spoils a copy with one fault for each,
+which must fail exactly those checks. The size report counts the spares as a
+class of their own, and the floorplan check gives the placed utilization
+with and without them.
+
 Budgets
 =======
 

@@ -7,52 +7,21 @@ set_routing_layers -signal $signal_layer_min-$signal_layer_max -clock $clock_lay
 
 set start [clock seconds]
 
-# PIN FIELDS OF THE DATA BUSES
-# The 256-bit data pins sit on both long edges beside the buffer pair, and the
-# rows under them carry every pin's wire to its port buffer. Global placement
-# holds cells there to half density, so that global route keeps horizontal
-# tracks (the final revision went from a failed route to 8 edges over). The
-# blockages go again before legalization, which would refuse the taps under
-# them.
+# PIN FIELDS AND CORNERS OF THE BUFFER PAIR
+# The rows under the 256-bit data pin fields carry every pin's wire to its
+# port buffer: global placement holds cells there to half density, so that
+# global route keeps horizontal tracks (the final revision went from a failed
+# route to 8 edges over). Nets that leave the buffer channel or pass the pair
+# turn at its corners, where global route overflowed: cells are kept 4 um
+# clear of each corner inside the core. The blockages go again before
+# legalization, which would refuse the taps under them (keepouts.tcl).
+source $::env(FLOW_DIR)/keepouts.tcl
 set block [ord::get_db_block]
-set core [$block getCoreArea]
 set pin_blockages {}
-foreach {prefix edge} {l2_dat south lnk_dat north} {
-  set x0 1e9
-  set x1 0
-  foreach bterm [$block getBTerms] {
-    if {![string match ${prefix}_data* [$bterm getName]]} continue
-    set box [$bterm getBBox]
-    set x0 [expr {min($x0, [$box xMin])}]
-    set x1 [expr {max($x1, [$box xMax])}]
-  }
-  set depth [ord::microns_to_dbu 3.0]
-  if {$edge eq "south"} {
-    set y0 [$core yMin]
-    set y1 [expr {$y0 + $depth}]
-  } else {
-    set y1 [$core yMax]
-    set y0 [expr {$y1 - $depth}]
-  }
-  lappend pin_blockages [create_blockage -region [list [ord::dbu_to_microns $x0] [ord::dbu_to_microns $y0] [ord::dbu_to_microns $x1] [ord::dbu_to_microns $y1]] -max_density 50]
-}
-
-# CORNERS OF THE BUFFER PAIR
-# Nets that leave the buffer channel or pass the pair turn at its corners,
-# where global route overflowed. Global placement keeps cells 4 um clear of
-# each corner inside the core, so that their pins take no tracks there.
-set corner_clearance [ord::microns_to_dbu 4.0]
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne $buffer_master} continue
-  set box [$inst getBBox]
-  foreach x [list [$box xMin] [$box xMax]] {
-    foreach y [list [$box yMin] [$box yMax]] {
-      set x0 [expr {max($x - $corner_clearance, [$core xMin])}]
-      set x1 [expr {min($x + $corner_clearance, [$core xMax])}]
-      if {$x1 <= $x0} continue
-      lappend pin_blockages [create_blockage -region [list [ord::dbu_to_microns $x0] [ord::dbu_to_microns [expr {$y - $corner_clearance}]] [ord::dbu_to_microns $x1] [ord::dbu_to_microns [expr {$y + $corner_clearance}]]] -max_density 0]
-    }
-  }
+foreach keepout [placement_keepouts $block] {
+  lassign $keepout name density x0 y0 x1 y1
+  lappend pin_blockages [create_blockage -region [list [ord::dbu_to_microns $x0] [ord::dbu_to_microns $y0] \
+    [ord::dbu_to_microns $x1] [ord::dbu_to_microns $y1]] -max_density $density]
 }
 
 # GLOBAL PLACEMENT
@@ -69,6 +38,12 @@ global_route_adjustments
 # placed wires (runs/area_1_2.rst).
 global_placement -timing_driven -routability_driven -density $place_density -keep_resize_below_overflow 0
 set placed [clock seconds]
+
+# SPARE CELLS
+# Placed by query on the globally placed logic, before the chains are
+# stitched, so that each spare flop joins a chain (spares.tcl).
+source $::env(FLOW_DIR)/spares.tcl
+set spared [clock seconds]
 
 # SCAN CHAINS
 # Stitched by location once the flops have places, before repair buffers the
@@ -90,7 +65,11 @@ repair_timing -setup -skip_pin_swap -max_passes 5
 # detailed routing can fill. An incremental pass of the placer, aiming at
 # 90% of the route capacity, spreads them before the blockages go, and
 # repair then mends the wires that the pass stretched (runs/area_1_2.rst).
+# The spares hold their places through this pass, and legalization then
+# takes them to the nearest free sites.
+foreach inst $spare_cells { $inst setPlacementStatus FIRM }
 global_placement -incremental -routability_driven -density $place_density -routability_target_rc_metric 0.9
+foreach inst $spare_cells { $inst setPlacementStatus PLACED }
 foreach blockage $pin_blockages {
   odb::dbBlockage_destroy $blockage
 }
@@ -104,9 +83,12 @@ detailed_placement
 optimize_mirroring
 check_placement -verbose
 set legal [clock seconds]
+lassign [spare_reach] farthest farthest_name groups
+puts [format "spares: after legalization %d groups, farthest clk_core register %.2f um from a group centre (%s), reach %.1f um" \
+  $groups $farthest $farthest_name $spare_reach_um]
 
-puts [format "place: global %d s, stitch %d s, repair %d s, detailed %d s, total %d s" \
-  [expr {$placed - $start}] [expr {$stitched - $placed}] [expr {$repaired - $stitched}] [expr {$legal - $repaired}] \
+puts [format "place: global %d s, spares %d s, stitch %d s, repair %d s, detailed %d s, total %d s" \
+  [expr {$placed - $start}] [expr {$spared - $placed}] [expr {$stitched - $spared}] [expr {$repaired - $stitched}] [expr {$legal - $repaired}] \
   [expr {$legal - $start}]]
 
 write_db $::env(RESULTS_DIR)/5_place.odb

@@ -104,3 +104,21 @@ set clock_layer_min M4
 # At 0.62 the bands beside the buffer pair filled up, and after the clock tree
 # and its repairs global routing overflowed at the macros' edges.
 set place_density 0.55
+
+# SPARE CELLS (plan, section Spare cells)
+# Each group: the gates that a control fix takes, with their count, one scan
+# flop of the core registers' type and one tie cell, all in RVT.
+set spare_gates {NAND2x1 1 NOR2x1 1 AND2x2 1 OR2x2 1 INVx1 2 AOI21x1 1 OAI21x1 1 XOR2x1 1 AO22x1 1 BUFx2 1 HB1xp67 1}
+set spare_flop SDFHx1
+set spare_tie TIELOx1
+set spare_flavor R
+set spare_pitch_um {21.0 17.8}          ;# grid pitch, x and y, every other line shifted by half
+set spare_reach_um 15.0                 ;# every clk_core register within this of a group's centre
+set spare_aim_um 14.0                   ;# fill-in aims nearer, for legalization's moves
+set spare_search_um 8.0                 ;# farthest a group moves from its place
+# Register sets whose control a late change is expected to join: one more
+# group at each set's centre. The walker exists in the final only.
+set spare_focus {
+  register-file {u_reg_file.ctrl_* u_reg_file.flush_* u_reg_file.rdata*}
+  flush-walker {g_flush.u_flush_walker.busy* g_flush.u_flush_walker.walking* g_flush.u_flush_walker.done*}
+}

@@ -55,9 +55,16 @@ foreach macro [concat $tags $buffers] {
   set keepout_area [expr {$keepout_area + [um [expr {$x1 - $x0}]] * [um [expr {$y1 - $y0}]]}]
 }
 set cell_area 0.0
+set spare_area 0.0
+set spare_count 0
 foreach inst $cells {
   set master [$inst getMaster]
-  set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+  set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+  set cell_area [expr {$cell_area + $area}]
+  if {[string match spare_g* [$inst getName]]} {
+    set spare_area [expr {$spare_area + $area}]
+    incr spare_count
+  }
 }
 set utilization [expr {100.0 * $cell_area / ($core_area - $keepout_area)}]
 set figures [format "cells %.0f um2, core %.2f x %.2f um (%.0f um2), macros and halos %.0f um2" \
@@ -82,6 +89,8 @@ if {$stage eq "start"} {
   verdict stage 0 "unknown CHECK_STAGE $stage"
 }
 puts [format "INFO  %-14s %.2f%% as placed (%s; reported, not judged)" placed-util $utilization $figures]
+puts [format "INFO  %-14s %.2f%% as placed without the %d spare cells (%.1f um2; reported, not judged)" placed-util \
+  [expr {100.0 * ($cell_area - $spare_area) / ($core_area - $keepout_area)}] $spare_count $spare_area]
 
 # KEEP-OUTS
 set intruders {}

@@ -161,6 +161,8 @@ def print_stages(path, synthesized):
     placed = [sum(counts[kind].get(stage, 0) for kind in counts if kind not in ("tap", "macro", "fill"))
               for stage in stages]
     print(f"{'placed':16s}" + "".join(f"{count:10d}" for count in placed))
+    spares = [counts.get("spare", {}).get(stage, 0) for stage in stages]
+    print(f"{'placed, no spare':16s}" + "".join(f"{count - spare:10d}" for count, spare in zip(placed, spares)))
     print(f"{'synthesized':16s}{synthesized:10d} cells in the netlist")
 
 

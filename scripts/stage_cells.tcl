@@ -2,13 +2,15 @@
 # Reads the stage's database STAGE_DB and prints one line per class. A
 # cell's class follows from the name that the stage which added it gives it,
 # so synthesized cells are those under no other name.
-# Taps and row-end cells are counted apart, as sign-off's placed count leaves
+# Spare cells (plan, section Spare cells) are a class of their own, their
+# tie cells included. Taps and row-end cells are counted apart, as sign-off's placed count leaves
 # them and the SRAMs out.
 proc cell_class {name master} {
   if {[string match fakeram* $master]} { return macro }
   if {[string match TAPCELL* $master] || [string match PHY_EDGE* $name]} { return tap }
   if {[string match FILLER* $master] || [string match DECAP* $master]} { return fill }
   foreach {pattern class} {
+    spare_g*           spare
     hold*              hold
     clkbuf*            clock_tree
     clkload*           clock_tree
@@ -28,7 +30,7 @@ proc cell_class {name master} {
   return synthesized
 }
 
-set classes {synthesized timing_buffer slew_buffer port_buffer tie clock_tree hold tap macro fill}
+set classes {synthesized timing_buffer slew_buffer port_buffer tie clock_tree hold spare tap macro fill}
 set stage [file rootname [file tail $::env(STAGE_DB)]]
 read_db $::env(STAGE_DB)
 foreach class $classes { dict set counts $class 0 }
