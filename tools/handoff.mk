@@ -303,43 +303,73 @@ check-model-bad: $(MODEL_CHECK_INPUTS)
 # SIGN-OFF
 # Both levels are rebuilt with their views first, the base before the final,
 # whose floorplan, frozen table and view comparison come from the base. Each
-# level's own checks then all run, so that one run shows every miss, and the
-# sign-off command runs last whatever they gave. The two levels' checks and sign-off runs go side by side, each with
-# THREADS threads. SIGNOFF_RECORD=1 renews runs/signoff.csv after a change
-# that moves the figures.
+# level's own checks then all run, both levels side by side, so that one run
+# shows every miss. The sign-off commands run last whatever the checks gave,
+# each under scripts/peak_memory.py, which writes its peak memory to
+# build/LEVEL/signoff_memory.txt. They run side by side only if the machine
+# has twice SIGNOFF_MEMORY_GB available, and in turn otherwise.
+# SIGNOFF_MEMORY_GB is the larger level's measured peak with a margin
+# (runs/release_1_3.rst). SIGNOFF_RECORD=1 renews runs/signoff.csv after a
+# change that moves the figures.
 SIGNOFF_BUILD_STEPS = synth place final gds handoff
-SIGNOFF_CHECK_STEPS = check-floorplan clock-report scan-checks handoff handoff-bad check-model check-model-bad
+SIGNOFF_CHECK_STEPS = check-floorplan check-spares-final clock-report scan-checks handoff handoff-bad check-model check-model-bad
 SIGNOFF_LOG = $(BUILD)/signoff.log
 SIGNOFF_LEVELS = kudu_sgw_base kudu_sgw_final
+SIGNOFF_MEMORY_GB ?= 24
 
+.PHONY: signoff-checks signoff-command
 signoff:
 	@mkdir -p build/ci
 	@for level in $(SIGNOFF_LEVELS); do \
 		$(MAKE) --no-print-directory LEVEL=$$level $(SIGNOFF_BUILD_STEPS) || exit 1; \
 	done
 	@for level in $(SIGNOFF_LEVELS); do \
-		$(MAKE) --no-print-directory LEVEL=$$level FROZEN_BASE_READY=1 signoff-level > build/ci/signoff_$$level.log 2>&1 & \
+		$(MAKE) --no-print-directory LEVEL=$$level FROZEN_BASE_READY=1 signoff-checks > build/ci/signoff_$$level.log 2>&1 & \
 	done; \
-	wait; \
-	failed=0; \
+	wait
+	@available=$$(awk '/^MemAvailable:/ { printf "%d", $$2 / 1048576 }' /proc/meminfo); \
+	if test -z "$$available" || test $$available -lt $$((2 * $(SIGNOFF_MEMORY_GB))); then \
+		echo "signoff: sign-off commands in turn ($${available:-unknown} GB available, 2 x $(SIGNOFF_MEMORY_GB) GB needed side by side)"; \
+		for level in $(SIGNOFF_LEVELS); do \
+			$(MAKE) --no-print-directory LEVEL=$$level signoff-command >> build/ci/signoff_$$level.log 2>&1; \
+		done; \
+	else \
+		echo "signoff: sign-off commands side by side ($$available GB available, 2 x $(SIGNOFF_MEMORY_GB) GB needed)"; \
+		for level in $(SIGNOFF_LEVELS); do \
+			$(MAKE) --no-print-directory LEVEL=$$level signoff-command >> build/ci/signoff_$$level.log 2>&1 & \
+		done; \
+		wait; \
+	fi
+	@failed=0; \
 	for level in $(SIGNOFF_LEVELS); do \
-		grep -E "^(===|signoff:)" build/ci/signoff_$$level.log; \
+		grep -E "^(===|signoff:|peak_memory:)" build/ci/signoff_$$level.log; \
 		tail -1 build/ci/signoff_$$level.log | grep -q "^signoff: $$level passed$$" || failed=$$((failed + 1)); \
 	done; \
 	echo "signoff: $$failed of $(words $(SIGNOFF_LEVELS)) levels failed"; \
 	test $$failed -eq 0
 
+# One level: its own checks, then its sign-off command.
 signoff-level:
-	@failed=0; \
+	@$(MAKE) --no-print-directory signoff-checks; $(MAKE) --no-print-directory signoff-command
+
+signoff-checks:
+	@rm -f $(BUILD)/signoff_checks_failed; failed=0; \
 	for step in $(SIGNOFF_CHECK_STEPS); do \
 		echo "=== $(LEVEL) $$step"; \
 		$(MAKE) --no-print-directory $$step || { echo "signoff: $(LEVEL) $$step failed"; failed=$$((failed + 1)); }; \
 	done; \
-	echo "=== $(LEVEL) signoff run $(SIGNOFF_CONFIG)"; \
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(if $(SIGNOFF_RECORD),--record) > $(SIGNOFF_LOG) 2>&1; status=$$?; \
+	echo "signoff: $(LEVEL) $$failed of the project's checks failed"; \
+	echo "$$failed" > $(BUILD)/signoff_checks_failed
+
+signoff-command:
+	@echo "=== $(LEVEL) signoff run $(SIGNOFF_CONFIG)"; rm -f $(BUILD)/signoff_memory.txt; \
+	python3 scripts/peak_memory.py --label $(LEVEL) --out $(BUILD)/signoff_memory.txt -- \
+	  signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(if $(SIGNOFF_RECORD),--record) > $(SIGNOFF_LOG) 2>&1; status=$$?; \
 	verdict=$$(grep -E "^SIGNOFF (PASS|OPEN|PARTIAL|FAIL|ERROR)" $(SIGNOFF_LOG) | tail -1); \
 	grep -E "FAIL|rror" $(SIGNOFF_LOG) | grep -v "^SIGNOFF" | head -40; \
+	cat $(BUILD)/signoff_memory.txt 2>/dev/null || echo "peak_memory: $(LEVEL) no record"; \
+	failed=$$(cat $(BUILD)/signoff_checks_failed 2>/dev/null || echo "no record of"); \
 	echo "signoff: $(LEVEL) $${verdict:-no verdict line in $(SIGNOFF_LOG)} (exit $$status)"; \
 	echo "signoff: $(LEVEL) $$failed of the project's checks failed"; \
-	if test $$failed -eq 0 && test $$status -eq 0 && test -n "$$verdict"; then echo "signoff: $(LEVEL) passed"; \
+	if test "$$failed" = 0 && test $$status -eq 0 && test -n "$$verdict"; then echo "signoff: $(LEVEL) passed"; \
 	else echo "signoff: $(LEVEL) failed"; exit 1; fi

@@ -73,7 +73,7 @@ $(eval $(call stage_hash,2_floorplan,$(FLOORPLAN_SCRIPT) $(FLOW_SETTINGS) $(LAYO
 $(LAYOUT_DIR)/2_floorplan.inputs: | $(LAYOUT_NETLIST) $(FROZEN_INPUT)
 $(eval $(call stage_hash,3_scan,flow/3_scan.tcl $(FLOW_SETTINGS),$(LAYOUT_DIR)/2_floorplan.inputs))
 $(eval $(call stage_hash,4_pdn,flow/4_pdn.tcl flow/pdn_grid.tcl flow/pdn_supply.tcl flow/parasitics.tcl $(FLOW_SETTINGS),$(LAYOUT_DIR)/3_scan.inputs))
-$(eval $(call stage_hash,5_place,flow/5_place.tcl flow/scan_stitch.tcl flow/parasitics.tcl flow/route_checks.tcl $(FLOW_SETTINGS) $(LAYOUT_SDC),$(LAYOUT_DIR)/4_pdn.inputs))
+$(eval $(call stage_hash,5_place,flow/5_place.tcl flow/scan_stitch.tcl flow/spares.tcl flow/keepouts.tcl flow/parasitics.tcl flow/route_checks.tcl $(FLOW_SETTINGS) $(LAYOUT_SDC),$(LAYOUT_DIR)/4_pdn.inputs))
 
 $(LAYOUT_DIR)/2_floorplan.odb: $(LAYOUT_DIR)/2_floorplan.inputs | $(LAYOUT_NETLIST)
 	@mkdir -p $(LAYOUT_DIR)
@@ -179,4 +179,35 @@ $(LAYOUT_DIR)/5_place.png: scripts/layout_picture.tcl $(LAYOUT_DIR)/5_place.odb
 
 # The final level takes its grid from the base, so the bad grid case runs at
 # the base, and the frozen comparison's bad case at both.
-ci-floorplan: check-floorplan check-floorplan-bad check-frozen-bad $(if $(filter kudu_sgw_base,$(LEVEL)),check-pdn-bad)
+ci-floorplan: check-floorplan check-floorplan-bad check-frozen-bad check-spares check-spares-bad $(if $(filter kudu_sgw_base,$(LEVEL)),check-pdn-bad)
+
+# SPARE CELLS
+# The spare check reads a stage's database and judges the groups against the
+# plan; the spoiled copy must fail exactly the checks listed beside it.
+SPARE_CHECK_RUN = $(LAYOUT_ENV) CHECK_SDC=$(abspath $(LAYOUT_SDC)) $(LAYPNR) -threads $(LAYOUT_THREADS) -no_splash -exit
+SPARES_BAD = tests/cases/spares_bad
+.PHONY: check-spares check-spares-final check-spares-bad
+
+# check_spares STAGE: the check on build/LEVEL/STAGE.odb, with its table
+define check_spares
+	CHECK_DB=$(abspath $(LAYOUT_DIR)/$(1).odb) CHECK_SPARE_TABLE=$(abspath $(LAYOUT_DIR)/spares_$(1).tsv) \
+	  $(SPARE_CHECK_RUN) -log $(LAYOUT_DIR)/check_spares_$(1).log scripts/check_spares.tcl > /dev/null; status=$$?; \
+	  grep -E "^(PASS|FAIL)|^spare check|rror" $(LAYOUT_DIR)/check_spares_$(1).log; \
+	  test $$status -eq 0 && grep -q "^spare check: 0 failed" $(LAYOUT_DIR)/check_spares_$(1).log
+endef
+
+check-spares: $(LAYOUT_DIR)/5_place.odb
+	@$(call check_spares,5_place)
+check-spares-final: $(LAYOUT_DIR)/final.odb
+	@$(call check_spares,final)
+
+check-spares-bad: $(LAYOUT_DIR)/5_place.odb
+	@mkdir -p $(LAYOUT_DIR)/spares_bad
+	GOOD_DB=$(abspath $(LAYOUT_DIR)/5_place.odb) BAD_DB=$(abspath $(LAYOUT_DIR)/spares_bad/5_place.odb) \
+	  $(SPARE_CHECK_RUN) -log $(LAYOUT_DIR)/spares_bad/spoil.log $(SPARES_BAD)/spoil.tcl > /dev/null
+	! CHECK_DB=$(abspath $(LAYOUT_DIR)/spares_bad/5_place.odb) CHECK_SPARE_TABLE=$(abspath $(LAYOUT_DIR)/spares_bad/spares.tsv) \
+	  $(SPARE_CHECK_RUN) -log $(LAYOUT_DIR)/spares_bad/check.log scripts/check_spares.tcl > /dev/null
+	grep "^FAIL" $(LAYOUT_DIR)/spares_bad/check.log
+	grep "^FAIL" $(LAYOUT_DIR)/spares_bad/check.log | awk '{print $$2}' | sort | diff - $(SPARES_BAD)/expected_failures
+	grep -q "^spare check: 6 failed" $(LAYOUT_DIR)/spares_bad/check.log
+	@echo "check-spares-bad: the spoiled groups failed as expected"
