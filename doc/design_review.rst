@@ -357,7 +357,8 @@ The signed-off base was reviewed again before the final revision, against the
 requirements and the plan. Five findings came back (R-1 to R-5). A review of
 commit 666bc94, with both revisions signed off after the buffer pair's move,
 added R-6 to R-10, which release 1.1 answers. A review of release 1.1
-(d2830e8) added R-11 to R-13, which release 1.2 answers.
+(d2830e8) added R-11 to R-13, which release 1.2 answers, and a review of
+release 1.2 (f59ec46) added R-14 and R-15, which release 1.3 answers.
 
 .. list-table::
    :header-rows: 1
@@ -512,6 +513,30 @@ added R-6 to R-10, which release 1.1 answers. A review of release 1.1
      - ``make check-model`` and ``make check-model-bad`` (every setup 40 ps
        lower must fail) in ``make signoff`` at both levels;
        ``runs/model_check.rst``
+   * - R-14
+     - The clean-checkout ``make signoff`` of release 1.2 did not end in one
+       pass: the final's sign-off command was killed for memory while a CI
+       run and two other sign-off runs ran beside it, and passed only when
+       run again.
+     - moderate
+     - The release run runs with nothing else on the machine. ``make
+       signoff`` runs both levels' own checks side by side and then the two
+       sign-off commands, each under ``scripts/peak_memory.py``, which
+       records its peak memory; the commands run side by side only where
+       the machine has twice ``SIGNOFF_MEMORY_GB`` available, and in turn
+       otherwise.
+     - the release 1.3 run (``runs/release_1_3.rst``, section Memory)
+   * - R-15
+     - The release record gave the slack figures but no path, so a reader
+       could not see what limits setup at +59.5 ps or hold at FF at +2.7 ps
+       (final).
+     - low
+     - ``scripts/worst_paths.py`` lists, from the sign-off reports, the
+       five worst setup paths of each mode at SS and the five worst hold
+       paths at FF and SS, with start, end, slack, data delay, the largest
+       stage and the clock latencies; the release record says what bounds
+       each.
+     - the release 1.3 run (``runs/release_1_3.rst``, section Worst paths)
 
 Review of range flush and the second issue slot
 ===============================================

@@ -403,6 +403,41 @@ from ``scan_en``. The pin stays for the chip's test controller. The
 shift-mode constraints are ``shift.sdc`` among the views. Shift through all
 16 chains is checked by simulation of the placed netlist (``make scan-sim``).
 
+Spare cells
+===========
+
+Both revisions carry spare cells for a metal-only fix (plan, section Spare
+cells). Each group holds a NAND2, NOR2, AND2, OR2, two inverters, an AOI21,
+an OAI21, an XOR2, an AO22, a BUFx2, an HB1 delay cell and one SDFHx1 scan
+flop, all RVT, with one TIELO that ties every gate input and the flop's data
+input low. Gate outputs are open. The spare flops are clocked by
+``clk_core`` and sit in the scan chains like other flops, so a chain's length
+includes them. Every ``clk_core`` register lies within 15 um of a group's
+centre (14.08 um at the farthest at the base, 14.07 um at the final). The
+groups are named ``spare_gNN`` and their cells ``spare_gNN_<type>_<n>``.
+
+=========================================== ====== ======
+Region                                      Base   Final
+=========================================== ====== ======
+south band (below the macro row)            24     26
+north band (above the macro row)            25     25
+macro row, west of T0                       3      3
+macro row, between facing tag pairs (T0-T1,  8      8
+T2-T3, T4-T5, T6-T7)
+macro row, between T3 and T4 (centre)       12     13
+macro row, between T7 and B0 (response)     3      3
+macro row, between B0 and B1 (channel)      3      3
+total groups                                78     81
+spare cells (14 a group)                    1,092  1,134
+=========================================== ====== ======
+
+The table counts the groups of the routed databases of the release 1.3 run
+by region, from the table that ``make check-spares-final`` writes
+(``build/LEVEL/spares_final.tsv``, one line a group with its centre). The
+final's extra groups are one beside the walker's busy, done and walking
+registers and two more fill-in groups where its placement left registers
+beyond the aim.
+
 Power
 =====
 

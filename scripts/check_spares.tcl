@@ -119,8 +119,9 @@ dict for {group members} $groups {
 verdict keep-outs [expr {[llength $intruders] == 0}] "[llength $intruders] spare cells in a halo, pin field or buffer corner [lrange $intruders 0 1]"
 
 # REACH AND REGIONS
-# A group's region: north or south band, or the macro row between the
-# nearest macros west and east of it (tag RAMs T0 to T7, buffer RAMs B0, B1).
+# A group's region: the band north or south of the macro row (above or below
+# a macro that spans its x), or the macro row between the nearest macros west
+# and east of it (tag RAMs T0 to T7, buffer RAMs B0, B1, west to east).
 set macros {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
@@ -133,6 +134,11 @@ set row_top [tcl::mathfunc::max {*}[lmap m $macros {lindex $m 3}]]
 set macro_names {T0 T1 T2 T3 T4 T5 T6 T7 B0 B1}
 proc region {x y} {
   global macros row_bottom row_top macro_names
+  foreach macro $macros {
+    if {$x >= [lindex $macro 0] && $x <= [lindex $macro 1]} {
+      return [expr {$y > [lindex $macro 3] ? "north band" : "south band"}]
+    }
+  }
   if {$y < $row_bottom} { return "south band" }
   if {$y > $row_top} { return "north band" }
   set west "core edge"

@@ -161,6 +161,13 @@ Open:
 
 ## Release
 
+Main after release 1.2 adds spare cells to both revisions for metal-only
+fixes (plan, section Spare cells; runs/spares_1_3.rst), in the outline,
+pins, macro places and grid of release 1.2, with the RTL, testbench and
+constraints unchanged. It is the candidate for release 1.3, which is
+declared here once its release run has passed. Until then the release is
+1.2.
+
 Release 1.2 is commit f59ec46, with both revisions. `make signoff` from a
 clean checkout at that commit rebuilt both levels to GDS and the hand-off
 views and passed every own check at both levels; the sign-off command ended
