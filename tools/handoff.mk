@@ -309,13 +309,13 @@ check-model-bad: $(MODEL_CHECK_INPUTS)
 # build/LEVEL/signoff_memory.txt. They run side by side only if the machine
 # has twice SIGNOFF_MEMORY_GB available, and in turn otherwise.
 # SIGNOFF_MEMORY_GB is the larger level's measured peak with a margin
-# (runs/release_1_3.rst). SIGNOFF_RECORD=1 renews runs/signoff.csv after a
+# (runs/spares_1_3.rst). SIGNOFF_RECORD=1 renews runs/signoff.csv after a
 # change that moves the figures.
 SIGNOFF_BUILD_STEPS = synth place final gds handoff
 SIGNOFF_CHECK_STEPS = check-floorplan check-spares-final clock-report scan-checks handoff handoff-bad check-model check-model-bad
 SIGNOFF_LOG = $(BUILD)/signoff.log
 SIGNOFF_LEVELS = kudu_sgw_base kudu_sgw_final
-SIGNOFF_MEMORY_GB ?= 24
+SIGNOFF_MEMORY_GB ?= 22
 
 .PHONY: signoff-checks signoff-command
 signoff:
