@@ -126,3 +126,29 @@ The final's 81 spare flops draw 79 uW, and its spare cells leak 0.12 uW,
 in a block of 74.9 mW. The other standard cells include fill and taps, and
 the table leaves the SRAMs out. The clock-tree buffers that drive the spare flops are not counted
 in the spares' share.
+
+Port register skew at the final
+-------------------------------
+
+A first clean-checkout ``make signoff`` at commit 2c1b84d failed the final's
+clock report, which the preview runs above had not included:
+
+.. code-block:: text
+
+    FAIL slow: port register u_lnk_port.u_req_out.skid1_valid$_SDFF_PP0_/CLK lies 32.3 ps from the mean, over 30 ps
+
+Sign-off's own clock check passed, since its bound for ASAP7 is 5% of the
+period (62.5 ps) where that is more than 30 ps, but the project holds port
+registers within 30 ps. With the spares in place the final's tree put the
+three valid registers of the ``lnk_req`` output stage on a leaf net 32 ps
+after the register mean at the slow corner (the base's port registers lie
+within 10.8 ps). We stopped that run. The ECO stage now moves each port
+register beyond 28 ps to a leaf net within 60 um, under the same clock gate,
+that brings it within 20 ps of the mean, and routes only the touched nets
+again. At the final it moved four registers (the three ``lnk_req`` valids,
+32.2 to 32.3 ps, and ``u_upg_table.walk_held[5]``, 30.4 ps) to leaf nets
+about 0 to 1 ps from the mean, with 0 router violations, and the clock report
+passes with the largest port offset at 28.1 ps
+(``u_lnk_port.u_gnt_in.out_data[2]``, which no leaf net within reach
+brings nearer). The base has no port register beyond 28 ps, and its routed
+DEF and netlist are byte for byte those before the change.
