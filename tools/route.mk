@@ -30,7 +30,7 @@ ECO_SPEF_DIR ?=
 $(eval $(call stage_hash,6_cts,flow/6_cts.tcl flow/clock_network.tcl $(ROUTE_SCRIPTS),$(LAYOUT_DIR)/5_place.inputs))
 $(eval $(call stage_hash,7_grt,flow/7_grt.tcl $(ROUTE_SCRIPTS),$(LAYOUT_DIR)/6_cts.inputs,GRT_OVERFLOW_LIMIT=$(GRT_OVERFLOW_LIMIT)))
 $(eval $(call stage_hash,8_route,flow/8_route.tcl $(ROUTE_SCRIPTS),$(LAYOUT_DIR)/7_grt.inputs))
-$(eval $(call stage_hash,9_eco,flow/9_eco.tcl $(ROUTE_SCRIPTS),$(LAYOUT_DIR)/8_route.inputs,ECO_SPEF_DIR=$(ECO_SPEF_DIR)))
+$(eval $(call stage_hash,9_eco,flow/9_eco.tcl flow/clock_network.tcl $(ROUTE_SCRIPTS),$(LAYOUT_DIR)/8_route.inputs,ECO_SPEF_DIR=$(ECO_SPEF_DIR)))
 $(eval $(call stage_hash,10_final,flow/10_final.tcl $(ROUTE_SCRIPTS),$(LAYOUT_DIR)/9_eco.inputs))
 
 $(LAYOUT_DIR)/6_cts.odb: $(LAYOUT_DIR)/6_cts.inputs | $(LAYOUT_DIR)/5_place.odb
