@@ -760,3 +760,124 @@ the table, the data path through the buffer pair at the die edge, the dirty
 data rate, the pin counts west of the east tag group, and the straps over
 every SRAM at their new places. The buffer SRAMs' early clock, 340 um from
 the clock pin, was left to the clock-tree report.
+
+Review of the refused flush start
+=================================
+
+The change under which the final revision takes a start of range flush only
+while CTRL.enable is 1, and otherwise refuses it and sets FLUSH_CTRL[2], was
+reviewed from the requirements and the changed sections of the interface
+specification and the plan, before its RTL was written. The bench cases
+named under Covered by are written with the RTL, and each row stays open
+until its case passes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 33 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - RS-1
+     - A start offered during a short core reset is done in the first cycle
+       after it and refused, because CTRL is 0. The procedure then had
+       software set CTRL.enable and run the flush again, which skips the
+       wait for the L2's invalidation, leaves the gateway ID at 0 and
+       writes CTRL[7:4]. The recovery after a register reset had the same
+       fault.
+     - serious
+     - Refused 1 means that enable was 0 when the start was decided. Unless
+       software cleared enable itself, it takes this as a core reset, brings
+       the gateway up as in the specification's section Registers and then
+       runs the flush again. Enable is never set alone as a recovery.
+     - ``flush_refused_reset`` in ``flush_refused`` (start during a
+       4-cycle core reset)
+   * - RS-2
+     - The integration notes still had software poll STATUS[2] until it
+       reads 1. A refused start leaves done as it was, so the poll hangs on
+       done 0 or returns at once on a stale done 1.
+     - serious
+     - The integration notes' section Range flush now follows the
+       specification's steps, with the enable condition and the refused
+       bit, and software does not poll STATUS[2] alone.
+     - ``flush_refused_done`` in ``flush_refused`` (start with enable
+       cleared after a walk that set done)
+   * - RS-3
+     - ``flush_core_reset`` expects a start served in the first cycle after
+       a core reset to run a walk, and FR-14's fix reads done 0 as a core
+       reset in every case.
+     - moderate
+     - Done 0 means a core reset only with busy and refused at 0. The plan
+       lists the changed expectations of ``flush_core_reset``, and the
+       change is recorded in this section, apart from FR-14.
+     - ``flush_core_reset`` in ``flush_reset``, changed (FLUSH_CTRL 0x4,
+       STATUS 0x1 after the tag clear, no ``l2_snp``)
+   * - RS-4
+     - The specification let software set CTRL.enable before the tag clear
+       is done, against the bring-up order of section Registers.
+     - moderate
+     - Stated as an outcome of the hardware. A start decided with CTRL[0]
+       at 1 while the tag clear runs is taken and its walk waits for the
+       clear. The decision uses the CTRL register, not STATUS[1].
+     - ``flush_refused_early_enable`` in ``flush_refused``
+   * - RS-5
+     - A core reset that clears the walker at the decision edge leaves the
+       start neither taken nor refused, with the acknowledge held across the
+       reset. The specification did not cover it, and step 4 read done 0 as
+       a walk ended by a reset although no walk ran.
+     - moderate
+     - A core reset after the write discards the start at the decision edge
+       or clears its outcome later, and busy, done and refused read 0 after
+       it. The write returns the value before it. Step 4 reads done 0 as a
+       core reset after the start.
+     - ``flush_refused_reset_sweep`` in ``flush_refused`` (reset swept
+       over the write, enable 0 and 1)
+   * - RS-6
+     - A walk that ends at the decision edge ignores the start, the write
+       returns busy 1 and done rises afterwards, so software takes the old
+       walk's done for its own.
+     - minor
+     - A walk is running for a start when busy is 1 between the write's
+       edge and the decision edge, as the walker's registers give it. A
+       walk that ends at the write's edge lets the start be decided, and one
+       that ends at the decision edge ignores it. A start write that returns
+       busy 1 is followed by a wait for busy 0 and a new start.
+     - ``flush_refused_walk_end`` in ``flush_refused`` (start stepped
+       across the end of an empty walk)
+   * - RS-7
+     - A start during a walk with enable 0 may never resolve, because the
+       walk can wait for an ``l2_rsp`` or a grant without end, so the busy
+       polls of steps 1 and 4 hang.
+     - minor
+     - Steps 1 and 4 say that busy can stay 1 while enable is 0. The plan
+       keeps the paused walk on purpose.
+     - ``flush_refused_paused_walk`` in ``flush_refused``
+   * - RS-8
+     - A refused start write cut by a register reset is served again when
+       its request is held, and the recovery read busy only.
+     - minor
+     - The specification states the repeat, which sets refused again with
+       no harm, and the recovery acts on busy and refused as in step 4.
+     - ``flush_refused_reg_reset`` in ``flush_refused``
+   * - RS-9
+     - The plan did not say where a start is refused. The walker has no
+       enable input, and the start is registered in the register file and
+       decided one edge later in the walker.
+     - minor
+     - The plan names the walker's enable input from the CTRL[0] register,
+       the refused register in the walker cleared by the core reset, and
+       bit 2 in the read mux, all inside the ``RANGE_FLUSH`` generate and
+       tied to 0 in the base. The field text reads "write 1 requests a
+       start".
+     - equivalence of the new base netlist with release 1.3's;
+       ``flush_refused_base`` in ``flush_refused`` at the base
+   * - RS-10
+     - On the base, step 4 loops, because busy, refused and done read 0
+       there.
+     - minor
+     - The procedure applies to the final revision only, which software
+       recognizes by writing a flush base register and reading it back.
+     - ``flush_refused_base`` in ``flush_refused`` at the base (start
+       with enable 0 and 1)

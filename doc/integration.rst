@@ -298,23 +298,36 @@ Range flush
 
 The final revision adds range flush, specified in the interface
 specification, section Range flush, which gives the registers at 0x0040 to
-0x0050 and their fields. Software runs a flush as follows:
+0x0050, their fields and the outcome of every start. A start is taken only
+while CTRL.enable is 1. Software runs a flush as follows:
 
+#. Read FLUSH_CTRL and wait until busy (bit 1) reads 0. A walk that waits
+   for an L2 answer or a host grant keeps busy at 1 while CTRL.enable is 0.
 #. Write the first and the last line address of the range into the base and
    limit registers. Both are inclusive and are compared with whole 44-bit
    line addresses, in which bits [3:0] hold this gateway's ID.
-#. Write 1 to the start bit. This clears STATUS[2]. A start while a flush is
-   running is ignored.
-#. Poll STATUS[2] until it reads 1. It is set once every set of every bank has
-   been walked and every line the walk sent back has left the block,
-   WriteBack and data included.
+#. Write 1 to the start bit. With CTRL.enable at 1 this starts the walk,
+   sets busy and clears STATUS[2] and the refused bit (bit 2). With enable
+   at 0 the start is refused. It starts nothing, sets refused and leaves
+   busy and STATUS[2] as they were.
+#. Poll FLUSH_CTRL until busy reads 0, then read refused and STATUS[2].
+   Refused 1 means that nothing was flushed because enable was 0. Software
+   that cleared enable itself sets it again and runs the flush again.
+   Otherwise a core reset came after bring-up, and software brings the
+   gateway up as under Registers before it runs the flush again. With
+   refused 0, STATUS[2] at 1 means that every set of every
+   bank has been walked and every line the walk sent back has left the
+   block, WriteBack and data included. STATUS[2] at 0 means that a core
+   reset came after the start, and the flush is run again after bring-up.
 
-The flush removes the lines that the tags hold in the range when the walk
-reaches their set. A line that an upgrade acquires behind the walk stays, so
-software that needs the range empty keeps the L2 from upgrading lines in the
-range until STATUS[2] is set. A core reset ends a running flush, with
-STATUS[2] at 0. In the base revision STATUS[2] stays 0 and a start does
-nothing.
+Software does not poll STATUS[2] alone, because a refused start leaves it as
+it was. The flush removes the lines that the tags hold in the range when the
+walk reaches their set. A line that an upgrade acquires behind the walk
+stays, so software that needs the range empty keeps the L2 from upgrading
+lines in the range until STATUS[2] is set. A core reset ends a running
+flush, with STATUS[2] at 0. In the base revision the flush registers and
+STATUS[2] read 0 and a start does nothing, so the procedure is for the final
+revision only (see Revisions).
 
 Link layer and L2
 =================

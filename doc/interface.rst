@@ -421,15 +421,50 @@ it adds no port and no message. In the base revision the flush registers read
 
 Software runs a flush as follows:
 
-1. Read FLUSH_CTRL and wait until busy is 0.
+1. Read FLUSH_CTRL and wait until busy is 0. Busy can stay 1 while
+   CTRL.enable is 0, because a walk that waits for an L2 answer or a host
+   grant goes on only with the inputs enabled (see below).
 2. Write the first line address of the range to BASE_LO and BASE_HI, and the
    last to LIMIT_LO and LIMIT_HI.
-3. Write FLUSH_CTRL with bit 0 set. This starts the walk, clears STATUS[2] and
-   sets FLUSH_CTRL.busy.
-4. Poll FLUSH_CTRL until busy reads 0, then read STATUS[2]. Done 1 means
-   that the walk has ended. Done 0 means that a core reset ended the walk,
-   which can be too short to set RSTAT[0], and software brings the gateway up
-   and runs the flush again.
+3. Write FLUSH_CTRL with bit 0 set. With CTRL.enable at 1 this starts the
+   walk, clears STATUS[2] and FLUSH_CTRL.refused, and sets FLUSH_CTRL.busy.
+   With enable at 0 the start is refused.
+4. Poll FLUSH_CTRL until busy reads 0, which can again last as long as
+   enable is 0. Then act on refused and done:
+
+   * Refused 1 means that CTRL.enable was 0 when the start was decided, and
+     nothing was flushed. If software cleared enable itself, it sets enable
+     again and runs the flush again. Otherwise a core reset came after the
+     gateway was brought up, and the reset can be too short to set RSTAT[0].
+     Software then brings the gateway up as in section Registers and runs
+     the flush again. It does not set enable alone in this case, because
+     the bring-up also waits for the tag clear and the L2's invalidation,
+     and a write of CTRL also writes the gateway ID.
+   * With refused 0, software reads STATUS[2]. Done 1 means that the walk
+     has ended. Done 0 means that a core reset came after the start.
+     Software then brings the gateway up and runs the flush again.
+
+This procedure applies to the final revision only, because busy, refused and
+done read 0 in the base. Software tells the revisions apart by writing a
+flush base register and reading it back.
+
+A start is decided one ``clk_core`` cycle after the core does the write of
+FLUSH_CTRL (see Flush start decision). It is taken when no walk is running
+and CTRL.enable is 1. With no walk running and enable 0 it is refused. A
+refused start starts nothing, busy stays 0, done keeps its value and
+FLUSH_CTRL.refused is set. A start decided while a walk is running is
+ignored (see Flush start and range). Refused is cleared by the next start
+that is taken and by a core reset, and a register reset leaves it. Busy and
+refused are never 1 together.
+
+The start is decided before its write is acknowledged at ``reg_ack``, so
+every later access sees the outcome, unless a core reset came after the
+write (see Core reset alone). A write returns the value before the write, so
+the start write does not show its own outcome, and software sees it in the
+reads of step 4. A start write that returns busy 1 was written during a walk,
+and its start may have been taken or ignored. Software that writes one waits
+for busy 0 and starts again, which at worst repeats the walk. Software that
+follows step 1 never writes one.
 
 From the acknowledge of the write that starts a walk until the walk ends,
 busy reads 1 and done reads 0. Busy falls and done rises at the same edge.
@@ -517,9 +552,11 @@ tracker entry that the walk used has been freed. An entry is freed when the
 L2 answers clean or not held, or after a dirty answer when the WriteBack and
 both data beats have been transferred at the pins. A read of STATUS that
 returns done 1 therefore comes after every ``l2_rsp``, WriteBack and
-``lnk_dat`` transfer of the walk. The walk runs whatever the value of
-CTRL.enable, but the L2's answers are taken only while the inputs are
-enabled, so a walk ends only with enable set.
+``lnk_dat`` transfer of the walk. Clearing CTRL.enable during a walk does
+not stop it. The walk goes on, but the L2's answers and the host's grants
+are taken only while the inputs are enabled, so a walk that waits for one of
+them ends only once software sets enable again. Busy then stays 1 as long
+as enable is 0.
 
 Priority and progress
 ~~~~~~~~~~~~~~~~~~~~~
@@ -587,16 +624,19 @@ Address         Name         Access  Fields
 0x0044          BASE_HI      rw      [11:0] flush base, line address bits [43:32]
 0x0048          LIMIT_LO     rw      [31:0] flush limit, line address bits [31:0]
 0x004C          LIMIT_HI     rw      [11:0] flush limit, line address bits [43:32]
-0x0050          FLUSH_CTRL   rw      [0] start (write 1 starts a walk, reads 0),
-                                     [1] busy (read only)
+0x0050          FLUSH_CTRL   rw      [0] start (write 1 requests a start, reads 0),
+                                     [1] busy (read only), [2] refused (read only)
 0x0800          RSTAT        rw1c    [0] core reset seen (sticky), [1] core in reset
                                      (live, read only)
 =============== ============ ======= ==================================================
 
 The five flush registers and STATUS[2] exist in the final revision only. They
-reset to 0 with the core, and their unlisted bits read 0 and ignore writes. In
-the base revision 0x0040 to 0x0050 read 0 and ignore writes, as unmapped
-addresses do, and STATUS[2] reads 0. Section Range flush gives their use.
+reset to 0 with the core, busy and refused included. Their read-only and
+unlisted bits ignore writes, and the unlisted bits read 0. In the base
+revision 0x0040 to 0x0050 read 0 and ignore writes, as unmapped addresses
+do, so a start there neither runs a walk nor sets refused, whatever the
+value of CTRL.enable, and STATUS[2] reads 0. Section Range flush gives their
+use.
 
 The counters are 32 bits and wrap. A core reset clears them and a register
 reset leaves them. Each counts when its message is passed to the output
@@ -627,9 +667,10 @@ itself when it is used, and a write of 1 in that cycle wins. RSTAT[0] is set
 while the core is in reset and is cleared by writing 1, and it is set again at
 once if the core is still in reset.
 
-Software brings the gateway up by waiting for STATUS[0], then writing CTRL
-with the gateway ID and enable set. Software changes the gateway ID only while
-enable is 0. Clearing enable disables the inputs and stops the credits. Work
+Software brings the gateway up by waiting for STATUS[0] and, after a core
+reset, for the L2's invalidation of the gateway's lines (see Core reset
+alone), then writing CTRL with the gateway ID and enable set. Software
+changes the gateway ID only while enable is 0. Clearing enable disables the inputs and stops the credits. Work
 already taken goes on as far as it can without them, and setting enable again
 resumes it.
 
@@ -865,6 +906,38 @@ WriteBack for such a line. Its own dirty lines share the buffer with snoop
 and victim data, and lines leave on ``lnk_dat`` in the order in which their
 beat 0 arrived, so their order against other lines is free.
 
+Flush start decision
+--------------------
+
+The core does register accesses one at a time, in the order of the
+handshake, so a write of CTRL and a write of FLUSH_CTRL never meet in one
+cycle. The core does the write of FLUSH_CTRL at an edge E, at which it also
+raises the acknowledge toward the register domain. The walker decides the
+start at E+1, from busy and the CTRL[0] register as they are between E and
+E+1. A walk is running for the start when busy is 1 between these edges.
+Enable then holds the value of the last CTRL write done before E, or 0 when a
+core reset came after that write. The decision does not use STATUS[1], which
+also waits for the tag clear.
+
+* A start in the access after a CTRL write that clears enable, with no walk
+  running, is refused. A start in the access after a CTRL write that sets
+  enable is taken.
+* A CTRL write that sets enable after a refused start starts no walk, and
+  refused stays 1. The next start, now with enable 1, is taken and clears
+  refused.
+* A walk whose busy falls at E is no longer running when the start is
+  decided. The start is then taken with enable 1 and refused with enable 0,
+  although the write returns FLUSH_CTRL with busy 1.
+* A walk whose busy falls at E+1 is still running when the start is
+  decided. The start is ignored and not refused, whatever the value of
+  enable, and the walk sets done at E+1. The write returns FLUSH_CTRL with
+  busy 1, and the reads that follow give busy 0 and done 1 for the old
+  walk, although the range written for this start was not walked.
+
+Software that writes a start only after it has read busy 0 meets neither of
+the last two cases. A core reset between the write and the decision is
+covered under Core reset alone.
+
 Buffer RAM write and read
 -------------------------
 
@@ -915,9 +988,10 @@ and an ``l2_dat`` error with its buffer line:
 Flush start and range
 ---------------------
 
-* A start while busy is 1 is ignored and logs nothing. The running walk goes
-  on with its own range and done stays 0 until it ends. The write returns
-  FLUSH_CTRL with busy 1.
+* A start decided while a walk is running (see Flush start decision) is
+  ignored and logs nothing, whatever the value of CTRL.enable. The running
+  walk goes on with its own range, done stays 0 until it ends, and refused
+  stays 0. The write returns FLUSH_CTRL with busy 1.
 * A write of BASE_LO, BASE_HI, LIMIT_LO or LIMIT_HI while busy is 1 takes
   effect in the register at once and reads back, but the running walk keeps
   the values copied at its start. The next start uses the new values.
@@ -929,8 +1003,10 @@ Flush start and range
 * The whole address space is base 0 (BASE_LO and BASE_HI 0) and limit all
   ones (LIMIT_LO 0xFFFFFFFF, LIMIT_HI 0xFFF). Every line tracked when the
   walk reaches its set is flushed.
-* A start taken before the tag clear is done is kept, and the walk begins
-  when the clear ends.
+* A start decided with CTRL.enable at 1 while the tag clear after a core
+  reset is still running is taken, because the decision uses the CTRL[0]
+  register and not STATUS[1]. Busy reads 1 from then on, and the walk
+  begins when the clear ends.
 
 Resets
 ======
@@ -976,14 +1052,28 @@ once and then cleared by the reset). Otherwise the access waits while the core
 is in reset and is done after it. The register domain keeps running and
 answers RSTAT throughout.
 
-A range flush in progress ends at once. Busy and done read 0, and the flush
-registers are reset to 0. The walk's BackInvalidates, WriteBacks and data in
-flight are lost with the rest of the core state, and the L2's invalidation
-after the reset covers its lines. A start written in the first cycle after the
-core reset ends is taken. Its walk copies the gateway ID as it is then (0
-until software writes CTRL), waits for the tag clear, then looks up the
-cleared sets, sends nothing and sets done. Reads of the flush registers in that
-cycle return 0.
+A range flush in progress ends at once. Busy, done and refused read 0, and
+the flush registers are reset to 0. The walk's BackInvalidates, WriteBacks
+and data in flight are lost with the rest of the core state, and the L2's
+invalidation after the reset covers its lines. A refused start before the
+reset leaves nothing behind, because the reset clears refused.
+
+A start that the core has written before the reset ends the same way. When
+the reset clears the walker at the decision edge (see Flush start decision),
+the start is discarded and is neither taken nor refused. A later reset ends
+its walk or clears refused. In both cases busy, done and refused read 0
+after the reset and nothing of the start is sent. The write returns
+FLUSH_CTRL as it was before the write, also when its acknowledge is held
+across the reset. Busy, refused and done all at 0 after a start therefore
+mean that a core reset came after it.
+
+CTRL is 0 after the reset, so every start until software writes CTRL with
+enable set is refused. This includes a write that waited across the reset
+and is done in the first cycle after it. That write returns 0, and then
+FLUSH_CTRL reads 0x4 (refused), STATUS[2] reads 0 and nothing is sent.
+Reads of the flush registers in that cycle return 0. Software recognizes
+the reset from refused, as in step 4 under Range flush, and brings the
+gateway up before it starts a walk.
 
 Register reset alone
 --------------------
@@ -1001,11 +1091,20 @@ own and keeps running with its registers and counters unchanged.
 
 A register reset alone does not touch a range flush, because the walk and the
 flush registers are in the core. A walk in progress goes on, and busy, done,
-base and limit keep their values. A write of FLUSH_CTRL in progress when the
-register reset starts may or may not have started a walk, as for any write.
-Software then reads FLUSH_CTRL and writes start again if busy is 0, which at
-worst repeats the walk. A request held when the register reset ends is served
-as a new access to the flush registers as they are.
+refused, base and limit keep their values. A write of FLUSH_CTRL in progress
+when the register reset starts may or may not have been done, as for any
+write. A request still held when the register reset ends is served again as
+a new access to the flush registers as they are, so a start can be decided
+twice. With CTRL.enable at 1 the second is ignored while the walk of the
+first runs, and otherwise repeats the walk. With enable at 0 both are
+refused, and the second sets refused again with no further effect. The
+served access returns FLUSH_CTRL as the first write, if it was done, left
+it.
+
+After the register reset software reads FLUSH_CTRL. Busy 1 means that a walk
+runs, and software goes on with step 4 under Range flush. Refused 1 is
+handled as in step 4. With both at 0 software writes start again, which at
+worst repeats the walk.
 
 Power-up
 --------

@@ -230,14 +230,40 @@ and then sets a done bit. The interface specification gives the registers,
 the walk and its outcomes in section Range flush. We build the walk on the
 victim path, so it adds no port, message, tracker entry or buffer line.
 
+A start is taken only while CTRL.enable is 1. The L2's answers are taken
+only while the inputs are enabled, so a walk started with enable 0 that hit
+a line could not end until software set enable. Its hit held the bank's
+internal tracker entry meanwhile, and software had no sign that the start
+had done nothing useful. A start with enable 0 and no walk running is
+therefore refused. It leaves busy and done as they are and sets a read-only
+refused bit in FLUSH_CTRL, which the next start that is taken and a core
+reset clear.
+
 * The walker (``flush_walker``) holds the base, limit and gateway ID copied
-  at the start, the set index, a walk state per bank, busy and done. It
-  raises the registered walk request of each bank that has not finished the
-  current set and is eligible, and moves to the next set index when all
-  eight banks have finished. It sits next to the upgrade table and the
-  queue head's wait logic, which form the head snoop's wait and the
+  at the start, the set index, a walk state per bank, busy, done and
+  refused. It raises the registered walk request of each bank that has not
+  finished the current set and is eligible, and moves to the next set index
+  when all eight banks have finished. It sits next to the upgrade table and
+  the queue head's wait logic, which form the head snoop's wait and the
   reserved ways of the walked set. Base, limit and gateway ID run along the
   strip to the banks and do not change during a walk.
+* The start decision is in the walker. The register file registers a write
+  of 1 to FLUSH_CTRL[0] as the start pulse, as in release 1.3, and the
+  walker decides it at the next edge. A new walker input (``enable``) takes
+  the CTRL[0] register (``ctrl_enable``) straight from the register file.
+  The walker takes a start pulse that finds busy 0 and enable 1, and
+  refuses one that finds busy 0 and enable 0. Busy, the set sequence, the
+  bank states and the clock gate of the range copy use the taken start
+  only, so a refused start copies and walks nothing.
+* The refused register is in the walker. The core reset and a taken start
+  clear it, a refused start sets it, and it holds otherwise. It reaches the
+  register file as ``flush_refused`` and is bit 2 of FLUSH_CTRL in the read
+  mux, beside busy. This adds one flop and a few gates.
+* The new connections exist only inside the ``RANGE_FLUSH`` generate of the
+  top module and of the register file. In the base, ``flush_refused`` is
+  tied to 0 with busy and done, and the flush addresses read 0 as before, so
+  the base netlist stays equal to release 1.3's. An equivalence check of the
+  new base netlist against release 1.3's base netlist shows it.
 * Each tag bank gets a fourth arbiter input below the upgrade lookup, with
   its own 4-bit age count. Passed over 8 times, the walk goes ahead of
   upgrade lookups only, behind a forced upgrade, so snoop lookups and grant
@@ -277,6 +303,41 @@ victim path, so it adds no port, message, tracker entry or buffer line.
   without a grant lost, a put-back alias included. The tracker's set
   compare, applied to the walk set index for every bank, keeps the walk off
   sets that a tracker entry holds.
+
+The boundaries of the decision follow from these registers, and the
+interface specification states them in section Flush start decision. A
+write that the core does at edge E is decided at E+1 from busy and
+``ctrl_enable`` as they are between the two edges. A walk whose busy falls
+at E+1 therefore ignores the start and sets done, and a core reset that
+clears the walker at E+1 discards the start. A write held across a core
+reset is done with CTRL at 0 and is refused.
+
+A walk that waits for an L2 answer or a host grant while enable is 0 keeps
+busy at 1 until software sets enable, and a start decided meanwhile is
+ignored and not refused. We keep this on purpose. Clearing enable pauses
+every piece of work that the gateway has taken, and setting it again
+resumes it. Ending the walk at a disable instead would have to give up a
+BackInvalidate whose L2 answer is still to come. The procedure in the
+interface specification tells software that busy can stay 1 while enable
+is 0.
+
+The change alters some testbench expectations of ``flush_core_reset`` in the
+``flush_reset`` run:
+
+* The start write offered during the second core reset and done in the
+  first cycle after it still returns 0, but the start is refused, so
+  FLUSH_CTRL reads 0x4 instead of busy.
+* The case no longer waits for done after that start, and expects STATUS
+  to read 0x1 (tag clear done, flush done 0) once the tag clear is done.
+* The reference model is told of no walk for that start, and no ``l2_snp``
+  is sent, as before.
+* After the bring-up that follows, a start is taken, and FLUSH_CTRL reads
+  0x2 with refused 0.
+
+The other flush cases start their walks with enable set, and the register
+map case writes FLUSH_CTRL with bit 0 clear, so their expectations stay. The
+design review lists the cases that the change adds, in section Review of the
+refused flush start.
 
 An idle gateway walks a set index in about 4 cycles (grant, read, decision
 and the walker's step), so an empty walk takes about 1,000 cycles, 1.3 us.
