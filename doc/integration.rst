@@ -9,10 +9,11 @@ rules are specified in the interface specification, and the structure in the
 block plan.
 
 Every figure names the run it comes from. Unless another run is named, the
-figures of both revisions come from the release 1.2 run: ``make signoff``
+figures of both revisions come from the release 1.3 run: ``make signoff``
 from a clean checkout at the release commit, with its hand-off views, and
 the release runs of the sign-off command on the same build
-(``runs/release_1_2.rst``).
+(``runs/release_1_3.rst``). Release 1.3 has the outline, pins, macro places,
+grid and RTL of release 1.2, with spare cells added (section Spare cells).
 
 Revisions
 =========
@@ -28,15 +29,16 @@ range flush                 none                     FLUSH registers, STATUS[2]
 outline, pins, macros, grid frozen                   equal to the base, checked
                                                      by ``make handoff-levels``
                                                      and sign-off's frozen check
-logic                       75,094 cells placed and  81,475 cells placed and
-                            routed                   routed
+logic                       76,209 cells placed and  82,898 cells placed and
+                            routed, 1,092 of them    routed, 1,134 of them
+                            spare cells              spare cells
 utilization (plan's terms)  49.86% at the floorplan, 53.20% at the floorplan,
-                            52.55% placed            56.04% placed
+                            53.22% placed            56.70% placed
 =========================== ======================== ==========================
 
 The cell counts are sign-off's (standard cells as placed, without fill,
 decap, taps and endcaps), and the utilization is the floorplan check's, both
-from the release 1.2 run.
+from the release 1.3 run.
 
 In the base the FLUSH registers read 0 and ignore writes, and STATUS[2] reads
 0. Software can tell the revisions apart by writing a FLUSH base register and
@@ -47,7 +49,8 @@ Outline and pins
 
 The die is 356.778 x 90.99 um (32,463 um2), a 4:1 strip, with a core of
 354.618 x 88.83 um 1.08 um inside each die edge (LEF view and DEF of the
-release 1.2 run, ``runs/release_1_2.rst``). The ten SRAMs stand in one row at
+release 1.3 run, ``runs/release_1_3.rst``, whose LEF pins and pin order are
+those of release 1.2). The ten SRAMs stand in one row at
 mid-height. From west to east the row holds the register-port corner, the
 tag SRAM pairs T0 T1 and T2 T3, the west logic cluster, the tag pairs T4 T5
 and T6 T7, the east logic cluster and the buffer SRAM pair flush with the
@@ -195,19 +198,19 @@ Every port register is clocked on the rising edge. Every delay is counted
 from the rising edge of its clock as it arrives at the block's own registers,
 not at the clock pin. The reference is the clock pin of the register whose
 arrival is nearest the mean arrival over all registers of that clock, and is
-chosen again for each corner. In the hand-off run of release 1.2 these
+chosen again for each corner. In the hand-off run of release 1.3 these
 were (the log lines ``handoff: ... budgets count from``):
 
-========= ===== =================================================== ==========================================
-Corner    Level ``clk_core`` reference                              ``clk_reg`` reference
-========= ===== =================================================== ==========================================
-slow (SS) base  ``g_bank[5].u_tag_bank.snp1_tag[11]$_DFF_P_/CLK``   ``u_reg_port.reg_rdata[0]$_DFFE_PP_/CLK``
-typical   base  ``u_upg_table.g_entry[17].bank_q[0]$_DFFE_PP_/CLK`` ``u_reg_port.reg_rdata[0]$_DFFE_PP_/CLK``
-fast (FF) base  ``u_upg_table.g_entry[7].tag_q[18]$_DFFE_PP_/CLK``  ``u_reg_port.addr[0]$_DFFE_PP_/CLK``
-slow (SS) final ``u_upg_table.issue2_onehot[10]$_DFF_P_/CLK``       ``u_reg_port.reg_rdata[26]$_DFFE_PP_/CLK``
-typical   final ``g_bank[2].u_tag_bank.owed0_set[0]$_DFF_P_/CLK``   ``u_reg_port.reg_rdata[26]$_DFFE_PP_/CLK``
-fast (FF) final ``u_snp_tracker.g_entry[11].tag_q[11]$_DFF_P_/CLK`` ``u_reg_port.reg_rdata[26]$_DFFE_PP_/CLK``
-========= ===== =================================================== ==========================================
+========= ===== ===================================================== =====================================
+Corner    Level ``clk_core`` reference                                ``clk_reg`` reference
+========= ===== ===================================================== =====================================
+slow (SS) base  ``u_snp_ingress.g_entry[9].entry_q[29]$_DFF_P_/CLK``  ``u_reg_port.addr[14]$_DFFE_PP_/CLK``
+typical   base  ``u_snp_ingress.g_entry[6].entry_q[23]$_DFF_P_/CLK``  ``u_reg_port.addr[14]$_DFFE_PP_/CLK``
+fast (FF) base  ``g_bank[6].u_tag_bank.upg_held_tag[14]$_DFF_P_/CLK`` ``u_reg_port.addr[14]$_DFFE_PP_/CLK``
+slow (SS) final ``u_upg_table.g_entry[20].tag_q[11]$_DFFE_PP_/CLK``   ``u_reg_port.addr[10]$_DFFE_PP_/CLK``
+typical   final ``u_upg_table.g_entry[0].tag_q[10]$_DFFE_PP_/CLK``    ``u_reg_port.addr[10]$_DFFE_PP_/CLK``
+fast (FF) final ``g_bank[1].u_tag_bank.gupd_held_inject$_DFF_P_/CLK`` ``u_reg_port.addr[10]$_DFFE_PP_/CLK``
+========= ===== ===================================================== =====================================
 
 The chip must therefore balance its tree to that arrival, which the timing
 views give as the clock insertion (see Timing views below).
@@ -245,7 +248,7 @@ routed block's own timing at its ports, arc by arc, and ``make
 check-model-bad`` shows that it fails on a spoiled view
 (``runs/model_check.rst``).
 
-The clock insertion in the views of release 1.2, from the clock pin to the
+The clock insertion in the views of release 1.3, from the clock pin to the
 earliest and the latest clock sink with the 5% derates, for a rising edge
 with no transition time at the pin (the first entry of each
 ``min_clock_tree_path`` and ``max_clock_tree_path`` table):
@@ -253,17 +256,18 @@ with no transition time at the pin (the first entry of each
 =========== ======= ============================ ============================
 Corner      Level   ``clk_core``                 ``clk_reg``
 =========== ======= ============================ ============================
-slow (SS)   base    237.2 to 362.1 ps            80.7 to 86.7 ps
-typical     base    178.7 to 272.7 ps            61.2 to 65.4 ps
-fast (FF)   base    144.5 to 222.1 ps            50.1 to 53.4 ps
-slow (SS)   final   231.6 to 359.3 ps            85.7 to 94.4 ps
-typical     final   175.4 to 271.7 ps            64.2 to 70.2 ps
-fast (FF)   final   142.9 to 222.6 ps            51.8 to 56.9 ps
+slow (SS)   base    229.2 to 359.2 ps            81.8 to 87.7 ps
+typical     base    178.4 to 274.6 ps            61.5 to 66.3 ps
+fast (FF)   base    149.3 to 227.3 ps            49.1 to 54.3 ps
+slow (SS)   final   200.1 to 361.9 ps            98.1 to 104.8 ps
+typical     final   152.5 to 268.7 ps            74.2 to 79.0 ps
+fast (FF)   final   125.5 to 217.8 ps            59.8 to 64.4 ps
 =========== ======= ============================ ============================
 
-The final's ``clk_reg`` tree is up to 8 ps longer than the base's and its
-``clk_core`` tree up to 6 ps shorter, so a chip that swaps the revisions
-balances its clock tree again to the final's views.
+The final's ``clk_reg`` tree is up to 17 ps longer than the base's, and its
+``clk_core`` tree reaches its earliest sink up to 29 ps sooner and its
+latest up to 3 ps later, so a chip that swaps the revisions balances its
+clock tree again to the final's views.
 
 The models leave out the timing exceptions that end on a clock (the bounds
 on the crossings between the two clocks). That affects only arcs between the
@@ -391,16 +395,17 @@ Scan
 The block has full scan in 16 chains, with its clock gates opened by
 ``scan_en``. Chain ``n`` runs from ``scan_in[n]`` to ``scan_out[n]``. The
 lengths are those of the chain lists that the placement stage wrote for the
-routed databases of the release 1.2 run:
+routed databases of the release 1.3 run, the spare flops included:
 
 ====== =========================== ============ ====== ==============
 Level  Chains                      Clock        Flops  Output
 ====== =========================== ============ ====== ==============
-base   0, 2, 4, ... 14             ``clk_core`` 841    inverted
-base   1, 3, 5, ... 13             ``clk_core`` 840    as shifted in
+base   0, 2-4, 6-8, 10-12, 14      ``clk_core`` 846    as shifted in
+base   1, 5, 9, 13                 ``clk_core`` 845    inverted
 base   15                          ``clk_reg``  69     inverted
-final  0-6, 8-14                   ``clk_core`` 863    inverted
-final  7                           ``clk_core`` 862    as shifted in
+final  0, 2, 3, 5, 6, 8, 9, 11,    ``clk_core`` 868    as shifted in
+       12, 14
+final  1, 4, 7, 10, 13             ``clk_core`` 869    inverted
 final  15                          ``clk_reg``  93     inverted
 ====== =========================== ============ ====== ==============
 
@@ -454,18 +459,18 @@ beyond the aim.
 Power
 =====
 
-At the ``workload`` run's activity the base revision draws 74.0 mW and the
-final 74.4 mW at the typical corner, of which 57 mW is in the SRAMs
-(clean-checkout run of release 1.2, ``runs/release_1_2.rst``; release 1.1
-drew 73.7 and 74.4 mW). These
-figures are estimates, because the SRAM power comes from their typical-only
-Liberty and a fixed macro power in the sign-off configuration.
+At the ``workload`` run's activity the base revision draws 73.8 mW and the
+final 74.9 mW at the typical corner, of which 57 mW is in the SRAMs
+(clean-checkout run of release 1.3, ``runs/release_1_3.rst``; release 1.2
+drew 74.0 and 74.4 mW). The spare flops' clock pins draw about 80 uW of
+it. These figures are estimates, because the SRAM power comes from their
+typical-only Liberty and a fixed macro power in the sign-off configuration.
 
 The block's VDD and VSS pins are the M9 straps of its M8 and M9 mesh. The
 block's share of the static IR drop is 2% per rail (14 mV at 0.7 V), measured
 from its own M9 pins, and the chip grid's drop to those pins adds to it and
-must be budgeted separately. The clean-checkout run of release 1.2 measured
-1.65% (VDD) and 1.24% (VSS) at the base and 1.49% and 1.29% at the final.
+must be budgeted separately. The clean-checkout run of release 1.3 measured
+1.54% (VDD) and 1.25% (VSS) at the base and 1.41% and 1.49% at the final.
 The rails in the pin bands over the buffer pair are fed by via stacks on
 alternate strap columns, every 21.6 um along each rail. Like the power,
 these drops are estimates.
@@ -531,9 +536,11 @@ What was run
 ============
 
 The hand-off run is the ``make handoff``, ``make handoff-bad``, ``make
-check-model`` and ``make check-model-bad`` steps of the release 1.2 run,
+check-model`` and ``make check-model-bad`` steps of the release 1.3 run,
 ``make signoff`` on a clean clone at the release commit
-(``runs/release_1_2.rst``), for both levels from their routed databases. It
+(``runs/release_1_3.rst``), for both levels from their routed databases.
+The netlists hold the spare cells, and each level's LEF pins and pin order
+are those of release 1.2. It
 built every view above, read the LEF and the three functional Liberty views
 back, and passed the view check at both levels. The final's 1,182 LEF pins
 and 1,245 pin-order entries equal the base's, pin for pin. Each spoiled view
@@ -546,11 +553,11 @@ each level and failed, as it must, on the spoiled model.
 Item                                      Base                     Final
 ========================================= ======================== ======================
 full sign-off run (clean checkout,        SIGNOFF PASS, 28 passed  SIGNOFF PASS, 29 passed
-release commit)                                                    (command run again)
+release commit)
 release run (``signoff run --release``)   SIGNOFF PASS, 29 passed  SIGNOFF PASS, 30 passed
 hand-off views, read-back and view check  pass                     pass
 level comparison with the base            pass                     pass
-timing models against the block's ports   pass, +6.06 ps largest   pass, +11.94 ps largest
+timing models against the block's ports   pass, +6.38 ps largest   pass, +12.68 ps largest
 upgrade rate at round trips 8 to 20       measured (above)         measured (above)
 power and IR drop                         estimates                estimates
 flat chip timing with these views         not run                  not run

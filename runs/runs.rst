@@ -446,3 +446,53 @@ The utilization of each outline is in its run record.
      - 0
      - 81,475
      - release_1_2.rst
+   * - base with spares, sign-off of the working build
+     - e9934f4
+     - GDS, sign-off
+     - +56.9
+     - 0
+     - +2.4
+     - 0 edges (seeds 2 and 3: 0)
+     - 0
+     - 76,209
+     - spares_1_3.rst
+   * - final with spares, sign-off of the working build
+     - e9934f4
+     - GDS, sign-off
+     - +53.4
+     - 0
+     - +1.9
+     - 0 edges (seeds 2 and 3: 0)
+     - 0
+     - 82,899
+     - spares_1_3.rst
+   * - both levels, first clean-checkout run of release 1.3 (stopped: the final's clock report failed)
+     - 2c1b84d
+     - GDS, own checks
+     - n/a
+     - n/a
+     - n/a
+     - 0 edges
+     - n/a
+     - n/a
+     - spares_1_3.rst
+   * - base, release 1.3 (spares)
+     - a9ecc53
+     - GDS, sign-off and release run
+     - +56.9
+     - 0
+     - +2.4
+     - 0 edges (seeds 2 and 3: 0)
+     - 0
+     - 76,209
+     - release_1_3.rst
+   * - final, release 1.3 (spares, port registers moved by the ECO stage)
+     - a9ecc53
+     - GDS, sign-off and release run
+     - +53.4
+     - 0
+     - +1.9
+     - 0 edges (seeds 2 and 3: 0)
+     - 0
+     - 82,898
+     - release_1_3.rst

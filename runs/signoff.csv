@@ -5,35 +5,35 @@ kudu_sgw_base,bench_snoop_miss_latency_cycles,7
 kudu_sgw_base,bench_upgrades_per_cycle,1
 kudu_sgw_base,bench_window_end_ns,14138.1
 kudu_sgw_base,bench_window_start_ns,1638.1
-kudu_sgw_base,cell_area_um2,11031.3
+kudu_sgw_base,cell_area_um2,11124.6
 kudu_sgw_base,core_area_um2,31500.7
 kudu_sgw_base,die_area_um2,32463.2
 kudu_sgw_base,excepted_endpoints,324
 kudu_sgw_base,exceptions,16
-kudu_sgw_base,hold_slack_ns,0.004124
+kudu_sgw_base,hold_slack_ns,0.002381
 kudu_sgw_base,max_delays_ns,1.25
 kudu_sgw_base,period_ns,1.25
-kudu_sgw_base,power_mw,73.9938
-kudu_sgw_base,setup_slack_ns,0.059533
+kudu_sgw_base,power_mw,73.7802
+kudu_sgw_base,setup_slack_ns,0.05689
 kudu_sgw_base,synth_cells,65184
-kudu_sgw_base,timed_endpoints,54382
-kudu_sgw_base,wire_length_um,835492
+kudu_sgw_base,timed_endpoints,54538
+kudu_sgw_base,wire_length_um,832631
 kudu_sgw_final,bench_dirty_gbps,13.12
 kudu_sgw_final,bench_snoop_lookups_per_cycle,1
 kudu_sgw_final,bench_snoop_miss_latency_cycles,7
 kudu_sgw_final,bench_upgrades_per_cycle,1
 kudu_sgw_final,bench_window_end_ns,14138.1
 kudu_sgw_final,bench_window_start_ns,1638.1
-kudu_sgw_final,cell_area_um2,11782.7
+kudu_sgw_final,cell_area_um2,11935.9
 kudu_sgw_final,core_area_um2,31500.7
 kudu_sgw_final,die_area_um2,32463.2
 kudu_sgw_final,excepted_endpoints,684
 kudu_sgw_final,exceptions,16
-kudu_sgw_final,hold_slack_ns,0.002694
+kudu_sgw_final,hold_slack_ns,0.001885
 kudu_sgw_final,max_delays_ns,1.25
 kudu_sgw_final,period_ns,1.25
-kudu_sgw_final,power_mw,74.4381
-kudu_sgw_final,setup_slack_ns,0.066725
+kudu_sgw_final,power_mw,74.9019
+kudu_sgw_final,setup_slack_ns,0.053422
 kudu_sgw_final,synth_cells,70785
-kudu_sgw_final,timed_endpoints,55826
-kudu_sgw_final,wire_length_um,906276
+kudu_sgw_final,timed_endpoints,55988
+kudu_sgw_final,wire_length_um,906267

@@ -13,61 +13,67 @@ revisions: the base (`kudu_sgw_base`) and the final with range flush
 (`kudu_sgw_final`), placed and routed inside the base's frozen outline, pins,
 macro places and power grid.
 
-**Release 1.2 is commit f59ec46, with both revisions in an outline sized
-again for a 50% start from the smaller netlist of the area recovery, and
-passing sign-off.** One `make signoff` from a clean checkout at that commit
-rebuilt both levels to GDS and the hand-off views, passed every own check in
-the same run, and ended in SIGNOFF PASS at the base (28 checks passed); at
-the final the sign-off command was killed for memory and, run again on the
-same build, ended in SIGNOFF PASS (29 passed). The release runs of the
+**Release 1.3 is commit a9ecc53, with both revisions carrying spare cells
+for metal-only fixes, in release 1.2's outline, pins, macro places and
+grid, and passing sign-off.** One `make signoff` from a clean checkout at
+that commit, alone on the machine, rebuilt both levels to GDS and the
+hand-off views, passed every own check, and ended in SIGNOFF PASS at both
+levels in the same run (28 and 29 checks passed). The release runs of the
 sign-off command (`signoff run --release`) then ended in SIGNOFF PASS at
-both levels on the same commit (runs/release_1_2.rst). One requirement is
-missed: the size, 75,094 and 81,475 cells as placed against about 52,000,
-which stands in `signoff/pending` with three attempts on record (see Open).
+both levels on the same commit (runs/release_1_3.rst). One requirement is
+missed: the size, 76,209 and 82,898 cells as placed (of them 1,092 and
+1,134 spare cells) against about 52,000, which stands in `signoff/pending`
+with three attempts on record (see Open). Main after the release holds the
+specification of a late change to range flush (a start refused while the
+inputs are disabled), which the RTL does not yet carry.
 
 | base | final (range flush) |
 |---|---|
 | ![Base revision, placed](doc/images/kudu_sgw_base.png) | ![Final revision, placed](doc/images/kudu_sgw_final.png) |
 
-Both pictures are the placed databases of the release 1.2 run, drawn by
+Both pictures are the placed databases of the release 1.3 run, drawn by
 `scripts/layout_picture.tcl` from `build/LEVEL/5_place.def` at 0.25 um a
 pixel: the tag RAMs in facing pairs, two groups of four, and the buffer pair
 at the east end with the 256-bit data pins over it, the link pins on the
 north edge and the L2 pins on the south. The rows under the two data pin
 fields are held to half density during global placement, and the corners of
-the buffer pair are kept clear of cells.
+the buffer pair are kept clear of cells. The spare groups stand on a
+staggered grid over the logic rows (plan, section Spare cells), and the
+picture does not draw them apart.
 
 ## Targets and results
 
-Figures are from the release 1.2 run: `make signoff THREADS=4
-SIGNOFF_RECORD=1` on a clean clone at commit f59ec46 (runs/release_1_2.rst),
+Figures are from the release 1.3 run: `make signoff THREADS=4
+SIGNOFF_RECORD=1` on a clean clone at commit a9ecc53 (runs/release_1_3.rst),
 with the testbench figures from its bench group; the utilization is the
 floorplan check's in that run, and global route is the flow's in that run,
-with seeds 2 and 3 from `make grt-seed` on the same DEFs (runs/area_1_2.rst).
-The record `runs/signoff.csv` is that run's. Release 1.1's figures are in
-runs/release_1_1.rst.
+with seeds 2 and 3 from `make grt-seed` on the working build of e9934f4,
+whose placement is the release's (runs/spares_1_3.rst). The record
+`runs/signoff.csv` is that run's. Release 1.2's figures are in
+runs/release_1_2.rst.
 
 | target | limit | base | final | from |
 |---|---|---|---|---|
-| core clock, setup at SS 0.63 V 100 C | 800 MHz, slack >= 0 | +59.5 ps (func), +305.6 ps (shift) | +66.7 ps (func), +515.7 ps (shift) | sign-off slack |
-| hold at FF (and SS) | slack >= 0 | +4.1 ps at FF, +6.1 ps at SS | +2.7 ps at FF, +19.8 ps at SS | sign-off slack |
+| core clock, setup at SS 0.63 V 100 C | 800 MHz, slack >= 0 | +56.9 ps (func), +352.4 ps (shift) | +53.4 ps (func), +524.2 ps (shift) | sign-off slack |
+| hold at FF (and SS) | slack >= 0 | +2.4 ps at FF, +11.8 ps at SS | +1.9 ps at FF, +10.1 ps at SS | sign-off slack |
 | register-port clock | 100 MHz, asynchronous | met | met | sign-off slack, crossings |
 | uncertainty | setup 30 ps, hold 10 ps | in the SDC | in the SDC | sign-off sdc |
 | link, L2 and register port budgets | 500/560, 680/625, 4,500/4,500 ps | met | met | sign-off sdc and slack |
-| port-register skew | 5% or 30 ps | 10.0 ps | 12.2 ps | sign-off clocks |
+| port-register skew | 5% or 30 ps | 11.0 ps (clock report: 10.8 ps) | 29.6 ps (clock report: 28.1 ps) | sign-off clocks; `make clock-report` holds 30 ps |
 | SLVT share | at most 32% of cells | 0% | 0% | `make check-vt` |
-| static IR drop per rail | at most 2% | 1.65% VDD, 1.24% VSS | 1.49% VDD, 1.29% VSS | sign-off ir |
+| static IR drop per rail | at most 2% | 1.54% VDD, 1.25% VSS | 1.41% VDD, 1.49% VSS | sign-off ir |
 | snoop miss latency | at most 8 cycles | 7 | 7 | testbench `workload` |
 | snoop lookups per cycle | at least 1.0 | 1.0000 | 1.0000 | `workload`, 10,000 cycles |
 | upgrades per cycle | at least 1.0 | 1.0000 | 1.0000 | `workload`, host 8 cycles |
 | dirty data | at least 12.8 GB/s | 13.12 GB/s | 13.12 GB/s | `workload` |
-| cells | about 52,000 as placed; synthesized at most 1.5 x the planned 96,000 / 104,000 | 65,184 synthesized, **75,094** placed and routed (77,876 in 1.1) | 70,785 synthesized, **81,475** placed and routed (83,201 in 1.1) | sign-off size and placement; over the requirement |
-| die area | at most 33,650 um2 (locked limits) | 32,463 um2 (356.778 x 90.99 um) | the same | sign-off design |
-| utilization, plan's definition | 50% to start, final near 54% (51% to 57%) | 49.86% at the floorplan, 52.55% placed | 53.20% at the floorplan, 56.04% placed | `make check-floorplan` |
+| cells | about 52,000 as placed; synthesized at most 1.5 x the planned 96,000 / 104,000 | 65,184 synthesized, **76,209** placed and routed, 1,092 of them spares (75,094 in 1.2) | 70,785 synthesized, **82,898** placed and routed, 1,134 of them spares (81,475 in 1.2) | sign-off size and placement; over the requirement |
+| die area | 32,462 to 32,465 um2 (locked limits) | 32,463 um2 (356.778 x 90.99 um) | the same | sign-off design |
+| utilization, plan's definition | 50% to start, final near 54% (51% to 57%) | 49.86% at the floorplan, 53.22% placed (52.63% without spares) | 53.20% at the floorplan, 56.70% placed (56.09% without spares) | `make check-floorplan` |
 | outline, pins, macros, grid of the final | equal to the base's | | pins, order, outline, V7 to M9: 0 changes; 10 macros, 343 straps equal | sign-off frozen; `make check-floorplan` |
-| power at the workload | none | 74.0 mW (an estimate) | 74.4 mW | sign-off power |
-| timing models | none | within 2 ps optimistic, largest +6.06 ps | within 2 ps optimistic, largest +11.94 ps | `make check-model` |
+| power at the workload | none | 73.8 mW (an estimate) | 74.9 mW | sign-off power |
+| timing models | none | within 2 ps optimistic, largest +6.38 ps | within 2 ps optimistic, largest +12.68 ps | `make check-model` |
 | scan | 16 chains, clock gating | 16 chains, 277 clock gates | 16 chains, 279 clock gates | scan stitch, `make scan-sim` |
+| spare cells | about 1% of placed cells, every `clk_core` register near a group | 78 groups, 1,092 cells (1.4%), farthest register 14.08 um | 81 groups, 1,134 cells (1.4%), 14.07 um | `make check-spares-final` (reach 15 um) |
 | routing layers | signals M1 to M7, M8 and M9 power | signals M2 to M7, supply pins on M9 | the same | floorplan check, sign-off routing |
 | global route | no overflow | 0 edges (seeds 2 and 3: 0) | 0 edges (seeds 2 and 3: 0) | flow (limit 0) |
 | DRC, LVS | clean | pass, pass | pass, pass | sign-off |
@@ -136,20 +142,40 @@ Closed:
   functional and the shift mode included, with a view check that compares
   every view's ports with the netlist and the pin order, and the final's
   pins with the base's, and fails on six spoiled inputs.
+- Spare cells in both revisions (plan, section Spare cells): 78 and 81
+  groups of 12 gates, a scan flop and a tie cell on a staggered grid, with
+  every `clk_core` register within 15 um of a group, placed by query after
+  global placement, the flops in the scan chains; `make check-spares` judges
+  them and fails on a spoiled copy (in CI). The size report counts them
+  apart, and the integration notes list the groups by region.
+- R-14: the release run ran alone on the machine, and `make signoff`
+  records each sign-off command's peak memory (18.8 and 20.7 GB) and runs
+  the two side by side only where 44 GB are available, in turn otherwise.
+- R-15: the release record gives the five worst setup and hold paths of
+  each level with what bounds them (`scripts/worst_paths.py`).
 - `make ci` runs both levels side by side (see below).
 
 Open:
 
-- Size: 75,094 cells placed and routed at the base and 81,475 at the final,
-  against about 52,000 in the requirements (77,876 and 83,201 in release
-  1.1). The sign-off size check on synthesized cells passes. Three attempts
-  aimed at the size are recorded in runs/area_1_2.rst, and the row
-  `cells_placed` in `signoff/pending` gives what limits each: the RTL's
-  65,184 synthesized cells with 12,677 flops carry the second issue slot,
-  the 24 host tracker entries and each bank's row read, merge and write that
-  the rates need, a conflict matrix costs more flops than it saves, and the
-  layout still adds 9,910 cells, mostly the clock tree and the setup repair
-  at the slow corner.
+- Size: 76,209 cells placed and routed at the base and 82,898 at the
+  final, of them 1,092 and 1,134 spare cells, against about 52,000 in the
+  requirements (75,094 and 81,475 in release 1.2). The sign-off size check
+  on synthesized cells passes. Three attempts aimed at the size are recorded
+  in runs/area_1_2.rst, and the row `cells_placed` in `signoff/pending`
+  gives what limits each: the RTL's 65,184 synthesized cells with 12,677
+  flops carry the second issue slot, the 24 host tracker entries and each
+  bank's row read, merge and write that the rates need, a conflict matrix
+  costs more flops than it saves, and the layout still adds about 10,000
+  cells, mostly the clock tree and the setup repair at the slow corner. The
+  base's hold cells rose from 552 to 952 with the spares, 424 of them on
+  the `l2_dat` pin-register inputs, and were not traced further.
+- Spare count: 1.4% of the placed cells rather than about 1%, because a
+  reach of 15 um over a core cut into bands and channels by the macro row
+  needs about 75 groups, and each group holds a whole fix's mix.
+- Refused flush start: the specification, plan and review (RS-1 to RS-10)
+  of a late change to range flush are on main after release 1.3; the RTL,
+  bench cases, patch and metal-only ECO on the final of release 1.3 are not
+  yet done.
 - Mutants that survive and change no output seen at the ports: at the base,
   26 (buffer RAM 1's enable held at 1), which the RTL assertion of R-4
   catches in the simulator but which no check of the sign-off run can see,
@@ -161,25 +187,39 @@ Open:
 
 ## Release
 
-Main after release 1.2 adds spare cells to both revisions for metal-only
-fixes (plan, section Spare cells; runs/spares_1_3.rst), in the outline,
-pins, macro places and grid of release 1.2, with the RTL, testbench and
-constraints unchanged. It is the candidate for release 1.3, which is
-declared here once its release run has passed. Until then the release is
-1.2.
-
-Release 1.2 is commit f59ec46, with both revisions. `make signoff` from a
-clean checkout at that commit rebuilt both levels to GDS and the hand-off
-views and passed every own check at both levels; the sign-off command ended
-in SIGNOFF PASS at both levels (the final's run of the command was killed
-for memory and run again on the same build). On the same checkout,
+Release 1.3 is commit a9ecc53, with both revisions. `make signoff` from a
+clean checkout at that commit, alone on the machine, rebuilt both levels to
+GDS and the hand-off views, passed every own check at both levels, and
+ended in SIGNOFF PASS at both levels in the same run, with the two sign-off
+commands side by side (peaks of 18.8 and 20.7 GB). On the same checkout,
 `signoff run signoff/LEVEL.toml --release` then ended in SIGNOFF PASS at
-the base (29 passed) and the final (30 passed), lock
-and record included. Both runs, their verdict lines, run times and what was
-not applicable or not run are in runs/release_1_2.rst. Release 1.1
-(d2830e8) is recorded in runs/release_1_1.rst.
+the base and the final, lock and record included. Both runs, their verdict
+lines, run times, the worst paths, the routed databases' checksums and what
+was not applicable or not run are in runs/release_1_3.rst. Release 1.2
+(f59ec46) is recorded in runs/release_1_2.rst and release 1.1 (d2830e8) in
+runs/release_1_1.rst.
 
-Changes from release 1.1 (commit d2830e8), and why:
+Changes from release 1.2 (commit f59ec46), and why:
+
+- Spare cells, so that a late fix can be made in metal only: the placement
+  stage places 78 groups at the base and 81 at the final after global
+  placement, each with a NAND2, NOR2, AND2, OR2, two inverters, AOI21,
+  OAI21, XOR2, AO22, BUFx2, HB1 delay cell, SDFHx1 scan flop and a tie
+  cell, and the flops join the scan chains (runs/spares_1_3.rst). They add
+  0.6 points of placed utilization in the same outline, 78 and 81 clock
+  sinks, and about 80 uW of clock power at the workload.
+- The ECO stage moves a port register more than 28 ps from the register
+  mean to a nearby leaf net of the same clock gate: the final's tree with
+  the spares put three `lnk_req` output-stage registers 32 ps after the
+  mean, over the clock report's 30 ps. The base's routed database is
+  unchanged by it.
+- `make signoff` runs the two sign-off commands under a peak-memory record,
+  side by side only where the machine has room (R-14); the release record
+  gives the worst paths (R-15).
+- The die area is locked at 32,462 to 32,465 um2. The outline, pins, macro
+  places, grid, RTL, testbench and constraints are those of release 1.2.
+
+Release 1.2 changed from release 1.1 as follows.
 
 - Size (R-11, R-12): synthesis times the logic at the sign-off derate of
   5% (was 10%) and no longer keeps the 409 registers that hold a constant
@@ -216,10 +256,10 @@ equivalence proof of the placed netlist; the early sign-off run on the placed
 DEF; the floorplan check with the frozen comparison; and the scan-shift,
 four-state and Vt-share checks. Every step runs even when an earlier one
 fails, and each level's log ends with its count of passed and failed steps.
-On a clean clone at commit 71c465d, with an empty environment and HOME, it
-took 24 minutes on 15 cores beside a first release run at that commit, and
-both levels passed 6 of 6 steps; the commits after it up to the release
-commit change only the clock report and documents, which CI does not run.
+The floorplan step includes the spare-cell check and its spoiled copy. On a
+clean clone at commit e9934f4, with an empty environment and HOME, it took
+24 minutes on 15 cores, and both levels passed 6 of 6 steps. The CI run of
+the landing commit is recorded in runs/release_1_3.rst.
 
 Every target takes `LEVEL=kudu_sgw_base` (the default) or
 `LEVEL=kudu_sgw_final`:
@@ -232,7 +272,8 @@ Every target takes `LEVEL=kudu_sgw_base` (the default) or
 | `make handoff` | GDS, netlists, abstract, timing models of both modes, SPEF, SDC and pin order, with the view check |
 | `make check-model` | each slow and fast timing model of both modes against the routed block's own port timing (`runs/model_check.rst`); `make check-model-bad` runs it on a spoiled model, which must fail |
 | `make size-report` | cells by unit of the synthesized netlist and by cause at each layout stage (`build/LEVEL/size_report.txt`) |
-| `make signoff` | both levels from the sources, their own checks, and the sign-off command at both |
+| `make signoff` | both levels from the sources, their own checks side by side, and the sign-off command at both under a peak-memory record, side by side where 2 x `SIGNOFF_MEMORY_GB` is available |
+| `make check-spares` | the spare groups of the placed database against the plan (`check-spares-final`: the routed one; `check-spares-bad`: a spoiled copy, which must fail) |
 | `make grt-seed SEED=3` | a margin check of global route: the placement stage at another seed, the clock tree and global route in `build/LEVEL/seed_3/`, with the edges over and the tightest area |
 | `make sim TEST=races` | one testbench run in the four-state simulator |
 | `make bench-bad` | each bench check on its patched copy, which must fail |
