@@ -297,5 +297,13 @@ Not run or open
 - The timing-model check's largest pessimistic differences were not traced
   to a cell, its block side uses the router's SPEF, and typical views are
   not compared. Flat chip timing with the views was not run.
-- CI ran at e9934f4 before this commit; the CI of the landing commit is
-  recorded below.
+- CI ran at e9934f4 before this commit and at the records commit (below).
+
+CI
+--
+
+``.ci/run`` on a clean clone at the records commit 561c2fa, with an empty
+environment and HOME, after the release runs had ended: 19 min 12 s on 15
+cores, both levels 6 of 6 steps (``ci: kudu_sgw_base 6 passed, 0 failed``,
+``ci: kudu_sgw_final 6 passed, 0 failed``). The commit after it adds only
+this paragraph.
