@@ -882,11 +882,15 @@ module upg_table
   // ENTRY NEXT STATE
   // The leaving snoop and the allocation check settle late in the cycle, so
   // they only set the lost bit, and the phase follows from it a cycle later.
+  // An exposed entry that waits behind its set's lookup moves between WAIT
+  // and ISSUE while its issue is cancelled, so the victim decision takes it
+  // in either phase.
   logic [DEPTH-1:0] lost_base;
 
   always_comb begin
     for (int i = 0; i < DEPTH; i++) begin
-      lost_base[i] = entry_lost[i] | victim_loses[i] | (entry_exposed[i] & decided_set[i] & upg_victim[entry_bank[i]] & is_wait[i]);
+      lost_base[i] = entry_lost[i] | victim_loses[i]
+                   | (entry_exposed[i] & decided_set[i] & upg_victim[entry_bank[i]] & (is_wait[i] | is_issue[i]));
       phase_next[i] = entry_phase[i];
       lost_next[i] = lost_base[i];
       told_next[i] = entry_told[i];
