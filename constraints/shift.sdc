@@ -42,12 +42,18 @@ set_output_delay {*}[at_mean_arrival clk_reg] -min 0 [get_ports {scan_out[15]}]
 # FUNCTIONAL PORTS
 # The other ports keep their functional budgets, which fit easily in the
 # shift period.
-set core_inputs [get_ports -filter "direction == input" {lnk_* l2_*}]
-set core_outputs [get_ports -filter "direction == output" {lnk_* l2_*}]
-set_input_delay {*}[at_mean_arrival clk_core] -max 680 $core_inputs
-set_input_delay {*}[at_mean_arrival clk_core] -min 0 $core_inputs
-set_output_delay {*}[at_mean_arrival clk_core] -max 625 $core_outputs
-set_output_delay {*}[at_mean_arrival clk_core] -min 0 $core_outputs
+set link_inputs [get_ports -filter "direction == input" lnk_*]
+set link_outputs [get_ports -filter "direction == output" lnk_*]
+set_input_delay {*}[at_mean_arrival clk_core] -max 500 $link_inputs
+set_input_delay {*}[at_mean_arrival clk_core] -min 0 $link_inputs
+set_output_delay {*}[at_mean_arrival clk_core] -max 560 $link_outputs
+set_output_delay {*}[at_mean_arrival clk_core] -min 0 $link_outputs
+set l2_inputs [get_ports -filter "direction == input" l2_*]
+set l2_outputs [get_ports -filter "direction == output" l2_*]
+set_input_delay {*}[at_mean_arrival clk_core] -max 680 $l2_inputs
+set_input_delay {*}[at_mean_arrival clk_core] -min 0 $l2_inputs
+set_output_delay {*}[at_mean_arrival clk_core] -max 625 $l2_outputs
+set_output_delay {*}[at_mean_arrival clk_core] -min 0 $l2_outputs
 set register_inputs [get_ports -filter "direction == input" reg_*]
 set register_outputs [get_ports -filter "direction == output" reg_*]
 set_input_delay {*}[at_mean_arrival clk_reg] -max 4500 $register_inputs
