@@ -84,7 +84,11 @@ Messages
 
 Bits not listed are 0 when the gateway sends them and are ignored when it
 receives them. A line address (``line``) is PA[49:6]. Its bits [3:0] select the
-gateway and are not checked on input.
+gateway and are not checked on input. The tag is line[43:15], the set
+line[14:7], and the bank line[6:4] XOR the fold of the tag, which is
+tag[2:0] ^ tag[5:3] ^ ... ^ tag[26:24] ^ {0, tag[28:27]}. Every line address
+that the gateway sends, on ``lnk_req`` and ``l2_snp``, carries the gateway ID
+(CTRL[7:4]) in bits [3:0].
 
 ``lnk_snp`` (host snoop, 96 bits)
 
@@ -103,7 +107,7 @@ Bits     Field       Values
 ======== =========== =================================================
 [7:0]    snoop ID    as received on ``lnk_snp``
 [9:8]    result      0 I, 1 S, 2 I with data, 3 S with data
-[15:10]  buffer line line of the data on ``lnk_dat`` (results 2 and 3)
+[15:10]  buffer line line of the data on ``lnk_dat`` (results 2 and 3), 0 otherwise
 ======== =========== =================================================
 
 ``lnk_req`` (upgrade request or writeback, 96 bits)
@@ -111,10 +115,10 @@ Bits     Field       Values
 ======== =========== =================================================
 Bits     Field       Values
 ======== =========== =================================================
-[43:0]   line        for a writeback, rebuilt with the gateway ID in [3:0]
+[43:0]   line        line address
 [50:44]  upgrade ID  returned in the grant (0 for a writeback)
 [53:51]  op          0 AcquireShared, 1 AcquireUnique, 2 WriteBack
-[59:54]  buffer line line of the data on ``lnk_dat`` (WriteBack)
+[59:54]  buffer line line of the data on ``lnk_dat`` (WriteBack), 0 for acquires
 ======== =========== =================================================
 
 ``lnk_gnt`` (grant, 32 bits)
@@ -153,7 +157,7 @@ Bits     Field           Values
 [43:0]   line            line address
 [48:44]  tracker index   0 to 23 host snoops, 24 to 31 internal work
 [50:49]  op              0 SnpShared, 1 SnpInvalid, 2 BackInvalidate
-[56:51]  buffer line     where dirty data must go
+[56:51]  buffer line     where dirty data must go, 0 when data allowed is 0
 [57]     data allowed    1 when a buffer line is reserved
 ======== =============== =============================================
 
@@ -335,9 +339,9 @@ A victim is set to I in the tags when it is chosen and sent as a BackInvalidate
 on ``l2_snp``, with a buffer line reserved when its tag state was E or M. The
 victim marks lost every other upgrade of its line that has no grant yet, as a
 host snoop does (see Requests that meet). A dirty answer is written to the host
-as a WriteBack on ``lnk_req``, with the address rebuilt with the gateway ID,
-and its data on ``lnk_dat``. WriteBacks go ahead of waiting acquires on
-``lnk_req``. The upgrade does not wait for its victim, so the order between the
+as a WriteBack on ``lnk_req``, and its data on ``lnk_dat``. WriteBacks go
+ahead of waiting acquires on ``lnk_req``. Up to three acquires already taken
+into the ``lnk_req`` output stage leave before it. The upgrade does not wait for its victim, so the order between the
 BackInvalidate and the upgrade's ``lnk_req`` and ``l2_gnt`` is free.
 
 Without contention and without a victim, the upgrade's request is transferred
@@ -346,9 +350,9 @@ cycles after the grant's ``lnk_gnt`` transfer. The entry is freed at the later
 of the second edge after its ``l2_gnt`` transfer and the edge at which its bank
 reads the row for its tag update. An entry is therefore held for about 13
 cycles plus the host's round trip (from the ``lnk_req`` transfer to the
-``lnk_gnt`` transfer). With a host that grants within 2 cycles of sampling
-``lnk_req`` the gateway must accept one upgrade a cycle, which the
-``workload`` run checks. The block plan derives the rate at longer round
+``lnk_gnt`` transfer). The ``workload`` run's host grants 8 cycles after it
+samples ``lnk_req``; with that host the gateway must accept one upgrade a
+cycle, which the run checks. The block plan derives the rate at longer round
 trips.
 
 Dirty data
@@ -639,9 +643,11 @@ value of CTRL.enable, and STATUS[2] reads 0. Section Range flush gives their
 use.
 
 The counters are 32 bits and wrap. A core reset clears them and a register
-reset leaves them. Each counts when its message is passed to the output
-stage, which can be a few cycles before the transfer at the pins, so the
-counts are exact once traffic has drained. A snoop dropped for want of a
+reset leaves them. CNT_SNOOP and CNT_UPGRADE count at the edge after the
+transfer. The others count when the message enters the three-entry output
+stage of its channel, so during traffic a count can include up to three
+messages, or two dirty lines, not yet transferred at the pins. The counts are
+exact once traffic has drained. A snoop dropped for want of a
 credit is not counted anywhere.
 
 ERR_INFO holds, right-aligned with the upper bits 0:
@@ -687,7 +693,10 @@ other registers are in the core and are reached by a four-phase handshake
 across the clocks, in about 5 cycles, and a new core access starts only after
 the previous one's handshake has returned to idle. While the core is out of
 reset, every access is acknowledged within 12 ``clk_reg`` cycles of
-``reg_req`` rising, or of the end of a register reset if later.
+``reg_req`` rising, or of the end of a register reset if later. Cycles are
+counted from the cycle in which ``reg_req`` rises: ``reg_ack`` is high in the
+second cycle after it for RSTAT, and at the latest in the twelfth for the
+other registers.
 
 Requests that meet
 ==================
@@ -707,9 +716,11 @@ Snoop and upgrade to one line
 -----------------------------
 
 An upgrade is live from the edge the table takes it until its entry is freed
-(see Upgrades). It is granted from the edge at which the table takes its
-grant. A snoop is in flight from the edge it leaves the queue until its
-response and any data have been transferred.
+(see Upgrades). An upgrade of its line taken at the edge at which the entry is
+freed does not meet it. It is granted from the edge at which the table takes
+its grant. A snoop is in flight from the edge it leaves the queue up to and
+including the edge after the transfer of its response or its last data beat,
+whichever is later.
 
 * An upgrade is retried when the table takes it while a snoop to its line is
   in flight, or at the edge at which such a snoop leaves the queue.
@@ -765,9 +776,10 @@ Two upgrades to one line or one set
 * A third upgrade to a set whose two ways are both reserved is retried.
 * An upgrade whose line is found in a way that another upgrade has reserved is
   retried.
-* An upgrade taken while another upgrade's lookup in its set is in flight, and
-  not yet looked up itself, is retried if that lookup chooses a valid victim.
-  So is an upgrade taken at the edge at which a victim in its set is chosen.
+* An upgrade taken after the edge at which another upgrade's lookup in its
+  set is chosen for issue, up to and including the edge at which that
+  lookup's decision is recorded, is retried if the lookup chooses a valid
+  victim.
 * A victim marks lost every upgrade of its line that has no grant yet,
   including aliases of the line, apart from the upgrade that chose it. A lost
   upgrade releases its way. Its Retry and the victim's BackInvalidate leave
@@ -779,11 +791,13 @@ Two upgrades to one line or one set
 Back-invalidation and host snoop
 --------------------------------
 
-A victim is set to I in the tags when it is chosen. Its line stays in the
-bank's internal tracker entry until the L2 answers clean or not held, or,
-after a dirty answer, until the WriteBack and both data beats have been
-transferred. Until then a host snoop to the line waits at the queue head and
-an upgrade to it is retried. The snoop is then answered I from the tags, after
+A victim is set to I in the tags when it is chosen. Its line goes into the
+bank's internal tracker entry, which is freed by a clean or not-held
+``l2_rsp``, or after a dirty answer by the later of the WriteBack and the
+last data beat. An internal entry holds its line up to and including the edge
+after the ``l2_rsp``, WriteBack or last beat that frees it. While it holds
+the line, a host snoop to the line waits at the queue head and an upgrade to
+it is retried. The snoop is then answered I from the tags, after
 the WriteBack has reached the host, so the home needs no special case for a
 snoop that crosses a WriteBack. A host snoop to the victim that left the queue
 before the victim was chosen is answered normally, and the upgrade's lookup
@@ -808,9 +822,8 @@ recorded, which takes a few cycles.
 
 Responses to snoops of one line leave on ``lnk_rsp`` in the order in which the
 snoops left the queue, whether a snoop waited or not. A host entry answered
-from the tags still holds its line until its response has been transferred,
-so an upgrade to the line is retried until then (see Snoop and upgrade to one
-line).
+from the tags holds its line while its snoop is in flight, so an upgrade to
+the line is retried while it does (see Snoop and upgrade to one line).
 
 Range flush walk
 ----------------
@@ -1022,8 +1035,8 @@ synchronizer, so a core reset that software must see is held for at least
 20 ns plus two ``clk_core`` cycles.
 
 * Every ready is low from the second edge after ``rst_core_n`` falls, so no
-  transfer is taken while the core is in reset. Transfers taken before that
-  edge are lost with the rest of the core state.
+  transfer is taken while the core is in reset. Transfers taken at or before
+  that edge are lost with the rest of the core state.
 * From the third edge after ``rst_core_n`` falls until new work, every valid
   output and ``lnk_snp_credit`` is low.
 * Every ready stays low through the reset and the tag clear, and until

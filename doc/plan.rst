@@ -56,8 +56,8 @@ Tags
 
 A line address is 44 bits (PA[49:6]). Bits [3:0] select the gateway and are
 not stored, because the gateway ID register restores them when an address is
-rebuilt for a writeback. The bank is bits [6:4] XORed with a fold of the tag,
-so that strided addresses spread over the banks and bits [6:4] can be rebuilt
+rebuilt for a writeback. The bank is bits [6:4] XORed with a fold of the tag
+(interface, Messages), so that strided addresses spread over the banks and bits [6:4] can be rebuilt
 from the bank and the tag. Bits [14:7] select one of 256 sets and bits [43:15]
 are the 29-bit tag.
 
@@ -114,7 +114,15 @@ Throughput
 ==========
 
 The gateway sustains one snoop lookup and one upgrade per cycle to different
-banks, and forwards 12.8 GB/s of dirty data.
+banks, and forwards 12.8 GB/s of dirty data. One snoop lookup and one upgrade
+a cycle hold when no lookup meets an earlier lookup of its set in the set
+interlock or in the head snoop's wait. Each such meeting costs a snoop slot
+that is not made up at one snoop a cycle, and at random addresses the rate is
+about 0.995 snoops a cycle. The ``workload`` run meets the condition with its
+addresses: a snoop goes to a bank other than that of the upgrade offered in
+its cycle and to a set with no live upgrade and none ended in the last 16
+cycles, most snoops are misses to new lines, and an upgrade goes to a set with
+a free way and no snoop in the last 24 cycles.
 
 At 800 MHz, 12.8 GB/s is 16 bytes a cycle, which is one 64-byte line every 4
 cycles. A line is two 256-bit beats, so ``l2_dat`` and ``lnk_dat`` each carry
@@ -153,9 +161,9 @@ upgrade rate is
 
 and one upgrade a cycle needs RTT to be at most UPG_DEPTH - 14 cycles. The
 formula uses the entry time without contention. Lookups that wait for their
-bank or set lengthen some entries, so the ``workload`` run is the check, and
-its host grants 1 to 2 cycles after it samples ``lnk_req``. Rates at longer
-round trips are listed under Size and table depth.
+bank or set lengthen some entries, so the ``workload`` run is the check, with
+the host that the interface gives in section Upgrades. Rates at longer round
+trips are listed under Size and table depth.
 
 Upgrades that need a victim are limited by the back-invalidation as well. Each
 bank has one internal tracker entry, and one lookup of a bank at a time holds
@@ -339,8 +347,9 @@ map case writes FLUSH_CTRL with bit 0 clear, so their expectations stay. The
 design review lists the cases that the change adds, in section Review of the
 refused flush start.
 
-An idle gateway walks a set index in about 4 cycles (grant, read, decision
-and the walker's step), so an empty walk takes about 1,000 cycles, 1.3 us.
+An idle gateway walks a set index in 5 cycles (grant, read, decision and the
+walker's step), so an empty walk takes 1,281 cycles (1.6 us) from the
+decision of its start to done.
 Hits add their BackInvalidate round trips, one at a time per bank, and a set
 can wait for an upgrade that holds an in-range way until the host grants it.
 
@@ -490,7 +499,7 @@ the site and row grid it is 354.618 x 88.83 um (6,567 sites, 329 rows,
 free width, and an endcap at each end of each row segment, eight segments
 in the rows across the tag SRAMs.
 
-The die is at most the chip's allotment of 33,650 um2 (the locked limits).
+The die is 32,462 to 32,465 um2 (the locked limits).
 The core keeps a margin of 1.08 um (20 sites, 4 rows) on every side, so the
 die is 356.778 x 90.99 um, 32,463 um2. Release 1.1's die of 360.342 x
 92.34 um had a margin of 1.35 um, the smallest that reached the allotment's

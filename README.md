@@ -63,8 +63,8 @@ runs/release_1_2.rst.
 | SLVT share | at most 32% of cells | 0% | 0% | `make check-vt` |
 | static IR drop per rail | at most 2% | 1.54% VDD, 1.25% VSS | 1.41% VDD, 1.49% VSS | sign-off ir |
 | snoop miss latency | at most 8 cycles | 7 | 7 | testbench `workload` |
-| snoop lookups per cycle | at least 1.0 | 1.0000 | 1.0000 | `workload`, 10,000 cycles |
-| upgrades per cycle | at least 1.0 | 1.0000 | 1.0000 | `workload`, host 8 cycles |
+| snoop lookups per cycle | at least 1.0, where no lookup meets an earlier one of its set (plan, Throughput) | 1.0000 | 1.0000 | `workload`, 10,000 cycles, at its addresses; about 0.995 at random addresses |
+| upgrades per cycle | at least 1.0, under the same condition | 1.0000 | 1.0000 | `workload`, at its addresses, host granting 8 cycles after it samples `lnk_req` |
 | dirty data | at least 12.8 GB/s | 13.12 GB/s | 13.12 GB/s | `workload` |
 | cells | about 52,000 as placed; synthesized at most 1.5 x the planned 96,000 / 104,000 | 65,184 synthesized, **76,209** placed and routed, 1,092 of them spares (75,094 in 1.2) | 70,785 synthesized, **82,898** placed and routed, 1,134 of them spares (81,475 in 1.2) | sign-off size and placement; over the requirement |
 | die area | 32,462 to 32,465 um2 (locked limits) | 32,463 um2 (356.778 x 90.99 um) | the same | sign-off design |
