@@ -172,6 +172,14 @@ Open:
 - Spare count: 1.4% of the placed cells rather than about 1%, because a
   reach of 15 um over a core cut into bands and channels by the macro row
   needs about 75 groups, and each group holds a whole fix's mix.
+- After release 1.3, main carries a mend of the upgrade table (an upgrade
+  taken while its set's victim lookup is in flight is retried at the
+  decision whether it then waits or sits in the issue register) and the
+  shift-mode link budgets of 500 ps in and 560 ps out. Neither is released:
+  the directed bench case for the Retry window (every spacing of two
+  upgrades in one set in every bank, with held lookups) is not yet in the
+  testbench, and the layout of the change (runs/upg_window_layout.rst) has
+  not been through sign-off. The targets table above is release 1.3's.
 - Refused flush start: the specification, plan and review (RS-1 to RS-10)
   of a late change to range flush are on main after release 1.3; the RTL,
   bench cases, patch and metal-only ECO on the final of release 1.3 are not
