@@ -63,7 +63,7 @@
       "+test=random +seed=2",
       "+test=core_reset",
       "+test=reg_reset",
-      "+test=races",
+      "+test=races+upg_window",
       "+test=full_table",
       "+test=bank_stall",
       "+test=errors",

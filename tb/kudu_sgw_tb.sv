@@ -221,6 +221,8 @@ module kudu_sgw_tb;
   int     backinv_seen = 0;
   longint last_backinv_line = -1;
   int     backinv_lines[longint];
+  longint backinv_cycle[longint];    // line -> edge of its BackInvalidate transfer
+  int     l2_gnt_result[longint];    // line -> result of its last l2_gnt transfer
   longint watch_line = -1;
   longint watch_l2_snp_cycle = -1;
   longint watch_l2_gnt_cycle = -1;
@@ -807,6 +809,7 @@ module kudu_sgw_tb;
       if (l2_gnt_data[9:8] != 0 && window_open) window_grants++;
       if (watch_line >= 0 && model.upg_id_of(watch_line) == int'(l2_gnt_data[7:0]))
         watch_l2_gnt_cycle = cycle;
+      if (model.upg[int'(l2_gnt_data[7:0])].live) l2_gnt_result[model.upg[int'(l2_gnt_data[7:0])].line] = int'(l2_gnt_data[9:8]);
       model.on_l2_gnt(l2_gnt_data);
     end
     if (l2_snp_valid && l2_snp_ready) begin
@@ -814,6 +817,7 @@ module kudu_sgw_tb;
         backinv_seen++;
         last_backinv_line = longint'(l2_snp_data[43:0]);
         backinv_lines[last_backinv_line] = 1;
+        backinv_cycle[last_backinv_line] = cycle;
       end
       if (watch_line >= 0 && longint'(l2_snp_data[43:0]) == watch_line) watch_l2_snp_cycle = cycle;
       model.on_l2_snp(l2_snp_data);
@@ -1482,25 +1486,45 @@ module kudu_sgw_tb;
     agents_on = 1;
     bring_up(4'h5, 1'b0);
 
-    case (test_name)
+    // One run may name several tests, joined by '+' (test=races+upg_window),
+    // which run one after another in the order given: the bench has twelve
+    // runs at most.
+    begin
+      string tests[$];
+      int start;
+      start = 0;
+      for (int i = 0; i <= test_name.len(); i++) begin
+        if (i == test_name.len() || test_name[i] == "+") begin
+          tests.push_back(test_name.substr(start, i - 1));
+          start = i + 1;
+        end
+      end
+      foreach (tests[t]) run_test(tests[t]);
+    end
+
+    monitor_final();
+    model.final_checks();
+    finish_run();
+  end
+
+  task automatic run_test(string name);
+    if (name == "") model.fail("empty test name");
+    case (name)
       "workload":   test_workload();
       "random":     test_random();
       "core_reset": test_core_reset();
       "reg_reset":  test_reg_reset();
       "races":      test_races();
+      "upg_window": test_upg_window();
       "full_table": test_full_table();
       "bank_stall": test_bank_stall();
       "errors":     test_errors();
       "buffer":     test_buffer();
       "flush":      test_flush();
       "flush_reset": test_flush_reset();
-      default:      model.fail($sformatf("unknown test %s", test_name));
+      default:      model.fail($sformatf("unknown test %s", name));
     endcase
-
-    monitor_final();
-    model.final_checks();
-    finish_run();
-  end
+  endtask
 
 
   // ------------------------------------------------------------------
@@ -1948,6 +1972,168 @@ module kudu_sgw_tb;
     drain(1000);
     sweep_held();
     check_counters("races");
+  endtask
+
+  // ------------------------------------------------------------------
+  // TWO UPGRADES TO ONE SET: THE VICTIM WINDOW
+  // ------------------------------------------------------------------
+  // Interface, Two upgrades to one line or one set: an upgrade taken after the
+  // edge at which another upgrade's lookup in its set is chosen for issue, up
+  // to and including the edge at which that lookup's decision is recorded, is
+  // retried if the lookup chooses a valid victim. Upgrade A of a third line of
+  // a set that holds two valid lines is transferred on l2_req at edge u. The
+  // table takes it at u+1 and, with nothing else in the table, chooses its
+  // lookup for issue at u+2. The victim is loaded into the bank's internal
+  // tracker entry at the edge after the decision is recorded (interface,
+  // Range flush walk, on the right to the internal entry), and its
+  // BackInvalidate is transferred on l2_snp, whose ready is high, at the edge
+  // after that, so the decision edge is two edges before that transfer.
+  // Upgrade B of a fourth line of the set is transferred at u+d, and the table
+  // takes it at u+d+1.
+
+  int upg_window_tag = 0;    // tags used so far, so every line of a trial is new
+  int upg_window_miss = 0;   // snoop lines used so far
+
+  // One trial. With snoops above 0, that many snoop misses to other sets of
+  // the bank are transferred on lnk_snp from edge u+snoop_at, one an edge.
+  // Snoop lookups take the bank ahead of upgrade lookups, so they hold A's
+  // lookup in the bank.
+  // Returns the decision edge less u, or -1 when no victim was seen.
+  task automatic upg_window_trial(int bank, int set, int d, int snoops, int snoop_at, output int decision_after);
+    longint v1;
+    longint v2;
+    longint a;
+    longint b;
+    longint c0;
+    longint u;
+    longint decision;
+    longint issue_edge;
+    longint take_b;
+    int ua;
+    int ub;
+    int set_backinvs;
+    bit expect_retry;
+    bit got_retry;
+    string outcome;
+    bit [28:0] tag;
+    tag = 29'(29'h7000 + 4 * upg_window_tag);
+    upg_window_tag++;
+    v1 = model.make_line(bank, set, tag);
+    v2 = model.make_line(bank, set, tag + 29'd1);
+    a = model.make_line(bank, set, tag + 29'd2);
+    b = model.make_line(bank, set, tag + 29'd3);
+    decision_after = -1;
+    prepare_line(v1, ST_S);
+    prepare_line(v2, ST_S);
+    drain(300);
+    model.forced_grant_state[a] = ST_E;
+    model.forced_grant_state[b] = ST_E;
+    backinv_cycle.delete();
+    if (l2_gnt_result.exists(b)) l2_gnt_result.delete(b);
+    if (l2_gnt_result.exists(a)) l2_gnt_result.delete(a);
+
+    // A is enqueued at the negedge after edge c0 and transferred at c0+2;
+    // anything enqueued j negedges later is transferred j edges later.
+    @(negedge clk_core);
+    c0 = cycle;
+    for (int j = 0; j <= d || j <= snoop_at; j++) begin
+      if (j == 0) upgrade(a, ACQ_UNIQUE, EXPECT_GRANT);
+      if (j == d) upgrade(b, ACQ_UNIQUE, EXPECT_ANY);
+      if (snoops > 0 && j == snoop_at) begin
+        for (int k = 0; k < snoops; k++) begin
+          snoop(model.make_line(bank, 200 + (upg_window_miss % 40), 29'(29'h7800 + upg_window_miss)), SNP_SHARED, RES_I, VIA_DIRECT);
+          upg_window_miss++;
+        end
+      end
+      @(negedge clk_core);
+    end
+    wait_core(3);
+    ua = model.upg_id_of(a);
+    ub = model.upg_id_of(b);
+    if (ua < 0 || ub < 0 || !model.upg[ua < 0 ? 0 : ua].sent || !model.upg[ub < 0 ? 0 : ub].sent) begin
+      model.fail($sformatf("upg_window: bench: A or B of bank %0d not transferred", bank));
+      return;
+    end
+    u = model.upg[ua].sent_cycle;
+    if (model.upg[ub].sent_cycle != u + d)
+      model.fail($sformatf("upg_window: bench: B of bank %0d transferred at u+%0d, not u+%0d", bank, model.upg[ub].sent_cycle - u, d));
+    wait_upgrades(600);
+    wait_snoops(300);
+    drain(300);
+
+    // The decision edge, from the first BackInvalidate of a line of the set
+    // after u. Earlier tests of the same run may have left a line of their
+    // own in the set, so any line of the set counts, not only v1 and v2.
+    decision = -1;
+    set_backinvs = 0;
+    foreach (backinv_cycle[line]) begin
+      if (model.bank_of(line) == bank && model.set_of(line) == set && backinv_cycle[line] > u) begin
+        set_backinvs++;
+        if (decision < 0 || backinv_cycle[line] - 2 < decision) decision = backinv_cycle[line] - 2;
+      end
+    end
+    if (decision < 0) begin
+      $error("upg_window: bank %0d d %0d: A's lookup chose no valid victim", bank, d);
+      model.fail($sformatf("upg_window: bank %0d d %0d: no BackInvalidate of a line of set %0d", bank, d, set));
+      return;
+    end
+    decision_after = int'(decision - u);
+    if (snoops == 0 && decision != u + 6)
+      model.fail($sformatf("upg_window: bank %0d d %0d: decision at u+%0d without snoops, not u+6", bank, d, decision_after));
+    if (snoops > 0 && decision != u + 6 + snoops)
+      model.fail($sformatf("upg_window: bench: bank %0d d %0d: %0d snoops held A's lookup for %0d cycles", bank, d, snoops, decision_after - 6));
+
+    // the expected outcome of B from the observed edges
+    issue_edge = u + 2;
+    take_b = u + d + 1;
+    expect_retry = take_b > issue_edge && take_b <= decision;
+    if (!l2_gnt_result.exists(b) || !l2_gnt_result.exists(a)) begin
+      $error("upg_window: bank %0d d %0d: no l2_gnt seen for A or B", bank, d);
+      model.fail($sformatf("upg_window: bank %0d d %0d: no l2_gnt for A or B", bank, d));
+      return;
+    end
+    if (l2_gnt_result[a] == L2GNT_RETRY) model.fail($sformatf("upg_window: bank %0d d %0d: A retried", bank, d));
+    got_retry = l2_gnt_result[b] == L2GNT_RETRY;
+    outcome = got_retry ? "Retry" : "granted";
+    $display("upg_window: bank %0d d %0d held %0d: A issued u+2, decided u+%0d, B taken u+%0d, expected %s, B %s",
+             bank, d, decision_after - 6, decision_after, d + 1, expect_retry ? "Retry" : "granted", outcome);
+    if (got_retry != expect_retry) begin
+      $error("upg_window: bank %0d d %0d held %0d: B taken at u+%0d, decision at u+%0d: expected %s, got %s",
+             bank, d, decision_after - 6, d + 1, decision_after, expect_retry ? "Retry" : "grant", outcome);
+      model.fail($sformatf("upg_window: bank %0d d %0d: B %s, expected %s", bank, d, outcome, expect_retry ? "Retry" : "grant"));
+    end
+    // B that is not retried takes the other line as its victim
+    if (!got_retry && set_backinvs < 2)
+      model.fail($sformatf("upg_window: bank %0d d %0d: B granted without a second BackInvalidate", bank, d));
+  endtask
+
+  task automatic test_upg_window();
+    int set;
+    int decided;
+    int last;
+    max_cycles = 200000;
+    directed_knobs();
+    for (int bank = 0; bank < 8; bank++) begin
+      set = 20;
+      // A's lookup alone: decision at u+6
+      for (int d = 1; d <= 8; d++) begin
+        upg_window_trial(bank, set, d, 0, 0, decided);
+        set++;
+      end
+      // A's lookup held in the bank by one, two and three snoop lookups,
+      // which move the decision edge by as many cycles. B is taken from u+2
+      // to two edges after the observed decision edge.
+      for (int snoops = 1; snoops <= 3; snoops++) begin
+        last = 8;
+        for (int d = 1; d <= last; d++) begin
+          upg_window_trial(bank, set, d, snoops, 1, decided);
+          set++;
+          if (decided > 0) last = decided + 1;
+        end
+      end
+    end
+    drain(1000);
+    check_counters("upg_window");
   endtask
 
   // Lines with one set and one tag in two banks are different lines, so
