@@ -81,6 +81,87 @@ set repaired [clock seconds]
 # DETAILED PLACEMENT
 detailed_placement
 optimize_mirroring
+
+# SPARES OUT OF THE KEEP-OUTS
+# Legalization takes each spare to the nearest free site, which can lie a
+# row inside a keep-out beside its group: in the first layout of the Retry
+# window's mend, two gates of a group beside a buffer corner did, at both
+# levels. Such a cell goes to the nearest place whose box is clear of every
+# keep-out and of fixed cells, is held there while the rest is legalized
+# again, and then placed like any other cell. A spare still in a keep-out
+# after three rounds stops the stage.
+proc spare_keepout_hits {} {
+  set hits {}
+  foreach inst $::spare_cells {
+    set box [$inst getBBox]
+    set name [keepout_hit $::spare_keepouts [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    if {$name ne ""} { lappend hits [list $inst $name] }
+  }
+  return $hits
+}
+proc spare_clear_place {inst} {
+  set box [$inst getBBox]
+  set width [expr {[$box xMax] - [$box xMin]}]
+  set height [expr {[$box yMax] - [$box yMin]}]
+  set reach [ord::microns_to_dbu 6.0]
+  # fixed cells near the spare (taps, macros)
+  set fixed {}
+  foreach other [$::block getInsts] {
+    if {[$other getPlacementStatus] ni {FIRM LOCKED FIXED COVER}} continue
+    set obox [$other getBBox]
+    if {[$obox xMax] < [$box xMin] - $reach || [$obox xMin] > [$box xMax] + $reach} continue
+    if {[$obox yMax] < [$box yMin] - $reach || [$obox yMin] > [$box yMax] + $reach} continue
+    lappend fixed [list [$obox xMin] [$obox yMin] [$obox xMax] [$obox yMax]]
+  }
+  set sites [expr {$reach / $::spare_site_width}]
+  set rows [expr {$reach / $::spare_row_height}]
+  set offsets {}
+  for {set i -$sites} {$i <= $sites} {incr i} {
+    for {set j -$rows} {$j <= $rows} {incr j} {
+      set dx [expr {$i * $::spare_site_width}]
+      set dy [expr {$j * $::spare_row_height}]
+      lappend offsets [list [expr {hypot($dx, $dy)}] $dx $dy]
+    }
+  }
+  foreach offset [lsort -real -index 0 $offsets] {
+    lassign $offset distance dx dy
+    set x0 [expr {[$box xMin] + $dx}]
+    set y0 [expr {[$box yMin] + $dy}]
+    set x1 [expr {$x0 + $width}]
+    set y1 [expr {$y0 + $height}]
+    if {$x0 < [$::spare_core xMin] || $y0 < [$::spare_core yMin] || $x1 > [$::spare_core xMax] || $y1 > [$::spare_core yMax]} continue
+    if {[keepout_hit $::spare_keepouts $x0 $y0 $x1 $y1] ne ""} continue
+    if {[keepout_hit [lmap f $fixed { list fixed 0 {*}$f }] $x0 $y0 $x1 $y1] ne ""} continue
+    return [list $x0 $y0]
+  }
+  error "spares: no place clear of the keep-outs within 6 um of [$inst getName]"
+}
+for {set round 1} {$round <= 3} {incr round} {
+  set hits [spare_keepout_hits]
+  if {[llength $hits] == 0} break
+  set held {}
+  foreach hit $hits {
+    lassign $hit inst name
+    lassign [spare_clear_place $inst] x y
+    puts [format "spares: round %d, %s moved out of %s by %.3f um" $round [$inst getName] $name \
+      [expr {hypot($x - [lindex [$inst getLocation] 0], $y - [lindex [$inst getLocation] 1]) / [ord::microns_to_dbu 1.0]}]]
+    set orient ""
+    foreach row [$::block getRows] {
+      if {[lindex [$row getOrigin] 1] == $y} { set orient [$row getOrient]; break }
+    }
+    if {$orient eq ""} { error "spares: no row at y $y for [$inst getName]" }
+    $inst setOrient $orient
+    $inst setLocation $x $y
+    $inst setPlacementStatus FIRM
+    lappend held $inst
+  }
+  detailed_placement
+  foreach inst $held { $inst setPlacementStatus PLACED }
+}
+set hits [spare_keepout_hits]
+if {[llength $hits] > 0} {
+  error "spares: [llength $hits] spare cells still in a keep-out after legalization: [lmap hit $hits { [lindex $hit 0] getName }]"
+}
 check_placement -verbose
 set legal [clock seconds]
 lassign [spare_reach] farthest farthest_name groups
