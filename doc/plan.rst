@@ -766,7 +766,12 @@ Placement
 placement and before the scan chains are stitched, by query from the rows,
 the macros, the keep-outs and the placed ``clk_core`` registers; no place is
 listed by hand. The groups hold their places (FIRM) through the incremental
-spreading pass and are then legalized with every other cell. Each group's
+spreading pass and are then legalized with every other cell. Legalization
+takes a cell to the nearest free site, which can lie a row inside a keep-out
+beside its group; the placement stage then moves such a spare to the nearest
+place clear of the keep-outs and of fixed cells, holds it there while the
+rest is legalized again, and stops if one is still inside after three
+rounds. Each group's
 gate inputs and the flop's data input are tied low through the group's one
 tie cell, gate outputs are left open, and the gates, ties and tie nets are
 dont_touch, so that no repair resizes, buffers or removes them. The spare
