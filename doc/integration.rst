@@ -9,11 +9,14 @@ rules are specified in the interface specification, and the structure in the
 block plan.
 
 Every figure names the run it comes from. Unless another run is named, the
-figures of both revisions come from the release 1.3 run: ``make signoff``
+figures of both revisions come from the release 1.4 run: ``make signoff``
 from a clean checkout at the release commit, with its hand-off views, and
 the release runs of the sign-off command on the same build
-(``runs/release_1_3.rst``). Release 1.3 has the outline, pins, macro places,
-grid and RTL of release 1.2, with spare cells added (section Spare cells).
+(``runs/release_1_4.rst``). Release 1.4 has the outline, pins, macro places
+and grid of release 1.3, whose spare cells it keeps (section Spare cells);
+its RTL carries the upgrade table's Retry-window mend, so both levels were
+laid out again, and its shift-mode SDC gives the link ports their own
+budgets (section Scan).
 
 Revisions
 =========
@@ -29,16 +32,16 @@ range flush                 none                     FLUSH registers, STATUS[2]
 outline, pins, macros, grid frozen                   equal to the base, checked
                                                      by ``make handoff-levels``
                                                      and sign-off's frozen check
-logic                       76,209 cells placed and  82,898 cells placed and
-                            routed, 1,092 of them    routed, 1,134 of them
+logic                       75,389 cells placed and  83,907 cells placed and
+                            routed, 1,134 of them    routed, 1,092 of them
                             spare cells              spare cells
-utilization (plan's terms)  49.86% at the floorplan, 53.20% at the floorplan,
-                            53.22% placed            56.70% placed
+utilization (plan's terms)  49.77% at the floorplan, 53.53% at the floorplan,
+                            52.96% placed            57.07% placed
 =========================== ======================== ==========================
 
 The cell counts are sign-off's (standard cells as placed, without fill,
 decap, taps and endcaps), and the utilization is the floorplan check's, both
-from the release 1.3 run.
+from the release 1.4 run.
 
 In the base the FLUSH registers read 0 and ignore writes, and STATUS[2] reads
 0. Software can tell the revisions apart by writing a FLUSH base register and
@@ -49,8 +52,8 @@ Outline and pins
 
 The die is 356.778 x 90.99 um (32,463 um2), a 4:1 strip, with a core of
 354.618 x 88.83 um 1.08 um inside each die edge (LEF view and DEF of the
-release 1.3 run, ``runs/release_1_3.rst``, whose LEF pins and pin order are
-those of release 1.2). The ten SRAMs stand in one row at
+release 1.4 run, ``runs/release_1_4.rst``, whose LEF pins and pin order are
+those of releases 1.2 and 1.3). The ten SRAMs stand in one row at
 mid-height. From west to east the row holds the register-port corner, the
 tag SRAM pairs T0 T1 and T2 T3, the west logic cluster, the tag pairs T4 T5
 and T6 T7, the east logic cluster and the buffer SRAM pair flush with the
@@ -116,6 +119,26 @@ of VSS, alternating every 5.4 um from x = 9.08 um (VSS) to 354.68 um (VSS),
 each running from y = 1.071 to 89.919 um. The chip's grid lands on them from
 above. M8 and M9 are blocked in the LEF view only where the block's straps
 run, so chip straps can pass between them.
+
+Changes from release 1.3
+------------------------
+
+Release 1.3 is commit a9ecc53 and release 1.4 commit f973cc4. The outline,
+pins, pin order, macro places and grid do not change; a chip floorplan made
+from release 1.3's LEF and pin order takes release 1.4 as it is. The chip
+takes these changes:
+
+* ``shift.sdc``: the ``lnk_`` ports have 500 ps in and 560 ps out, the
+  specification's link budgets, in place of the ``l2_`` ports' 680 ps and
+  625 ps that release 1.3's shift view gave them (section Scan).
+* Timing views: both levels were laid out again, so the reference
+  registers, the clock insertion and every arc of the Liberty views and
+  SPEF are new (sections Port timing and Timing views). A chip balanced to
+  release 1.3's views balances its tree again.
+* Behaviour: an upgrade taken while a victim lookup of its set is in flight
+  is retried at every spacing the interface names (interface, Two upgrades
+  to one line or one set); release 1.3 granted some of them, depending on
+  the parity of the decision cycle.
 
 Changes from release 1.1
 ------------------------
@@ -198,18 +221,18 @@ Every port register is clocked on the rising edge. Every delay is counted
 from the rising edge of its clock as it arrives at the block's own registers,
 not at the clock pin. The reference is the clock pin of the register whose
 arrival is nearest the mean arrival over all registers of that clock, and is
-chosen again for each corner. In the hand-off run of release 1.3 these
+chosen again for each corner. In the hand-off run of release 1.4 these
 were (the log lines ``handoff: ... budgets count from``):
 
 ========= ===== ===================================================== =====================================
 Corner    Level ``clk_core`` reference                                ``clk_reg`` reference
 ========= ===== ===================================================== =====================================
-slow (SS) base  ``u_snp_ingress.g_entry[9].entry_q[29]$_DFF_P_/CLK``  ``u_reg_port.addr[14]$_DFFE_PP_/CLK``
-typical   base  ``u_snp_ingress.g_entry[6].entry_q[23]$_DFF_P_/CLK``  ``u_reg_port.addr[14]$_DFFE_PP_/CLK``
-fast (FF) base  ``g_bank[6].u_tag_bank.upg_held_tag[14]$_DFF_P_/CLK`` ``u_reg_port.addr[14]$_DFFE_PP_/CLK``
-slow (SS) final ``u_upg_table.g_entry[20].tag_q[11]$_DFFE_PP_/CLK``   ``u_reg_port.addr[10]$_DFFE_PP_/CLK``
-typical   final ``u_upg_table.g_entry[0].tag_q[10]$_DFFE_PP_/CLK``    ``u_reg_port.addr[10]$_DFFE_PP_/CLK``
-fast (FF) final ``g_bank[1].u_tag_bank.gupd_held_inject$_DFF_P_/CLK`` ``u_reg_port.addr[10]$_DFFE_PP_/CLK``
+slow (SS) base  ``g_bank[0].u_tag_bank.upg1_reserved[0]$_DFF_P_/CLK`` ``u_reg_port.reg_rdata[11]$_DFFE_PP_/CLK``
+typical   base  ``g_bank[3].u_tag_bank.res_index[0]$_DFF_P_/CLK``     ``u_reg_port.reg_rdata[11]$_DFFE_PP_/CLK``
+fast (FF) base  ``u_snp_tracker.g_entry[0].set_q[0]$_DFF_P_/CLK``     ``u_reg_port.reg_rdata[11]$_DFFE_PP_/CLK``
+slow (SS) final ``u_upg_table.g_entry[13].tag_q[5]$_DFFE_PP_/CLK``    ``u_reg_port.reg_rdata[0]$_DFFE_PP_/CLK``
+typical   final ``u_upg_table.g_entry[19].bank_q[0]$_DFFE_PP_/CLK``   ``u_reg_port.reg_rdata[0]$_DFFE_PP_/CLK``
+fast (FF) final ``u_upg_table.g_entry[3].gen_q$_SDFF_PP0_/CLK``       ``u_reg_port.reg_rdata[0]$_DFFE_PP_/CLK``
 ========= ===== ===================================================== =====================================
 
 The chip must therefore balance its tree to that arrival, which the timing
@@ -248,7 +271,7 @@ routed block's own timing at its ports, arc by arc, and ``make
 check-model-bad`` shows that it fails on a spoiled view
 (``runs/model_check.rst``).
 
-The clock insertion in the views of release 1.3, from the clock pin to the
+The clock insertion in the views of release 1.4, from the clock pin to the
 earliest and the latest clock sink with the 5% derates, for a rising edge
 with no transition time at the pin (the first entry of each
 ``min_clock_tree_path`` and ``max_clock_tree_path`` table):
@@ -256,27 +279,30 @@ with no transition time at the pin (the first entry of each
 =========== ======= ============================ ============================
 Corner      Level   ``clk_core``                 ``clk_reg``
 =========== ======= ============================ ============================
-slow (SS)   base    229.2 to 359.2 ps            81.8 to 87.7 ps
-typical     base    178.4 to 274.6 ps            61.5 to 66.3 ps
-fast (FF)   base    149.3 to 227.3 ps            49.1 to 54.3 ps
-slow (SS)   final   200.1 to 361.9 ps            98.1 to 104.8 ps
-typical     final   152.5 to 268.7 ps            74.2 to 79.0 ps
-fast (FF)   final   125.5 to 217.8 ps            59.8 to 64.4 ps
+slow (SS)   base    228.0 to 366.6 ps            84.0 to 91.1 ps
+typical     base    176.7 to 278.1 ps            63.1 to 68.7 ps
+fast (FF)   base    147.2 to 228.7 ps            51.4 to 56.1 ps
+slow (SS)   final   214.0 to 343.5 ps            108.6 to 116.1 ps
+typical     final   160.8 to 260.4 ps            80.5 to 86.9 ps
+fast (FF)   final   129.8 to 214.2 ps            64.6 to 70.4 ps
 =========== ======= ============================ ============================
 
-The final's ``clk_reg`` tree is up to 17 ps longer than the base's, and its
-``clk_core`` tree reaches its earliest sink up to 29 ps sooner and its
-latest up to 3 ps later, so a chip that swaps the revisions balances its
+The final's ``clk_reg`` tree is up to 25 ps longer than the base's, and its
+``clk_core`` tree reaches its earliest sink up to 17 ps sooner and its
+latest up to 23 ps sooner, so a chip that swaps the revisions balances its
 clock tree again to the final's views.
 
 The models leave out the timing exceptions that end on a clock (the bounds
 on the crossings between the two clocks). That affects only arcs between the
 two clocks and can only make the model tighter. ``make check-model``
 compared the slow and fast views of both modes with the block's own timing
-at its ports: every arc lies within 2 ps on the optimistic side, and the
-largest difference is +11.94 ps, pessimistic, on the final's ``reg_addr[8]``
-setup at the slow corner (``runs/model_check.rst``). Flat timing of a chip
-with these views has not been run.
+at its ports: every arc lies within 2 ps on the optimistic side. The
+largest pessimistic difference is +16.59 ps, on the base's ``reg_addr[12]``
+setup in the slow shift view, over the check's bound of 15 ps, so the
+check failed on that view (``runs/release_1_4.rst``, section Timing-model
+check); the view asks that much more setup than the block needs, against a
+4,500 ps budget. The final's largest is +14.60 ps, on ``reg_we`` hold at the
+slow corner. Flat timing of a chip with these views has not been run.
 
 The paths through the SRAMs use the kit's typical SRAM timing at every corner,
 under the 10% derate, because the kit ships no other SRAM views. Every
@@ -395,17 +421,17 @@ Scan
 The block has full scan in 16 chains, with its clock gates opened by
 ``scan_en``. Chain ``n`` runs from ``scan_in[n]`` to ``scan_out[n]``. The
 lengths are those of the chain lists that the placement stage wrote for the
-routed databases of the release 1.3 run, the spare flops included:
+routed databases of the release 1.4 run, the spare flops included:
 
 ====== =========================== ============ ====== ==============
 Level  Chains                      Clock        Flops  Output
 ====== =========================== ============ ====== ==============
-base   0, 2-4, 6-8, 10-12, 14      ``clk_core`` 846    as shifted in
-base   1, 5, 9, 13                 ``clk_core`` 845    inverted
+base   0-5, 8-14                   ``clk_core`` 846    as shifted in
+base   6                           ``clk_core`` 847    inverted
+base   7                           ``clk_core`` 844    as shifted in
 base   15                          ``clk_reg``  69     inverted
-final  0, 2, 3, 5, 6, 8, 9, 11,    ``clk_core`` 868    as shifted in
-       12, 14
-final  1, 4, 7, 10, 13             ``clk_core`` 869    inverted
+final  0-2, 4-10, 12-14            ``clk_core`` 868    as shifted in
+final  3, 11                       ``clk_core`` 869    inverted
 final  15                          ``clk_reg``  93     inverted
 ====== =========================== ============ ====== ==============
 
@@ -418,7 +444,10 @@ from the same reference arrivals as in functional mode. In functional mode
 ``scan_en`` and ``test_mode`` are held low. No logic reads ``test_mode``,
 because every reset is synchronous and the clock gates take their test enable
 from ``scan_en``. The pin stays for the chip's test controller. The
-shift-mode constraints are ``shift.sdc`` among the views. Shift through all
+shift-mode constraints are ``shift.sdc`` among the views; in it the
+functional ports keep their functional budgets, 500 ps in and 560 ps out
+on the ``lnk_`` ports and 680 ps and 625 ps on the ``l2_`` ports (release
+1.3's ``shift.sdc`` gave the ``lnk_`` ports the ``l2_`` budgets). Shift through all
 16 chains is checked by simulation of the placed netlist (``make scan-sim``).
 
 Spare cells
@@ -431,46 +460,45 @@ flop, all RVT, with one TIELO that ties every gate input and the flop's data
 input low. Gate outputs are open. The spare flops are clocked by
 ``clk_core`` and sit in the scan chains like other flops, so a chain's length
 includes them. Every ``clk_core`` register lies within 15 um of a group's
-centre (14.08 um at the farthest at the base, 14.07 um at the final). The
+centre (13.84 um at the farthest at the base, 14.19 um at the final). The
 groups are named ``spare_gNN`` and their cells ``spare_gNN_<type>_<n>``.
 
 =========================================== ====== ======
 Region                                      Base   Final
 =========================================== ====== ======
-south band (below the macro row)            24     26
+south band (below the macro row)            25     23
 north band (above the macro row)            25     25
-macro row, west of T0                       3      3
+macro row, west of T0                       4      4
 macro row, between facing tag pairs (T0-T1,  8      8
 T2-T3, T4-T5, T6-T7)
-macro row, between T3 and T4 (centre)       12     13
+macro row, between T3 and T4 (centre)       13     12
 macro row, between T7 and B0 (response)     3      3
 macro row, between B0 and B1 (channel)      3      3
-total groups                                78     81
-spare cells (14 a group)                    1,092  1,134
+total groups                                81     78
+spare cells (14 a group)                    1,134  1,092
 =========================================== ====== ======
 
-The table counts the groups of the routed databases of the release 1.3 run
+The table counts the groups of the routed databases of the release 1.4 run
 by region, from the table that ``make check-spares-final`` writes
 (``build/LEVEL/spares_final.tsv``, one line a group with its centre). The
-final's extra groups are one beside the walker's busy, done and walking
-registers and two more fill-in groups where its placement left registers
-beyond the aim.
+grid and fill-in groups follow each level's placement, so the counts differ
+from release 1.3's (78 and 81).
 
 Power
 =====
 
-At the ``workload`` run's activity the base revision draws 73.8 mW and the
-final 74.9 mW at the typical corner, of which 57 mW is in the SRAMs
-(clean-checkout run of release 1.3, ``runs/release_1_3.rst``; release 1.2
-drew 74.0 and 74.4 mW). The spare flops' clock pins draw about 80 uW of
+At the ``workload`` run's activity the base revision draws 74.4 mW and the
+final 74.1 mW at the typical corner, of which 57 mW is in the SRAMs
+(clean-checkout run of release 1.4, ``runs/release_1_4.rst``; release 1.3
+drew 73.8 and 74.9 mW). The spare flops' clock pins draw about 80 uW of
 it. These figures are estimates, because the SRAM power comes from their
 typical-only Liberty and a fixed macro power in the sign-off configuration.
 
 The block's VDD and VSS pins are the M9 straps of its M8 and M9 mesh. The
 block's share of the static IR drop is 2% per rail (14 mV at 0.7 V), measured
 from its own M9 pins, and the chip grid's drop to those pins adds to it and
-must be budgeted separately. The clean-checkout run of release 1.3 measured
-1.54% (VDD) and 1.25% (VSS) at the base and 1.41% and 1.49% at the final.
+must be budgeted separately. The clean-checkout run of release 1.4 measured
+1.59% (VDD) and 1.17% (VSS) at the base and 1.66% and 1.62% at the final.
 The rails in the pin bands over the buffer pair are fed by via stacks on
 alternate strap columns, every 21.6 um along each rail. Like the power,
 these drops are estimates.
@@ -536,18 +564,20 @@ What was run
 ============
 
 The hand-off run is the ``make handoff``, ``make handoff-bad``, ``make
-check-model`` and ``make check-model-bad`` steps of the release 1.3 run,
+check-model`` and ``make check-model-bad`` steps of the release 1.4 run,
 ``make signoff`` on a clean clone at the release commit
-(``runs/release_1_3.rst``), for both levels from their routed databases.
+(``runs/release_1_4.rst``), for both levels from their routed databases.
 The netlists hold the spare cells, and each level's LEF pins and pin order
-are those of release 1.2. It
+are those of releases 1.2 and 1.3. It
 built every view above, read the LEF and the three functional Liberty views
 back, and passed the view check at both levels. The final's 1,182 LEF pins
 and 1,245 pin-order entries equal the base's, pin for pin. Each spoiled view
 set of ``make handoff-bad`` failed exactly the checks its case lists, and the
 level comparison passed on a copy of the views and failed on a copy with one
 pin moved and on a missing level. The model check passed its four cases at
-each level and failed, as it must, on the spoiled model.
+the final and three of four at the base, where the slow shift view failed
+on the pessimistic side (Timing views), and failed, as it must, on the
+spoiled model at both.
 
 ========================================= ======================== ======================
 Item                                      Base                     Final
@@ -557,7 +587,7 @@ release commit)
 release run (``signoff run --release``)   SIGNOFF PASS, 29 passed  SIGNOFF PASS, 30 passed
 hand-off views, read-back and view check  pass                     pass
 level comparison with the base            pass                     pass
-timing models against the block's ports   pass, +6.38 ps largest   pass, +12.68 ps largest
+timing models against the block's ports   fail, +16.59 ps largest  pass, +14.60 ps largest
 upgrade rate at round trips 8 to 20       measured (above)         measured (above)
 power and IR drop                         estimates                estimates
 flat chip timing with these views         not run                  not run

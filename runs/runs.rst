@@ -496,3 +496,33 @@ The utilization of each outline is in its run record.
      - 0
      - 82,898
      - release_1_3.rst
+   * - both levels, Retry-window mend and shift link budgets, working build
+     - 7cec392
+     - GDS
+     - +26.1 / +54.3
+     - 0
+     - +4.1 / +4.0
+     - 0 edges (base; final not read)
+     - 0
+     - n/a
+     - upg_window_layout.rst
+   * - base, release 1.4 (Retry-window mend, spare keep-out mend)
+     - f973cc4
+     - GDS, sign-off and release run
+     - +50.9
+     - 0
+     - +4.4
+     - 0 edges
+     - 0
+     - 75,389
+     - release_1_4.rst
+   * - final, release 1.4 (Retry-window mend, spare keep-out mend)
+     - f973cc4
+     - GDS, sign-off and release run
+     - +49.9
+     - 0
+     - +5.8
+     - 0 edges
+     - 0
+     - 83,907
+     - release_1_4.rst

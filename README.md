@@ -13,25 +13,28 @@ revisions: the base (`kudu_sgw_base`) and the final with range flush
 (`kudu_sgw_final`), placed and routed inside the base's frozen outline, pins,
 macro places and power grid.
 
-**Release 1.3 is commit a9ecc53, with both revisions carrying spare cells
-for metal-only fixes, in release 1.2's outline, pins, macro places and
-grid, and passing sign-off.** One `make signoff` from a clean checkout at
-that commit, alone on the machine, rebuilt both levels to GDS and the
-hand-off views, passed every own check, and ended in SIGNOFF PASS at both
-levels in the same run (28 and 29 checks passed). The release runs of the
-sign-off command (`signoff run --release`) then ended in SIGNOFF PASS at
-both levels on the same commit (runs/release_1_3.rst). One requirement is
-missed: the size, 76,209 and 82,898 cells as placed (of them 1,092 and
-1,134 spare cells) against about 52,000, which stands in `signoff/pending`
-with three attempts on record (see Open). Main after the release holds the
-specification of a late change to range flush (a start refused while the
-inputs are disabled), which the RTL does not yet carry.
+**Release 1.4 is commit f973cc4, with both revisions laid out again with
+the upgrade table's mend of the Retry window behind a victim lookup, in
+release 1.3's outline, pins, macro places and grid, and passing sign-off.**
+One `make signoff` from a clean checkout at that commit, alone on the
+machine, rebuilt both levels to GDS and the hand-off views and ended in
+SIGNOFF PASS at both levels in the same run (28 and 29 checks passed); the
+release runs of the sign-off command (`signoff run --release`) then ended in
+SIGNOFF PASS at both levels on the same commit (runs/release_1_4.rst). Every
+own check passed in that run but one: the timing-model check failed on the
+base's slow shift-mode view, whose 16 `reg_addr` setup arcs are pessimistic
+by up to 16.6 ps against the check's bound of 15 ps (see Open), so R-8 is
+not met by this release. One requirement is missed: the size, 75,389 and
+83,907 cells as placed (of them 1,134 and 1,092 spare cells) against about
+52,000, which stands in `signoff/pending` with three attempts on record.
+Main also holds the specification of a late change to range flush (a start
+refused while the inputs are disabled), which the RTL does not yet carry.
 
 | base | final (range flush) |
 |---|---|
 | ![Base revision, placed](doc/images/kudu_sgw_base.png) | ![Final revision, placed](doc/images/kudu_sgw_final.png) |
 
-Both pictures are the placed databases of the release 1.3 run, drawn by
+Both pictures are the placed databases of the release 1.4 run, drawn by
 `scripts/layout_picture.tcl` from `build/LEVEL/5_place.def` at 0.25 um a
 pixel: the tag RAMs in facing pairs, two groups of four, and the buffer pair
 at the east end with the 256-bit data pins over it, the link pins on the
@@ -43,39 +46,37 @@ picture does not draw them apart.
 
 ## Targets and results
 
-Figures are from the release 1.3 run: `make signoff THREADS=4
-SIGNOFF_RECORD=1` on a clean clone at commit a9ecc53 (runs/release_1_3.rst),
+Figures are from the release 1.4 run: `make signoff THREADS=4
+SIGNOFF_RECORD=1` on a clean clone at commit f973cc4 (runs/release_1_4.rst),
 with the testbench figures from its bench group; the utilization is the
-floorplan check's in that run, and global route is the flow's in that run,
-with seeds 2 and 3 from `make grt-seed` on the working build of e9934f4,
-whose placement is the release's (runs/spares_1_3.rst). The record
-`runs/signoff.csv` is that run's. Release 1.2's figures are in
-runs/release_1_2.rst.
+floorplan check's in that run, and global route is the flow's in that run.
+The record `runs/signoff.csv` is that run's. Release 1.3's figures are in
+runs/release_1_3.rst.
 
 | target | limit | base | final | from |
 |---|---|---|---|---|
-| core clock, setup at SS 0.63 V 100 C | 800 MHz, slack >= 0 | +56.9 ps (func), +352.4 ps (shift) | +53.4 ps (func), +524.2 ps (shift) | sign-off slack |
-| hold at FF (and SS) | slack >= 0 | +2.4 ps at FF, +11.8 ps at SS | +1.9 ps at FF, +10.1 ps at SS | sign-off slack |
+| core clock, setup at SS 0.63 V 100 C | 800 MHz, slack >= 0 | +50.9 ps (func), +547.8 ps (shift) | +49.9 ps (func), +455.7 ps (shift) | sign-off slack |
+| hold at FF (and SS) | slack >= 0 | +4.4 ps at FF, +23.3 ps at SS | +5.8 ps at FF, +16.7 ps at SS | sign-off slack |
 | register-port clock | 100 MHz, asynchronous | met | met | sign-off slack, crossings |
 | uncertainty | setup 30 ps, hold 10 ps | in the SDC | in the SDC | sign-off sdc |
 | link, L2 and register port budgets | 500/560, 680/625, 4,500/4,500 ps | met | met | sign-off sdc and slack |
-| port-register skew | 5% or 30 ps | 11.0 ps (clock report: 10.8 ps) | 29.6 ps (clock report: 28.1 ps) | sign-off clocks; `make clock-report` holds 30 ps |
+| port-register skew | 5% or 30 ps | 12.6 ps (clock report: 12.4 ps) | 11.3 ps (clock report: 11.8 ps) | sign-off clocks; `make clock-report` holds 30 ps |
 | SLVT share | at most 32% of cells | 0% | 0% | `make check-vt` |
-| static IR drop per rail | at most 2% | 1.54% VDD, 1.25% VSS | 1.41% VDD, 1.49% VSS | sign-off ir |
+| static IR drop per rail | at most 2% | 1.59% VDD, 1.17% VSS | 1.66% VDD, 1.62% VSS | sign-off ir |
 | snoop miss latency | at most 8 cycles | 7 | 7 | testbench `workload` |
 | snoop lookups per cycle | at least 1.0, where no lookup meets an earlier one of its set (plan, Throughput) | 1.0000 | 1.0000 | `workload`, 10,000 cycles, at its addresses; about 0.995 at random addresses |
 | upgrades per cycle | at least 1.0, under the same condition | 1.0000 | 1.0000 | `workload`, at its addresses, host granting 8 cycles after it samples `lnk_req` |
 | dirty data | at least 12.8 GB/s | 13.12 GB/s | 13.12 GB/s | `workload` |
-| cells | about 52,000 as placed; synthesized at most 1.5 x the planned 96,000 / 104,000 | 65,184 synthesized, **76,209** placed and routed, 1,092 of them spares (75,094 in 1.2) | 70,785 synthesized, **82,898** placed and routed, 1,134 of them spares (81,475 in 1.2) | sign-off size and placement; over the requirement |
+| cells | about 52,000 as placed; synthesized at most 1.5 x the planned 96,000 / 104,000 | 65,001 synthesized, **75,389** placed and routed, 1,134 of them spares (76,209 in 1.3) | 71,636 synthesized, **83,907** placed and routed, 1,092 of them spares (82,898 in 1.3) | sign-off size and placement; over the requirement |
 | die area | 32,462 to 32,465 um2 (locked limits) | 32,463 um2 (356.778 x 90.99 um) | the same | sign-off design |
-| utilization, plan's definition | 50% to start, final near 54% (51% to 57%) | 49.86% at the floorplan, 53.22% placed (52.63% without spares) | 53.20% at the floorplan, 56.70% placed (56.09% without spares) | `make check-floorplan` |
+| utilization, plan's definition | 50% to start, final near 54% (51% to 57%) | 49.77% at the floorplan, 52.96% placed (52.35% without spares) | 53.53% at the floorplan, 57.07% placed (56.48% without spares) | `make check-floorplan` |
 | outline, pins, macros, grid of the final | equal to the base's | | pins, order, outline, V7 to M9: 0 changes; 10 macros, 343 straps equal | sign-off frozen; `make check-floorplan` |
-| power at the workload | none | 73.8 mW (an estimate) | 74.9 mW | sign-off power |
-| timing models | none | within 2 ps optimistic, largest +6.38 ps | within 2 ps optimistic, largest +12.68 ps | `make check-model` |
+| power at the workload | none | 74.4 mW (an estimate) | 74.1 mW | sign-off power |
+| timing models | none | within 2 ps optimistic; pessimistic up to +16.59 ps, over the check's 15 ps in the slow shift view (**check failed**) | within 2 ps optimistic, largest +14.60 ps | `make check-model` |
 | scan | 16 chains, clock gating | 16 chains, 277 clock gates | 16 chains, 279 clock gates | scan stitch, `make scan-sim` |
-| spare cells | about 1% of placed cells, every `clk_core` register near a group | 78 groups, 1,092 cells (1.4%), farthest register 14.08 um | 81 groups, 1,134 cells (1.4%), 14.07 um | `make check-spares-final` (reach 15 um) |
+| spare cells | about 1% of placed cells, every `clk_core` register near a group | 81 groups, 1,134 cells (1.5%), farthest register 13.84 um | 78 groups, 1,092 cells (1.3%), 14.19 um | `make check-spares-final` (reach 15 um) |
 | routing layers | signals M1 to M7, M8 and M9 power | signals M2 to M7, supply pins on M9 | the same | floorplan check, sign-off routing |
-| global route | no overflow | 0 edges (seeds 2 and 3: 0) | 0 edges (seeds 2 and 3: 0) | flow (limit 0) |
+| global route | no overflow | 0 edges (seeds 2 and 3 not run on this layout) | 0 edges (the same) | flow (limit 0) |
 | DRC, LVS | clean | pass, pass | pass, pass | sign-off |
 | coverage, mutants | 90%; 85% and 70% | 99.6% / 99.4%; 96.7% and 95% | 99.5% / 99.2%; 100% and 95% | sign-off |
 
@@ -89,15 +90,23 @@ Closed:
   both revisions in `doc/`. The two protocol models include the walk and
   pass, and each of their fifteen variants fails (`make model`).
 - RTL of every unit at full size, `UPG_DEPTH` 32, with range flush under
-  `RANGE_FLUSH` so that the base netlist is unchanged by it. The RTL is
-  unchanged since release 1.0; the netlists of release 1.2 come from new
-  synthesis settings and are proved equal to it.
+  `RANGE_FLUSH` so that the base netlist is unchanged by it. The RTL is that
+  of release 1.0 but for the upgrade table's Retry-window mend of release
+  1.4: an exposed upgrade is retried at its set's victim decision whether it
+  then waits or sits in the issue register (interface, Two upgrades to one
+  line or one set).
 - Testbench: 10 runs at the base and 12 at the final pass in Verilator and in
   the four-state simulator; the workload measures over a 10,000-cycle window
-  with the host granting 8 cycles after it samples `lnk_req`. The buffer
+  with the host granting 8 cycles after it samples `lnk_req`. The run
+  `test=races+upg_window` holds the directed case of the Retry window behind
+  a victim lookup: 280 trials of two upgrades to one set at every spacing in
+  every bank, with the lookup held 0 to 3 cycles, each judged against the
+  edges it observes; it also passed at `UPG_DEPTH` 48 in the four-state
+  simulator (runs/release_1_4.rst). The buffer
   SRAMs' enable rule (R-4) is in the specification and is an RTL assertion
   at their pins (see the open mutant below). Each bench check fails on its
-  patched copy (`make bench-bad`, 24 cases), among them the directed
+  patched copy (`make bench-bad`, 26 cases, among them release 1.3's
+  Retry-window term at both levels), among them the directed
   range-flush cases that catch the final's mutants 6, 23, 26 and 100.
 - R-1: one upgrade a cycle over the long window (1.0000, no full table), and
   one snoop a cycle with 13.1 GB/s of dirty data.
@@ -114,7 +123,8 @@ Closed:
   outline 24 rows shorter (`tests/cases/outline_bad`, in CI).
 - R-7: `signoff/pending` lists each open miss with its figure and cause.
 - R-8: the release run is one clean-checkout `make signoff` at the release
-  commit in which every own check passed.
+  commit in which every own check passed, for releases 1.0 to 1.3. Release
+  1.4's run failed one own check, the timing-model check (see Open).
 - R-9: release 1.2 covers main, and the integration notes list every pin and
   the changes from release 1.1.
 - R-10: global route at two more placement seeds at both levels ended at 0
@@ -142,44 +152,57 @@ Closed:
   functional and the shift mode included, with a view check that compares
   every view's ports with the netlist and the pin order, and the final's
   pins with the base's, and fails on six spoiled inputs.
-- Spare cells in both revisions (plan, section Spare cells): 78 and 81
+- Spare cells in both revisions (plan, section Spare cells): 81 and 78
   groups of 12 gates, a scan flop and a tie cell on a staggered grid, with
   every `clk_core` register within 15 um of a group, placed by query after
-  global placement, the flops in the scan chains; `make check-spares` judges
+  global placement and moved out of any keep-out that legalization put them
+  in, the flops in the scan chains; `make check-spares` judges
   them and fails on a spoiled copy (in CI). The size report counts them
   apart, and the integration notes list the groups by region.
 - R-14: the release run ran alone on the machine, and `make signoff`
-  records each sign-off command's peak memory (18.8 and 20.7 GB) and runs
-  the two side by side only where 44 GB are available, in turn otherwise.
+  records each sign-off command's peak memory (16.5 and 19.3 GB in the
+  release 1.4 run) and runs the two side by side only where 44 GB are
+  available, in turn otherwise.
 - R-15: the release record gives the five worst setup and hold paths of
   each level with what bounds them (`scripts/worst_paths.py`).
 - `make ci` runs both levels side by side (see below).
 
 Open:
 
-- Size: 76,209 cells placed and routed at the base and 82,898 at the
-  final, of them 1,092 and 1,134 spare cells, against about 52,000 in the
-  requirements (75,094 and 81,475 in release 1.2). The sign-off size check
+- Size: 75,389 cells placed and routed at the base and 83,907 at the
+  final in release 1.4, of them 1,134 and 1,092 spare cells, against about
+  52,000 in the requirements (76,209 and 82,898 in release 1.3). The sign-off size check
   on synthesized cells passes. Three attempts aimed at the size are recorded
   in runs/area_1_2.rst, and the row `cells_placed` in `signoff/pending`
-  gives what limits each: the RTL's 65,184 synthesized cells with 12,677
+  gives what limits each: the RTL's 65,001 synthesized cells with 12,677
   flops carry the second issue slot, the 24 host tracker entries and each
   bank's row read, merge and write that the rates need, a conflict matrix
   costs more flops than it saves, and the layout still adds about 10,000
   cells, mostly the clock tree and the setup repair at the slow corner. The
-  base's hold cells rose from 552 to 952 with the spares, 424 of them on
-  the `l2_dat` pin-register inputs, and were not traced further.
-- Spare count: 1.4% of the placed cells rather than about 1%, because a
+  base's hold cells rose from 552 to 952 with the spares in release 1.3,
+  424 of them on the `l2_dat` pin-register inputs, and were not traced
+  further; the size report was not run on release 1.4's layout.
+- Spare count: 1.5% (base) and 1.3% (final) of the placed cells rather than
+  about 1%, because a
   reach of 15 um over a core cut into bands and channels by the macro row
   needs about 75 groups, and each group holds a whole fix's mix.
-- After release 1.3, main carries a mend of the upgrade table (an upgrade
-  taken while its set's victim lookup is in flight is retried at the
-  decision whether it then waits or sits in the issue register) and the
-  shift-mode link budgets of 500 ps in and 560 ps out. Neither is released:
-  the directed bench case for the Retry window (every spacing of two
-  upgrades in one set in every bank, with held lookups) is not yet in the
-  testbench, and the layout of the change (runs/upg_window_layout.rst) has
-  not been through sign-off. The targets table above is release 1.3's.
+- Timing-model check (R-13) failed in the release 1.4 run on the base's
+  slow shift-mode view: 16 `reg_addr` setup arcs ask 15.49 to 16.59 ps more
+  setup than the block has, against the check's pessimistic bound of 15 ps.
+  The view is pessimistic only (no arc is optimistic beyond 2 ps), on a
+  4,500 ps register-port budget. The same arc is +12.06 ps in the
+  functional view, and the router's timer writes the shift view's whole
+  table 4.57 ps higher from the same database and SPEF; writing it again
+  without the clock gates' conditional arcs gave the same value, and the
+  cause was not found. The check's bound was not changed
+  (runs/release_1_4.rst, section Timing-model check).
+- Margins of release 1.4: the base's setup slack is +50.9 ps, 6.0 ps below
+  release 1.3's, and the final's +49.9 ps, 3.5 ps below; not traced beyond
+  the worst paths in the release record. Global route at seeds 2 and 3 was
+  not run on this layout.
+- The reference model accepts either outcome for an upgrade taken inside
+  the Retry window behind a victim lookup, so only the bench's edge check
+  in `upg_window` judges that window.
 - Refused flush start: the specification, plan and review (RS-1 to RS-10)
   of a late change to range flush are on main after release 1.3; the RTL,
   bench cases, patch and metal-only ECO on the final of release 1.3 are not
@@ -195,6 +218,48 @@ Open:
 
 ## Release
 
+Release 1.4 is commit f973cc4, with both revisions. `make signoff` from a
+clean checkout at that commit, alone on the machine, rebuilt both levels to
+GDS and the hand-off views and ended in SIGNOFF PASS at both levels in the
+same run, with the two sign-off commands side by side (peaks of 16.5 and
+19.3 GB). Every own check passed at the final; at the base every own check
+passed but the timing-model check, which failed on the pessimistic side of
+the slow shift-mode view (see Open). On the same checkout, `signoff run
+signoff/LEVEL.toml --release` then ended in SIGNOFF PASS at the base and
+the final, lock and record included. Both runs, their verdict
+lines, run times, the worst paths, the routed databases' checksums, the
+bench case of the Retry window and what was not applicable or not run are
+in runs/release_1_4.rst.
+
+Changes from release 1.3 (commit a9ecc53), and why:
+
+- Upgrade table: an upgrade taken while a victim lookup of its set is in
+  flight is now retried at the decision whether it then waits or sits in
+  the issue register. An upgrade that waits behind such a lookup moves
+  between the two every cycle while its issue is cancelled, and the victim
+  rule took it only while waiting, so whether it was retried depended on
+  the parity of the decision cycle (an upgrade taken two edges after the
+  lookup's issue was granted instead). The testbench's run
+  `test=races+upg_window` judges every spacing in every bank, with held
+  lookups, and fails on release 1.3's term at both levels.
+- `shift.sdc` gives the link ports the specification's 500 ps in and 560
+  ps out and the L2 ports 680 ps and 625 ps, as `func.sdc` does; release
+  1.3's shift view gave every link and L2 port the L2 budgets. The block's
+  own timing was not at risk, since those figures were stricter.
+- Placement moves a spare cell that legalization left in a keep-out to the
+  nearest clear place and legalizes again (plan, section Spare cells): on
+  the new netlists two gates of one group landed a row inside a buffer
+  corner at both levels.
+- Both levels were laid out again from synthesis in release 1.3's outline,
+  pins, macro places and grid (no metal-only ECO on release 1.3's
+  databases), and the hand-off views were rebuilt. No ECO script or patch
+  of an earlier release is left out of the flow: the ECO stage and its
+  port-register move are part of every build and ran at this commit.
+- The interface, plan and README were corrected where they were wrong or
+  silent (Retry window edges, in-flight and holding edges, walk time, bank
+  hash and gateway ID, counters, the workload's host), and the plan states
+  the address condition of the rate targets.
+
 Release 1.3 is commit a9ecc53, with both revisions. `make signoff` from a
 clean checkout at that commit, alone on the machine, rebuilt both levels to
 GDS and the hand-off views, passed every own check at both levels, and
@@ -207,7 +272,7 @@ was not applicable or not run are in runs/release_1_3.rst. Release 1.2
 (f59ec46) is recorded in runs/release_1_2.rst and release 1.1 (d2830e8) in
 runs/release_1_1.rst.
 
-Changes from release 1.2 (commit f59ec46), and why:
+Release 1.3 changed from release 1.2 (commit f59ec46) as follows.
 
 - Spare cells, so that a late fix can be made in metal only: the placement
   stage places 78 groups at the base and 81 at the final after global
