@@ -34,13 +34,15 @@ refused while the inputs are disabled), which the RTL does not yet carry.
 |---|---|
 | ![Base revision, placed](doc/images/kudu_sgw_base.png) | ![Final revision, placed](doc/images/kudu_sgw_final.png) |
 
-Both pictures are the placed databases of the release 1.4 run, drawn by
-`scripts/layout_picture.tcl` from `build/LEVEL/5_place.def` at 0.25 um a
-pixel: the tag RAMs in facing pairs, two groups of four, and the buffer pair
+Both pictures are the placed databases of release 1.4, drawn by
+`scripts/layout_picture.tcl` at 0.25 um a pixel from
+`build/LEVEL/5_place.def` of the working build at f973cc4, which is byte
+for byte the release run's: the tag RAMs in facing pairs, two groups of four, and the buffer pair
 at the east end with the 256-bit data pins over it, the link pins on the
 north edge and the L2 pins on the south. The rows under the two data pin
 fields are held to half density during global placement, and the corners of
-the buffer pair are kept clear of cells. The spare groups stand on a
+the buffer pair are kept clear of cells during global placement and of
+spare cells after it. The spare groups stand on a
 staggered grid over the logic rows (plan, section Spare cells), and the
 picture does not draw them apart.
 
