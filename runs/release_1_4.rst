@@ -325,6 +325,16 @@ simulator, base and final) the run also passed, and the old term failed 26
 trials at the base. The reference model still accepts either outcome for B
 in this window, so only the bench's edge check judges it.
 
+CI
+--
+
+``.ci/run`` ran on a clean clone at commit 1a4cc2a (this record's commit
+before the CI lines), with an empty environment and HOME, from 20:29 to
+20:53 on 2026-12-22, alone on the machine: ``ci: kudu_sgw_base 6 passed, 0
+failed``, ``ci: kudu_sgw_final 6 passed, 0 failed``, ``ci: 0 of 2 levels
+failed`` (1,454 s). CI at 7cec392, before this release, had failed at both
+levels on the spare check (``runs/upg_window_layout.rst``).
+
 Not run or open
 ---------------
 

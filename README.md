@@ -332,9 +332,9 @@ DEF; the floorplan check with the frozen comparison; and the scan-shift,
 four-state and Vt-share checks. Every step runs even when an earlier one
 fails, and each level's log ends with its count of passed and failed steps.
 The floorplan step includes the spare-cell check and its spoiled copy. On a
-clean clone at commit e9934f4, with an empty environment and HOME, it took
-24 minutes on 15 cores, and both levels passed 6 of 6 steps. The CI run of
-the landing commit is recorded in runs/release_1_3.rst.
+clean clone at commit 1a4cc2a (release 1.4's records), with an empty
+environment and HOME, `.ci/run` took 24 minutes on 15 cores, and both
+levels passed 6 of 6 steps (runs/release_1_4.rst, section CI).
 
 Every target takes `LEVEL=kudu_sgw_base` (the default) or
 `LEVEL=kudu_sgw_final`:
