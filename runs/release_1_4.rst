@@ -238,8 +238,17 @@ of budget at the chip. What was traced:
   database and SPEF.
 - Writing the slow shift view again with the clock gates' conditional arcs
   removed from the sequential libraries, as the check's block session reads
-  them, gave the same 490.34 ps, so those arcs are not the cause. The
-  cause of the 4.57 ps was not found.
+  them, gave the same 490.34 ps, so those arcs are not the cause.
+- Writing it again from copies of the shift constraints (after the release
+  run, in a scratch folder, same database and SPEF): without the two case
+  analyses it gave 485.77 ps, the functional view's figure; with only
+  ``test_mode`` held at 1, 485.77 ps; with only ``scan_en`` held at 1,
+  490.34 ps; with the functional 1,250 ps core period, 490.34 ps. The
+  4.57 ps therefore comes from the router's timer under ``scan_en`` at 1,
+  which is also the address register's scan enable, so that in shift mode
+  its D input is not the one captured. Which cell arc the timer takes
+  there was not looked up. The remaining +12.06 ps of the functional view
+  was not traced to a cell either.
 
 The check's bound was not changed. The view is pessimistic only, so a chip
 that uses it loses 16.6 ps of a 4,500 ps register-port budget; it is listed

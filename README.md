@@ -194,9 +194,13 @@ Open:
   The view is pessimistic only (no arc is optimistic beyond 2 ps), on a
   4,500 ps register-port budget. The same arc is +12.06 ps in the
   functional view, and the router's timer writes the shift view's whole
-  table 4.57 ps higher from the same database and SPEF; writing it again
-  without the clock gates' conditional arcs gave the same value, and the
-  cause was not found. The check's bound was not changed
+  table 4.57 ps higher from the same database and SPEF, an offset that
+  comes with `scan_en` held at 1 (written again without that case
+  analysis, the view gives the functional figure). `scan_en` is also the
+  address registers' scan enable, so in shift mode their D input is not the
+  one captured; the cell arc behind the offset was not looked up, and the
+  functional view's +12.06 ps was not traced. The check's bound was not
+  changed
   (runs/release_1_4.rst, section Timing-model check).
 - Margins of release 1.4: the base's setup slack is +50.9 ps, 6.0 ps below
   release 1.3's, and the final's +49.9 ps, 3.5 ps below; not traced beyond
