@@ -87,9 +87,11 @@ optimize_mirroring
 # row inside a keep-out beside its group: in the first layout of the Retry
 # window's mend, two gates of a group beside a buffer corner did, at both
 # levels. Such a cell goes to the nearest place whose box is clear of every
-# keep-out and of fixed cells, is held there while the rest is legalized
-# again, and then placed like any other cell. A spare still in a keep-out
-# after three rounds stops the stage.
+# keep-out and of fixed cells, and is held there while the rest is
+# legalized again. Every moved spare stays held until the last round, since
+# a later round's legalization would otherwise push it back (the final at
+# placement seed 2); then all are placed like any other cell. A spare still
+# in a keep-out after three rounds stops the stage.
 proc spare_keepout_hits {} {
   set hits {}
   foreach inst $::spare_cells {
@@ -136,10 +138,10 @@ proc spare_clear_place {inst} {
   }
   error "spares: no place clear of the keep-outs within 6 um of [$inst getName]"
 }
+set held {}
 for {set round 1} {$round <= 3} {incr round} {
   set hits [spare_keepout_hits]
   if {[llength $hits] == 0} break
-  set held {}
   foreach hit $hits {
     lassign $hit inst name
     lassign [spare_clear_place $inst] x y
@@ -156,8 +158,8 @@ for {set round 1} {$round <= 3} {incr round} {
     lappend held $inst
   }
   detailed_placement
-  foreach inst $held { $inst setPlacementStatus PLACED }
 }
+foreach inst $held { $inst setPlacementStatus PLACED }
 set hits [spare_keepout_hits]
 if {[llength $hits] > 0} {
   error "spares: [llength $hits] spare cells still in a keep-out after legalization: [lmap hit $hits { [lindex $hit 0] getName }]"
