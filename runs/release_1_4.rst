@@ -344,6 +344,40 @@ failed``, ``ci: kudu_sgw_final 6 passed, 0 failed``, ``ci: 0 of 2 levels
 failed`` (1,454 s). CI at 7cec392, before this release, had failed at both
 levels on the spare check (``runs/upg_window_layout.rst``).
 
+After the release
+-----------------
+
+On the working build, whose databases are byte for byte the release run's,
+after the release runs:
+
+- ``make size-report``: the layout adds 10,388 cells at the base (1,134
+  spares, 3,812 timing buffers, 2,339 slew buffers, 443 port buffers, 2,154
+  clock-tree cells, 758 hold cells) and 12,271 at the final (1,092, 5,321,
+  2,702, 470, 1,919 and 662).
+- ``make grt-seed SEED=2`` and ``SEED=3`` at both levels (placement at
+  another seed through global route, overflow reported, not limited):
+
+  ===== ==== ============== ============ =================================
+  Level Seed Edges over     Setup (grt)  Tightest area
+  ===== ==== ============== ============ =================================
+  base  2    0              +8.6 ps      105% at (90.1, 17.1) um, 0.3% of
+                                         the die above 100%
+  base  3    3              +17.9 ps     111% at (128.8, 10.3) um, 1.5%
+  final 2    0              +9.5 ps      113% at (167.6, 67.3) um, 2.5%
+  final 3    1              +24.2 ps     116% at (144.8, 74.1) um, 6.9%
+  ===== ==== ============== ============ =================================
+
+  Release 1.3's layout had 0 edges over at both seeds and both levels, so
+  R-10's margin is not held at seed 3; the tight areas were not traced.
+- The final at seed 2 first stopped in placement: the spare keep-out step
+  moved two gates of group 31 out of the east buffer's south-west corner,
+  released them, and the next round's legalization pushed one back in, so a
+  spare was still inside after three rounds. Commit a9cba8b holds every
+  moved spare until the last round; placement of both levels at seed 1 then
+  gave the release's placed DEFs byte for byte, and the final at seed 2
+  passed after three rounds (five cells of group 31 moved). The seed 2 row
+  of the final is from that run; the others are from the release's flow.
+
 Not run or open
 ---------------
 
@@ -352,7 +386,7 @@ Not run or open
   (``signoff/pending``, row ``cells_placed``).
 - Spares at 1.5% (base) and 1.3% (final) of the placed cells rather than
   about 1%.
-- ``make grt-seed`` at seeds 2 and 3 and ``make size-report`` were not run
-  on this layout.
+- Global route at placement seed 3 ends 3 edges over at the base and 1 at
+  the final (section After the release).
 - Mutants 26 and 93 survive at the base and 94 at the final, as before.
 - Flat chip timing with the views was not run.

@@ -78,7 +78,7 @@ runs/release_1_3.rst.
 | scan | 16 chains, clock gating | 16 chains, 277 clock gates | 16 chains, 279 clock gates | scan stitch, `make scan-sim` |
 | spare cells | about 1% of placed cells, every `clk_core` register near a group | 81 groups, 1,134 cells (1.5%), farthest register 13.84 um | 78 groups, 1,092 cells (1.3%), 14.19 um | `make check-spares-final` (reach 15 um) |
 | routing layers | signals M1 to M7, M8 and M9 power | signals M2 to M7, supply pins on M9 | the same | floorplan check, sign-off routing |
-| global route | no overflow | 0 edges (seeds 2 and 3 not run on this layout) | 0 edges (the same) | flow (limit 0) |
+| global route | no overflow | 0 edges (margin check after the release: seed 2 0 edges, seed 3 **3 edges** over) | 0 edges (seed 2: 0, seed 3: **1 edge** over) | flow (limit 0); `make grt-seed` |
 | DRC, LVS | clean | pass, pass | pass, pass | sign-off |
 | coverage, mutants | 90%; 85% and 70% | 99.6% / 99.4%; 96.7% and 95% | 99.5% / 99.2%; 100% and 95% | sign-off |
 
@@ -132,7 +132,8 @@ Closed:
 - R-10: global route at two more placement seeds at both levels ended at 0
   edges over (runs/outline_1_1.rst, section Global route in the new
   outline), and again at seeds 2 and 3 in the outline of release 1.2
-  (runs/area_1_2.rst).
+  (runs/area_1_2.rst). Release 1.4's layout ended over at seed 3 (see
+  Open).
 - R-11: three attempts of different kinds aimed at the size are recorded
   with their figures at synthesis and placement (runs/area_1_2.rst); the
   synthesis and layout attempts are taken and the RTL attempt was rejected.
@@ -183,7 +184,8 @@ Open:
   cells, mostly the clock tree and the setup repair at the slow corner. The
   base's hold cells rose from 552 to 952 with the spares in release 1.3,
   424 of them on the `l2_dat` pin-register inputs, and were not traced
-  further; the size report was not run on release 1.4's layout.
+  further; in release 1.4's layout the size report counts 758 at the base
+  and 662 at the final.
 - Spare count: 1.5% (base) and 1.3% (final) of the placed cells rather than
   about 1%, because a
   reach of 15 um over a core cut into bands and channels by the macro row
@@ -204,8 +206,19 @@ Open:
   (runs/release_1_4.rst, section Timing-model check).
 - Margins of release 1.4: the base's setup slack is +50.9 ps, 6.0 ps below
   release 1.3's, and the final's +49.9 ps, 3.5 ps below; not traced beyond
-  the worst paths in the release record. Global route at seeds 2 and 3 was
-  not run on this layout.
+  the worst paths in the release record. Global route of the release's
+  netlists at placement seeds 2 and 3 (`make grt-seed`, after the release)
+  ended with 0 edges over at seed 2 at both levels, but 3 edges over at the
+  base and 1 at the final at seed 3, where release 1.3's layout had 0 at
+  both: the routing margin of R-10 is not held at seed 3, and the tight
+  areas were not traced.
+- The spare keep-out step of release 1.4 let a later round's legalization
+  push a moved spare back into the keep-out: at seed 2 the final stopped
+  with one spare still inside. Main after the release (a9cba8b) holds every
+  moved spare until the last round; at seed 1 both levels' placed DEFs are
+  then byte for byte release 1.4's, and the final at seed 2 needed all three
+  rounds for spare group 31 beside the east buffer's south-west corner, so
+  the step has little room left there.
 - The reference model accepts either outcome for an upgrade taken inside
   the Retry window behind a victim lookup, so only the bench's edge check
   in `upg_window` judges that window.
