@@ -174,8 +174,8 @@ Open:
 
 - Size: 75,389 cells placed and routed at the base and 83,907 at the
   final in release 1.4, of them 1,134 and 1,092 spare cells, against about
-  52,000 in the requirements (76,209 and 82,898 in release 1.3). The sign-off size check
-  on synthesized cells passes. Three attempts aimed at the size are recorded
+  52,000 in the requirements (76,209 and 82,898 in release 1.3). The
+  sign-off size check on synthesized cells passes. Three attempts aimed at the size are recorded
   in runs/area_1_2.rst, and the row `cells_placed` in `signoff/pending`
   gives what limits each: the RTL's 65,001 synthesized cells with 12,677
   flops carry the second issue slot, the 24 host tracker entries and each
@@ -187,9 +187,9 @@ Open:
   further; in release 1.4's layout the size report counts 758 at the base
   and 662 at the final.
 - Spare count: 1.5% (base) and 1.3% (final) of the placed cells rather than
-  about 1%, because a
-  reach of 15 um over a core cut into bands and channels by the macro row
-  needs about 75 groups, and each group holds a whole fix's mix.
+  about 1%, because a reach of 15 um over a core cut into bands and
+  channels by the macro row needs about 75 groups, and each group holds a
+  whole fix's mix.
 - Timing-model check (R-13) failed in the release 1.4 run on the base's
   slow shift-mode view: 16 `reg_addr` setup arcs ask 15.49 to 16.59 ps more
   setup than the block has, against the check's pessimistic bound of 15 ps.
@@ -202,8 +202,7 @@ Open:
   address registers' scan enable, so in shift mode their D input is not the
   one captured; the cell arc behind the offset was not looked up, and the
   functional view's +12.06 ps was not traced. The check's bound was not
-  changed
-  (runs/release_1_4.rst, section Timing-model check).
+  changed (runs/release_1_4.rst, section Timing-model check).
 - Margins of release 1.4: the base's setup slack is +50.9 ps, 6.0 ps below
   release 1.3's, and the final's +49.9 ps, 3.5 ps below; not traced beyond
   the worst paths in the release record. Global route of the release's
@@ -223,9 +222,9 @@ Open:
   the Retry window behind a victim lookup, so only the bench's edge check
   in `upg_window` judges that window.
 - Refused flush start: the specification, plan and review (RS-1 to RS-10)
-  of a late change to range flush are on main after release 1.3; the RTL,
-  bench cases, patch and metal-only ECO on the final of release 1.3 are not
-  yet done.
+  of a late change to range flush are on main since release 1.3; the RTL,
+  bench cases, patch and a metal-only ECO on a released final are not yet
+  done, and release 1.4 does not carry them.
 - Mutants that survive and change no output seen at the ports: at the base,
   26 (buffer RAM 1's enable held at 1), which the RTL assertion of R-4
   catches in the simulator but which no check of the sign-off run can see,
