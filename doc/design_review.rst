@@ -871,7 +871,8 @@ until its case passes.
        bit 2 in the read mux, all inside the ``RANGE_FLUSH`` generate and
        tied to 0 in the base. The field text reads "write 1 requests a
        start".
-     - equivalence of the new base netlist with release 1.3's;
+     - equivalence of the new base netlist with that of the release it
+       follows (1.4);
        ``flush_refused_base`` in ``flush_refused`` at the base
    * - RS-10
      - On the base, step 4 loops, because busy, refused and done read 0

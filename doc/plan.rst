@@ -270,8 +270,10 @@ reset clear.
 * The new connections exist only inside the ``RANGE_FLUSH`` generate of the
   top module and of the register file. In the base, ``flush_refused`` is
   tied to 0 with busy and done, and the flush addresses read 0 as before, so
-  the base netlist stays equal to release 1.3's. An equivalence check of the
-  new base netlist against release 1.3's base netlist shows it.
+  the base netlist stays equal to that of the release it follows (release
+  1.4, whose base carries the upgrade table's Retry-window mend). An
+  equivalence check of the new base netlist against that release's base
+  netlist shows it.
 * Each tag bank gets a fourth arbiter input below the upgrade lookup, with
   its own 4-bit age count. Passed over 8 times, the walk goes ahead of
   upgrade lookups only, behind a forced upgrade, so snoop lookups and grant
