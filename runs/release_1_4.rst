@@ -342,7 +342,10 @@ before the CI lines), with an empty environment and HOME, from 20:29 to
 20:53 on 2026-12-22, alone on the machine: ``ci: kudu_sgw_base 6 passed, 0
 failed``, ``ci: kudu_sgw_final 6 passed, 0 failed``, ``ci: 0 of 2 levels
 failed`` (1,454 s). CI at 7cec392, before this release, had failed at both
-levels on the spare check (``runs/upg_window_layout.rst``).
+levels on the spare check (``runs/upg_window_layout.rst``). After the spare
+step's change (a9cba8b, section After the release), ``.ci/run`` passed again
+on a clean clone at f117be0 from 21:12 to 21:33, 6 of 6 steps at both levels
+(1,250 s).
 
 After the release
 -----------------
