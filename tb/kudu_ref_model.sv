@@ -823,6 +823,9 @@ package kudu_tb_pkg;
       b = int'(data[15:10]);
       cnt_responses++;
       if (data[31:16] != 0) fail("lnk_rsp has unused bits set");
+      // interface, Messages: lnk_rsp's buffer line field is 0 for results 0 and 1
+      if ((res == RES_I || res == RES_S) && b != 0)
+        fail($sformatf("lnk_rsp for snoop ID %0d: result %0d without data names buffer line %0d, expected 0", id, res, b));
       if (!snp[id].live || !snp[id].sent) begin
         fail($sformatf("lnk_rsp for snoop ID %0d, which is not outstanding", id));
         return;
@@ -1396,6 +1399,9 @@ package kudu_tb_pkg;
       id = -1;
       cnt_l2_snoops++;
       if (data[95:58] != 0) fail("l2_snp has unused bits set");
+      // interface, Messages: l2_snp's buffer line field is 0 when data allowed is 0
+      if (!data_ok && b != 0)
+        fail($sformatf("l2_snp for %011h without data allowed names buffer line %0d, expected 0", 44'(line), b));
       if (data[3:0] != gateway_id) fail($sformatf("l2_snp line %011h has gateway field %0h, ID is %0h", 44'(line), data[3:0], gateway_id));
       if (trk >= TRACKER_ENTRIES) begin
         fail($sformatf("l2_snp tracker index %0d", trk));

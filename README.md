@@ -106,9 +106,13 @@ Closed:
   edges it observes; it also passed at `UPG_DEPTH` 48 in the four-state
   simulator (runs/release_1_4.rst). The buffer
   SRAMs' enable rule (R-4) is in the specification and is an RTL assertion
-  at their pins (see the open mutant below). Each bench check fails on its
-  patched copy (`make bench-bad`, 26 cases, among them release 1.3's
-  Retry-window term at both levels), among them the directed
+  at their pins (see the open mutant below). The reference model holds the
+  buffer line field at 0 where the interface asks it, in a `lnk_rsp`
+  without data and in an `l2_snp` without data allowed (interface,
+  Messages). Each bench check fails on its
+  patched copy (`make bench-bad`, 28 cases, among them release 1.3's
+  Retry-window term at both levels and a non-zero buffer line in each of
+  those two fields), among them the directed
   range-flush cases that catch the final's mutants 6, 23, 26 and 100.
 - R-1: one upgrade a cycle over the long window (1.0000, no full table), and
   one snoop a cycle with 13.1 GB/s of dirty data.
