@@ -356,7 +356,9 @@ clean clone at commit 1a4cc2a (release 1.4's records), with an empty
 environment and HOME, `.ci/run` took 24 minutes on 15 cores, and both
 levels passed 6 of 6 steps (runs/release_1_4.rst, section CI). After
 the spare step's change (a9cba8b) it passed again on a clean clone at
-f117be0 in 21 minutes, 6 of 6 steps at both levels.
+f117be0 in 21 minutes, 6 of 6 steps at both levels, and after the
+reference model's buffer-line field checks at 77eefc9 in 21 minutes, 6 of 6
+steps at both levels.
 
 Every target takes `LEVEL=kudu_sgw_base` (the default) or
 `LEVEL=kudu_sgw_final`:
